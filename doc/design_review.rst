@@ -1,0 +1,138 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it: ordinary operation, limits, errors
+and mode changes, and the budgets. A second review of the plan followed with five more cases. Each fault below is
+shown by its failing case, and each has the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 7 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - The read timeline started at the latest first timestamp. A channel 2 us behind then wrote below R for
+       ever and was zero-filled, and with 256-sample packets the first samples of every packet arrived late.
+     - high
+     - R is held until the slowest channel has delivered past the start point, with ``egr_tvalid`` low. The start
+       rule was replaced again after S2.
+     - Bench runs ``skew_2us`` and ``skew_full``.
+   * - R2
+     - The integer part of the loop's delay moved the read address. A step from 2.03 to 1.97 samples skipped one
+       sample and interpolated three outputs over an uneven window, nearly full scale wrong at the band edge.
+     - high
+     - The read address never moves. The Farrow keeps six samples a channel, the integer part selects the
+       window, and both parts change on the same sample.
+     - Bench run ``delay_ramp``, and the correction model's ramp check.
+   * - R3
+     - The 5.75 samples of slack in the 512-sample buffer were spent again on the integer delay and the packet
+       length, so a write at R + 510 overwrote a sample that a delayed channel had not read.
+     - high
+     - Skew is defined per sample index, bursts included. The read address is common, and the margin covers only
+       the crossings.
+     - Bench run ``skew_full``.
+   * - R4
+     - After enable or a core reset the polyphase filter summed seven frames of state never written since, so the
+       first 28 outputs were stale, and unknown in four-state simulation.
+     - medium
+     - A frame count since the timeline start zeroes the terms of older frames.
+     - Four-state run (``make xprop``), and bench runs ``core_reset`` and ``workload`` (first outputs after enable).
+   * - R5
+     - The kit's models of the register files have one clock and no mask, and the model of fakeram7_256x32 ORs
+       each write into the old word, so the sine table never held what was loaded.
+     - medium
+     - The project's own model of each macro, from its LEF and Liberty, for RTL and netlists.
+     - Bench run ``registers`` (table load and read-back over the ring).
+   * - R6
+     - A core reset alone restarted R at 0 while the ingress kept its segments, so every beat was dropped as early
+       and the timeline never restarted.
+     - high
+     - At core reset exit and at every enable the core asks the ingress for new segments at the next headers.
+       While the timeline is stopped the ingress applies no lower bound.
+     - Bench runs ``core_reset`` and ``channel_enable``.
+   * - R7
+     - A packet domain reset in mid-packet made the next beat a header, so the rest of the packet overwrote earlier
+       samples uncounted, and ``ing_tready`` rose before the stream IDs were restored.
+     - high
+     - ``ing_tready`` stays low until the configuration replay has ended, the ingress discards beats up to the next
+       ``ing_tlast``, and the core ends every segment while the packet domain is in reset.
+     - Bench run ``packet_reset``.
+   * - R8
+     - A lost packet could only be shown by moving the segment start, which zero-filled samples already written,
+       or by a jumping Gray count, which can be sampled wrongly.
+     - high
+     - The newest index, segment start and hole bounds cross as bundled binary with request and acknowledge. The
+       read side keeps four holes a channel, and a fifth, a backward jump or a jump over 511 restarts the segment.
+     - Bench run ``packet_faults``.
+   * - R9
+     - The OCC's glitch-free mux let go of ``clk_shift`` two slow edges after ``scan_en`` fell, so both capture
+       pulses were lost, and case analysis on its select stopped at the synchronizers.
+     - high
+     - Each OCC is a clock gate on the fast clock followed by a plain mux selected from the ports. The tester
+       switches only with both clocks low.
+     - OCC simulation (``make occ``) for each OCC, and capture-mode timing.
+   * - R10
+     - The insertion budget gave the OCC 60 ps, but the mux and gate take about 96 ps at the slow corner, so the
+       tree came to about 374 ps, and 413 ps with a functional gate.
+     - high
+     - One gate and one mux in LVT or SLVT, the trunk on M7, no functional gate on the farthest branches, 5% OCV
+       in the budget.
+     - Trial clock tree at the first floorplan, and the insertion-delay script on every routed run.
+   * - R11
+     - The 16 alignment macros draw 4.5 W/mm2, which scaled from observed drops gives 3.6% to 7.5% over the array.
+     - medium
+     - M8 and M9 straps at most 10 um apart over the array, and static IR at 2 mW a macro.
+     - ``signoff`` ir at the first full pass, with the drop over the array read from its voltage map.
+   * - R12
+     - The array could not both sit west-centre and be centred on mid-south. Centred, it left an east strip that had
+       to hold 133% of its area.
+     - medium
+     - The array sits against the ingress band with the middle of the south edge free, and area is checked region
+       by region.
+     - The floorplan check (``flow/check_floorplan.py``) and the first placement's density map.
+   * - R13
+     - TAPS was set so that synthesized logic cells came to 50,000, but instances are counted, and hold, scan and
+       tree buffers add about 30%.
+     - medium
+     - Instances are counted in the placed and repaired netlist without taps, fill and decap, and TAPS is set after
+       the first placement.
+     - Instance count after the first placement and on every routed run.
+   * - S1
+     - One constant on channel 1 should leave as a tone at 70.3125 MHz. Reading the IFFT output with the absolute
+       index already gives each frame its carrier phase, and the plan also negated odd channels on odd frames, which
+       moved them into the prototype's stopband. A model written from the same formula agreed with the RTL.
+     - high
+     - The negation is removed. The absolute index ``n mod 8`` alone carries the phase term.
+     - ``model/check_tones.py`` (one tone a channel against a plain FFT of the output), and the bench's tone runs.
+   * - S2
+     - With 64-sample packets and the start held until the slowest channel reached R + 68, R trailed the newest
+       sample by about a packet, so at full skew the earliest channel ran past R + 511 and lost most of each packet.
+     - high
+     - The start is timed from packet arrivals: R is released when a header arrives on the slowest channel, preset
+       to that header's index less the margin and never below the latest first index.
+     - Bench run ``skew_full``.
+   * - S3
+     - An alignment word holds two samples of one parity, so an accepted write of R + 510 hit the word being read at
+       R, and the macro returns an unknown word for a read during a write from the other clock.
+     - high
+     - Writes are accepted only up to R + 509, the margin is at least two samples, and R crosses to the packet
+       domain as a Gray count.
+     - Bench run ``skew_full`` and the alignment window budget in the alignment document.
+   * - S4
+     - With ``egr_tready`` held low for 80 cycles the 16-beat FIFO overflows. Stalling the core spends the alignment
+       margin for good, and dropping beats displaces every later sample of the block.
+     - medium
+     - The core never stalls. On overflow the block is ended with ``egr_tlast`` in a reserved FIFO entry, samples
+       are discarded until the next block start, the event is counted and the timestamps keep advancing.
+     - Bench run ``backpressure``.
+   * - S5
+     - Table writes accepted by the ring while the core was in reset were lost, and the ingress accepted samples
+       while the read logic behind it was in reset.
+     - medium
+     - ``ing_tready`` is low while the core domain is in reset. Table writes are refused with a status flag while
+       the core is in reset, and an accepted write is kept in the ring domain until the core acknowledges it.
+     - Bench run ``core_reset``.

@@ -1,0 +1,218 @@
+Wideband recombiner
+===================
+
+The recombiner joins eight timestamp-aligned VITA-49 channels into one wideband stream with a 2x-oversampled
+synthesis filter bank. It is a hardened block of the digital-IF gateway chip, which holds four of them, one for each
+50G port. The block is implemented flat in ASAP7 at 1.125 GHz with 19 SRAM macros and about 50,000 instances.
+
+Channel samples arrive on an AXI4-Stream bus on ``clk_pkt`` and are written into a per-channel alignment buffer.
+The core reads every channel at one common sample index, corrects each channel's fractional delay and phase, and
+passes the eight corrected channels through an 8-point IFFT and a polyphase synthesis filter. The wideband samples
+leave on an AXI4-Stream bus on ``clk_core`` with the sample timestamp on the first beat of each block. A register
+ring on ``clk_ring`` configures the block and reads its status.
+
+Rates
+-----
+
+Every rate follows from the core clock of 1.125 GHz (period 0.8889 ns).
+
+=====================================  ==========================================================
+Quantity                               Value
+=====================================  ==========================================================
+Channels (M)                           8
+Channel sample rate                    140.625 MS/s, one sample of a channel every 8 core cycles
+Channel spacing                        70.3125 MHz, half the channel rate
+Synthesis interpolation (D)            4, so each frame of 8 channel samples gives 4 outputs
+Wideband sample rate                   562.5 MS/s complex, one sample every 2 core cycles
+Egress beat rate                       one beat of two samples every 4 core cycles
+Ingress demand                         1.125 GS/s, 72% of the bus (781.25 MHz x 2 samples a beat)
+Channel samples a second               140,625,000, so the sample count restarts every second
+Wideband samples a second              562,500,000
+=====================================  ==========================================================
+
+Throughput is fixed by the core: one channel sample enters the datapath every core cycle and one wideband sample
+leaves every two cycles. The bench measures both in its workload run (``output_samples_per_kcycle`` at least 500
+and ``channel_samples_per_kcycle`` at least 1000).
+
+Units
+-----
+
+The core datapath is time-multiplexed. It carries one channel sample a cycle in channel order 0 to 7, and every
+per-channel state lives in 8-deep rotating registers or small register files. A per-channel recurrence must close
+within 8 cycles.
+
+==================  =========  ==========================================================================
+Module              Clock      Function
+==================  =========  ==========================================================================
+ring_node           clk_ring   register ring node, register file and the crossings of configuration,
+                               status and table accesses
+ingress             clk_pkt    stream ID match, absolute sample index, write of each sample to its
+                               channel's buffer, window check
+align_buffer        both       16 two-clock macros behind ``sram_2c_128x64``
+align_read          clk_core   common read timeline and its start rule, valid segments and holes,
+                               two-stage 16:1 read mux, zero fill
+farrow              clk_core   cubic Lagrange fractional delay with a six-sample history a channel
+nco, rotator        clk_core   per-channel phase accumulator, quarter-wave table in one 256x32 macro,
+                               complex multiply
+edge_detector       clk_core   correlation of the band edge that two adjacent channels share
+loop_filter         clk_core   second-order phase and delay filters for each channel
+ifft8               clk_core   streaming 8-point IFFT, one sample in and out a cycle
+polyphase           clk_core   synthesis filter of TAPS taps, state in two 64x64 macros
+egress              clk_core   packing of two samples a beat, block timestamps, 16-beat skid FIFO
+occ, clk_mux,       mixed      OCC A on clk_core, OCC B on clk_pkt, ring clock test mux, clock gates
+clk_gate
+==================  =========  ==========================================================================
+
+The alignment units are specified in :doc:`alignment`, the correction and phase-continuity loop in
+:doc:`correction`, and the IFFT, polyphase filter and egress in :doc:`synthesis`. What is seen at the ports and
+registers is specified in :doc:`interface`, and the test modes and OCC programming in :doc:`test_modes`.
+
+Memories
+--------
+
+====================  =====  ====================  ================  =========================================
+Use                   Count  Macro                 Wrapper           Clocks
+====================  =====  ====================  ================  =========================================
+Alignment buffer      16     fakeregfile_128x64    sram_2c_128x64    write clk_pkt, read clk_core
+Sine and cosine       1      fakeram7_256x32       sram_1p_256x32    clk_core
+Polyphase state       2      fakeregfile_64x64     sram_2p_64x64     both ports clk_core
+====================  =====  ====================  ================  =========================================
+
+The kit's simulation models do not fit these macros. The register files' models have one clock and no write mask,
+and the model of fakeram7_256x32 ORs each write into the old word. The project's own behavioural models, written
+from the LEF and Liberty views, have separate clocks, a masked overwrite, and return X for a word that is read in the
+cycle it is written from the other clock. They are used for RTL and netlist simulation. The macros' Liberty views
+are typical only, so every timing figure that depends on them is an estimate, and sign-off derates them by 10%.
+Read access is 218 ps, setup and hold 50 ps, and all pins lie on the west edge on M4.
+
+The RAMs are never reset and keep their contents through every reset.
+
+Clocks and modes
+----------------
+
+=========  ==============================  =============================  ===========================================
+Clock      Frequency                       Source                         Reaches
+=========  ==============================  =============================  ===========================================
+clk_core   1.125 GHz                       core PLL, through OCC A        datapath, read side of the alignment
+                                                                          macros, table and state macros
+clk_pkt    781.25 MHz, asynchronous        Ethernet PLL, through OCC B    ingress, write side of the alignment macros
+clk_ring   100 MHz, asynchronous           ring                           ring node, through the ring test mux
+clk_shift  100 MHz                         chip test controller           every flop in shift, each OCC's slow input,
+                                                                          the ring domain in test mode
+=========  ==============================  =============================  ===========================================
+
+=========  =========  =======  =============================================================================
+Mode       test_mode  scan_en  Clocks timed
+=========  =========  =======  =============================================================================
+func       0          0        clk_core, clk_pkt, clk_ring
+shift      1          1        clk_shift at every flop
+capture    1          0        clk_core and clk_pkt at full rate from their OCCs, clk_shift for the ring
+                               domain and the clock-control chain
+=========  =========  =======  =============================================================================
+
+Each OCC is a clock gate on the fast clock followed by a plain clock mux whose select is ``test_mode`` and
+``scan_en``, taken straight from the ports. Each mode's case analysis therefore stops the idle clock at the mux.
+The OCC sequence and the tester's rules are given in :doc:`test_modes`.
+
+Resets
+------
+
+Each domain has its own asynchronous reset (``rst_core_n``, ``rst_pkt_n``, ``rst_ring_n``). It is asserted
+asynchronously and released through a reset synchronizer in its domain, and the logic behind it takes the
+synchronized reset synchronously, because ASAP7's scan flops have no asynchronous reset. Configuration lives in the
+ring domain and is sent again to the core and packet domains after either of them leaves reset. A reset of the
+ring domain returns the configuration to its reset values, which disables the datapath. While a domain is in reset
+its ports accept nothing. The outcome of each domain's reset alone is given in :doc:`interface`.
+
+Crossings
+---------
+
+===================  ==================  =========================================  =================================
+From                 To                  Signals                                    Scheme
+===================  ==================  =========================================  =================================
+clk_pkt              clk_core            newest written index, segment start and    bundled binary with request and
+                                         hole bounds of each channel                acknowledge
+clk_core             clk_pkt             read position R                            Gray count through a synchronizer
+clk_core             clk_pkt             timeline stopped, new-segment request      toggle handshake
+clk_ring             clk_core, clk_pkt   configuration, table accesses              toggle handshake, destination
+                                                                                    registers enabled by the
+                                                                                    synchronized toggle
+clk_core, clk_pkt    clk_ring            status and counters                        continuous snapshot handshake
+resets               each domain         rst_core_n, rst_pkt_n, rst_ring_n          reset synchronizer
+===================  ==================  =========================================  =================================
+
+Every crossing is bounded in the constraints by a maximum delay of one destination period, with clock latency
+ignored, so that a bundle is stable before its request is seen.
+
+Floorplan
+---------
+
+Data flows west to east. The ingress band lies along the west edge, and the 16 alignment macros form an array
+against it, two rows of four face-to-face pairs, one pair a channel. Bank 0 of each pair is mirrored (pins east)
+and bank 1 is not (pins west), so both banks face a shared channel that holds that channel's write registers, read
+registers and hold buffers. Pairs abut back to back. The array sits low enough that its farthest clock pin is
+within about 160 um of the middle of the south edge, and it leaves that middle free for the two OCCs, the reset
+synchronizers and the scan ports. The read mux, Farrow, NCO with its table macro, edge detector and loop filter
+sit east of the array and above it. The IFFT and the polyphase filter with its two macros sit in the east, next to
+egress. The ring node lies along the north edge.
+
+The outline is sized from the synthesized area for a utilization of 53% (standard cells and macros over the core).
+
+==================================  ==================  ==================================================
+Item                                Value               Derivation
+==================================  ==================  ==================================================
+Alignment macro (128x64)            8.36 x 33.6 um      281 um2, 16 of them 4,494 um2
+State macro (64x64)                 8.36 x 28.0 um      234 um2, 2 of them 468 um2
+Table macro (256x32)                8.36 x 42.0 um      351 um2
+Macro area                          5,313 um2
+Alignment pair                      26.7 um wide        two macros and a 10 um channel
+Alignment array                     107 x 67 um         four pairs by two rows
+Core at the planning estimate       185 x 123 um        (6,700 + 5,313) um2 / 0.53 at 1.5:1
+==================================  ==================  ==================================================
+
+Signals are routed on M1 to M7. M8 and M9 carry the power grid and the block's supply pins, and macro grids join
+the macros' M4 supply pins with M5 straps. The 16 alignment macros draw 32 mW in about 7,200 um2 (4.5 W/mm2), so
+the M8 and M9 straps over the array are at most 10 um apart.
+
+Budgets
+-------
+
+Setup
+  The clk_core period is 888.9 ps. With 25 ps of setup uncertainty and a 5% late derate on cells and wires, about
+  820 ps remain for clock-to-output, logic and setup. Every multiplier is split over two register stages, every
+  SRAM read is registered at the macro, and the 16:1 read mux has two registered stages.
+
+Insertion delay
+  At most 350 ps from the clock pin to any flop or macro, OCC included, in func and capture, for both fast clocks:
+  80 ps for the OCC's gate and mux in LVT or SLVT, 170 ps for the trunk on M7 with the clock wires' own RC, 60 ps
+  for the leaf, 16 ps of derate and 24 ps spare. No functional clock gate sits on the farthest branches.
+
+Skew
+  At most 80 ps within each domain. The macros hang on the register tree, with one balanced tree for each OCC
+  output.
+
+Hold at macro inputs
+  Every macro input needs 50 ps of hold. Write data and mask nets are buffered once a net ahead of their fanout,
+  and the macro clock pins arrive no later than their launching registers'.
+
+Port budgets
+  Ingress 560 ps, egress 360 ps, ring 4.5 ns and scan ports 4 ns, counted from the mean clock arrival at the port
+  registers, so that insertion delay does not consume them. Every port is registered at its edge.
+
+Alignment window
+  The buffer holds 512 samples (3.641 us) and the skew to absorb is 3.6 us (506.25 samples). The window and start
+  rules, and the budget of the remaining margin, are derived in :doc:`alignment`.
+
+Threshold voltage
+  At most 28% of the cells are SLVT. Flops and clock buffers are LVT, and SLVT is used only where slack needs it.
+
+Static IR drop
+  At most 3% a rail with each SRAM taken at 2 mW. The M8 and M9 mesh feeds M5 and M6 straps.
+
+Test
+----
+
+All flops but the reset synchronizers' and the OCCs' own fast-clock flops are scan flops. Chains hold at most 400
+flops and never mix domains: there are separate chains for clk_core, clk_pkt and the ring domain, and the
+clock-control chain on ``scan_in[31]`` and ``scan_out[31]``. ASAP7's scan flop has only an inverted output, so
+chains invert. The scan ports stand in the RTL, tied off, and the flow stitches the chains by location.
