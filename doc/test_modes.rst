@@ -1,0 +1,121 @@
+==========
+Test modes
+==========
+
+Each fast clock reaches its domain through an on-chip clock controller (OCC). OCC A serves ``clk_core`` and OCC B
+serves ``clk_pkt``. An OCC is an integrated clock gate (ICGx2_ASAP7_75t_L) on the fast clock followed by a plain
+clock mux, built from AO22x2_ASAP7_75t_L and INVx2_ASAP7_75t_L because the library has no mux cell. The mux select
+is ``test_mode`` and ``scan_en`` taken straight from the ports, so each mode's case analysis stops the idle clock at
+the mux. The ring domain has its own test mux, selected by ``test_mode``, which gives it ``clk_shift`` in test mode.
+
+=======  =========  =======  ==============================================  =================
+Mode     test_mode  scan_en  OCC outputs                                     Ring domain clock
+=======  =========  =======  ==============================================  =================
+func     0          0        clk_core and clk_pkt, gates open                clk_ring
+shift    1          1        clk_shift                                       clk_shift
+capture  1          0        the programmed pulses of clk_core and clk_pkt   clk_shift
+=======  =========  =======  ==============================================  =================
+
+In functional mode the gates are open and each OCC passes its fast clock. In shift mode every flop, the ring domain
+included, runs on ``clk_shift``. In capture mode each fast domain receives the number of pulses programmed for it,
+and ``clk_shift`` may pulse for the ring domain.
+
+Capture sequence
+----------------
+
+Each OCC synchronizes ``test_mode`` and ``scan_en`` into its fast clock with two flops. When it sees shift end while
+``test_mode`` is 1, it loads its pulse count into a down counter, and the gate is open while the counter is not
+zero. Every change of the gate enable comes from a flop on the fast clock, and the gate's latch holds it through the
+high phase, so each pulse is a whole fast clock period at full rate. Pulses begin at the fourth or fifth rising
+edge of the fast clock after ``scan_en`` falls, and the gate is closed again by the rising edge at the count plus
+five. Entering test mode with ``scan_en`` low stops each fast clock within three of its cycles and starts no capture,
+because no shift has ended.
+
+Clock-control chain
+-------------------
+
+The pulse counts are held in a 4-bit chain on ``clk_shift`` between ``scan_in[31]`` and ``scan_out[31]``. It shifts
+on each rising edge of ``clk_shift`` while ``test_mode`` and ``scan_en`` are both 1 and holds otherwise, so the counts
+stand through capture. The chain does not invert, and ``scan_out[31]`` gives the previous content, bit 3 first. It
+has no reset, so its content is unknown until the first load. The scan flow leaves these four flops as they are
+and does not scan the OCCs' own flops.
+
+=====  =========  ========================================
+Shift  Chain bit  Field
+=====  =========  ========================================
+1st    3          OCC A (clk_core) count, bit 1
+2nd    2          OCC A (clk_core) count, bit 0
+3rd    1          OCC B (clk_pkt) count, bit 1
+4th    0          OCC B (clk_pkt) count, bit 0
+=====  =========  ========================================
+
+Programming notes
+-----------------
+
+Every pattern loads both counts with its scan data. A count is one of these:
+
+=====  ================================================================
+Count  Use
+=====  ================================================================
+0      the domain takes no pulse, for patterns of the other fast domain
+1      one pulse, for a capture of a value loaded by shift
+2      launch and capture at full rate, the usual at-speed pattern
+3      three pulses, for captures two cycles deep
+=====  ================================================================
+
+The count is static through capture, so the path from the chain to the OCC counter is not timed. Neither are
+``test_mode`` and ``scan_en`` into the OCC synchronizers, which are asynchronous to the fast clocks.
+
+Tester rules
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Rule
+     - Reason
+   * - test_mode changes only while scan_en is 0 and clk_shift is low.
+     - The OCC muxes then keep their select, and the gates open or close on the OCCs' own fast clocks.
+   * - After test_mode rises, scan_en stays 0 for at least 5 cycles of the slower fast clock.
+     - The gates close through their enable synchronizers, within three fast cycles.
+   * - scan_en changes only while clk_shift is low.
+     - clk_shift is then low at the mux input that is switched.
+   * - After scan_en falls, it rises again no earlier than the larger pulse count plus 5 cycles of that OCC's fast clock.
+     - The last pulse has then ended and the gate is closed, so both mux inputs are low.
+   * - In every capture, at most one of the two counts is non-zero.
+     - Paths between the fast domains are not captured.
+   * - clk_core and clk_pkt keep running in every mode.
+     - The gate enable logic of each OCC runs on its fast clock.
+   * - After test mode, rst_ring_n, rst_core_n and rst_pkt_n are asserted before functional use.
+     - The ring domain clock changes source at test_mode without a glitch-free switch, and every flop holds scan data.
+
+OCC simulation
+--------------
+
+``tests/occ/run.sh`` simulates both OCCs with the clock-control chain in Icarus Verilog, with the kit cells replaced
+by the behavioural models in ``tb/cells``. ``clk_core`` runs at 1.125 GHz, ``clk_pkt`` at 781.25 MHz and
+``clk_shift`` at 100 MHz, each from its own phase. The bench starts in functional mode, enters test mode, and then
+runs 13 patterns, shifting the counts in through ``scan_in[31]`` and checking what ``scan_out[31]`` returns. In
+each capture, ``scan_en`` falls at a random fast clock phase, and every other capture also pulses ``clk_shift``
+for the ring domain. The bench then leaves test mode and checks that both clocks resume.
+
+Every high and low phase at each OCC output is measured. A high phase must last exactly one fast half period, or one
+``clk_shift`` half period in shift, and no low phase may be shorter than a fast half period. Each capture must
+contain exactly the programmed number of pulses, one fast period apart, and the last must end before the count plus
+five fast cycles. Every ``clk_shift`` edge offered in shift must reach both outputs. One run is made for each OCC,
+with counts 0 to 3 for that OCC and 0 for the other, from three seeds. The script prints PASS or FAIL for each run
+and exits with a non-zero status on any failure.
+
+============================  ========  ==========  ===========  ======
+Run                           Captures  Counts      Shift edges  Result
+============================  ========  ==========  ===========  ======
+OCC A (core), seeds 1 to 3    13 each   0, 1, 2, 3  52 each      PASS
+OCC B (packet), seeds 1 to 3  13 each   0, 1, 2, 3  52 each      PASS
+============================  ========  ==========  ===========  ======
+
+The bench was also seen to fail, with the changes made to copies outside the repository: a pulse counter that loads
+the count plus one (wrong pulse counts in every capture), ``scan_en`` switched 2 ns into a ``clk_shift`` high phase
+(a 2 ns runt at both outputs), and a five-flop mode synchronizer (gate still open after the count plus five
+cycles). The simulation has no cell delays, so it shows the sequence and the pulse counts, not the glitch margins of
+the mux, which the capture mode timing covers.
