@@ -95,10 +95,10 @@ Address  Name                   Access   Reset   Content
 0x03     CHANNEL_ENABLE         RW       0x00FF  [7:0] one bit for each channel
 0x04     BLOCK_BEATS            RW       0x0040  [7:0] beats in an egress block, 0 means 256
 0x05     START_MARGIN           RW       0x0002  [3:0] start margin in samples
-0x08     PHASE_GAIN_P           RW       0x0E0D  phase loop proportional gain
-0x09     PHASE_GAIN_I           RW       0x0708  phase loop integral gain
-0x0A     DELAY_GAIN_P           RW       0x0F0B  delay loop proportional gain
-0x0B     DELAY_GAIN_I           RW       0x0A0B  delay loop integral gain
+0x08     PHASE_GAIN_P           RW       0x0A0D  phase loop proportional gain
+0x09     PHASE_GAIN_I           RW       0x0000  phase loop integral gain
+0x0A     DELAY_GAIN_P           RW       0x090F  delay loop proportional gain
+0x0B     DELAY_GAIN_I           RW       0x0000  delay loop integral gain
 0x10     TABLE_ADDRESS          RW       0x0000  [7:0] table word for the next access; a write
                                                  also starts a read of that word
 0x11     TABLE_WRITE_HIGH       WO               [31:16] of the next table word written; reads 0
@@ -128,7 +128,7 @@ Address    Name               Access  Reset   Content
 =========  =================  ======  ======  ===================================================
 0x00 + 2c  STREAM_ID_HIGH[c]  RW      0x0000  [31:16] of channel c's stream ID
 0x01 + 2c  STREAM_ID_LOW[c]   RW      0x0000  [15:0] of channel c's stream ID
-0x10 + c   DELAY_NOMINAL[c]   RW      0xA000  nominal delay, unsigned, 2 integer and 14 fraction
+0x10 + c   DELAY_NOMINAL[c]   RW      0x8000  nominal delay, unsigned, 2 integer and 14 fraction
                                               bits, in samples
 0x18 + c   PHASE_OFFSET[c]    RW      0x0000  phase offset in turns, 16 bits
 0x20 + c   PHASE_READ[c]      RO      0x0000  loop phase correction in turns (core)

@@ -38,11 +38,11 @@ module register_file
   localparam logic [15:0] VERSION = 16'h0001;
 
   // loop settings at reset, the values the correction model settles with
-  localparam logic [15:0] PHASE_GAIN_P_RESET = 16'h0E0D;
-  localparam logic [15:0] PHASE_GAIN_I_RESET = 16'h0708;
-  localparam logic [15:0] DELAY_GAIN_P_RESET = 16'h0F0B;
-  localparam logic [15:0] DELAY_GAIN_I_RESET = 16'h0A0B;
-  localparam logic [15:0] DELAY_NOMINAL_RESET = 16'hA000;
+  localparam logic [15:0] PHASE_GAIN_P_RESET = 16'h0A0D;
+  localparam logic [15:0] PHASE_GAIN_I_RESET = 16'h0000;
+  localparam logic [15:0] DELAY_GAIN_P_RESET = 16'h090F;
+  localparam logic [15:0] DELAY_GAIN_I_RESET = 16'h0000;
+  localparam logic [15:0] DELAY_NOMINAL_RESET = 16'h8000;
 
   logic [3:0]       control;
   logic [7:0]       channel_enable;

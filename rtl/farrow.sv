@@ -1,0 +1,378 @@
+module farrow
+  import recombiner_pkg::*;
+(
+  input  logic             clk,
+  input  logic             reset_n,
+  input  core_config_t     config_core,
+
+  input  logic             read_valid,
+  input  logic [2:0]       read_channel,
+  input  sample_t          read_sample,
+  input  logic             read_filled,
+  input  logic             read_first,
+  input  logic [1:0]       start_phase,
+
+  input  logic             delay_step_valid,
+  input  logic [2:0]       delay_step_channel,
+  input  logic             delay_step_epoch,
+  input  logic signed [31:0] delay_step,
+
+  output logic             slot_valid,
+  output logic [2:0]       slot_channel,
+  output logic             slot_fresh,
+  output logic             slot_epoch,
+
+  output logic             delayed_valid,
+  output logic [2:0]       delayed_channel,
+  output sample_t          delayed_sample,
+  output logic             delayed_first,
+  output logic             delayed_filled,
+  output logic             delayed_fresh,
+  output logic             delayed_epoch,
+  output logic [1:0]       delayed_frame_phase,
+
+  output logic [7:0]       delay_saturated,
+  output logic [7:0][15:0] delay_readback
+);
+
+  typedef struct packed {
+    logic       valid;
+    logic [2:0] channel;
+    logic       first;
+    logic       fresh;
+    logic       epoch;
+    logic [1:0] frame_phase;
+  } tag_t;
+
+  // frame count since the timeline start, and the absolute sample index modulo 4
+  logic [2:0] frame_count;
+  logic [1:0] frame_phase;
+  logic       epoch;
+  logic [2:0] incoming_count;
+  logic [1:0] incoming_phase;
+  logic       incoming_epoch;
+
+  always_comb begin
+    incoming_count = frame_count;
+    incoming_phase = frame_phase;
+    incoming_epoch = epoch;
+    if (read_first) begin
+      incoming_count = '0;
+      incoming_phase = start_phase;
+      incoming_epoch = !epoch;
+    end else if (read_channel == '0) begin
+      incoming_count = (frame_count == 3'd5) ? 3'd5 : frame_count + 3'd1;
+      incoming_phase = frame_phase + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      frame_count <= '0;
+      frame_phase <= '0;
+      epoch <= 1'b0;
+    end else if (read_valid) begin
+      frame_count <= incoming_count;
+      frame_phase <= incoming_phase;
+      epoch <= incoming_epoch;
+    end
+  end
+
+  // tag pipeline
+  tag_t       tag [1:11];
+  logic [2:0] depth [1:3];
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      for (int n = 1; n <= 11; n++) begin
+        tag[n] <= '0;
+      end
+    end else begin
+      tag[1].valid <= read_valid;
+      tag[1].channel <= read_channel;
+      tag[1].first <= read_first;
+      tag[1].fresh <= read_valid && incoming_count == '0;
+      tag[1].epoch <= incoming_epoch;
+      tag[1].frame_phase <= incoming_phase;
+      for (int n = 2; n <= 11; n++) begin
+        tag[n] <= tag[n-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    depth[1] <= incoming_count;
+    depth[2] <= depth[1];
+    depth[3] <= depth[2];
+  end
+
+  // history, six samples a channel
+  logic [32:0] newest;
+  logic [32:0] history [1:42];
+
+  always_ff @(posedge clk) begin
+    newest <= {read_filled, read_sample};
+    history[1] <= newest;
+    for (int n = 2; n <= 42; n++) begin
+      history[n] <= history[n-1];
+    end
+  end
+
+  // delay accumulator ring
+  logic signed [31:0] delay_accumulator [8];
+  logic signed [32:0] delay_sum;
+  logic signed [31:0] delay_next;
+  logic               step_accepted;
+
+  assign step_accepted = delay_step_valid && delay_step_epoch == tag[1].epoch;
+  assign delay_sum = delay_accumulator[7] + delay_step;
+
+  always_comb begin
+    delay_next = delay_accumulator[7];
+    if (tag[1].fresh || !config_core.delay_loop) begin
+      delay_next = '0;
+    end else if (step_accepted) begin
+      if (delay_sum > 33'sh0_7FFF_FFFF) begin
+        delay_next = 32'sh7FFF_FFFF;
+      end else if (delay_sum < -33'sh0_8000_0000) begin
+        delay_next = -32'sh8000_0000;
+      end else begin
+        delay_next = delay_sum[31:0];
+      end
+    end
+  end
+
+  // a step lands on its own channel only if the delay loop is exactly four samples long
+  always_ff @(posedge clk) begin
+    if (reset_n && tag[1].valid && step_accepted) begin
+      assert (delay_step_channel == tag[1].channel);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    delay_accumulator[0] <= delay_next;
+    for (int n = 1; n < 8; n++) begin
+      delay_accumulator[n] <= delay_accumulator[n-1];
+    end
+  end
+
+  assign slot_valid = tag[2].valid;
+  assign slot_channel = tag[2].channel;
+  assign slot_fresh = tag[2].fresh;
+  assign slot_epoch = tag[2].epoch;
+
+  // delay word, saturated to [1, 4) samples
+  logic signed [17:0] nominal_wide;
+  logic signed [17:0] delay_raw;
+  logic [15:0]        delay_word;
+  logic               delay_clipped;
+
+  assign nominal_wide = {2'b00, config_core.delay_nominal[tag[2].channel]};
+  assign delay_raw = nominal_wide + (delay_accumulator[0] >>> 16);
+
+  always_ff @(posedge clk) begin
+    if (delay_raw < 18'sh0_4000) begin
+      delay_word <= 16'h4000;
+      delay_clipped <= 1'b1;
+    end else if (delay_raw > 18'sh0_FFFF) begin
+      delay_word <= 16'hFFFF;
+      delay_clipped <= 1'b1;
+    end else begin
+      delay_word <= delay_raw[15:0];
+      delay_clipped <= 1'b0;
+    end
+  end
+
+  // status
+  logic enable_previous;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      enable_previous <= 1'b0;
+      delay_saturated <= '0;
+      delay_readback <= '0;
+    end else begin
+      enable_previous <= config_core.enable;
+      if (config_core.enable && !enable_previous) begin
+        delay_saturated <= '0;
+      end else if (tag[3].valid && delay_clipped) begin
+        delay_saturated[tag[3].channel] <= 1'b1;
+      end
+      if (tag[3].valid) begin
+        delay_readback[tag[3].channel] <= delay_word;
+      end
+    end
+  end
+
+  // window of four taps, zero-filled before the timeline start
+  logic [1:0]  window_base;
+  logic [31:0] window_sample [4];
+  logic        window_gap [4];
+
+  assign window_base = delay_word[15:14] - 2'd1;
+
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      window_sample[n] = '0;
+      window_gap[n] = 1'b1;
+      for (int base = 0; base < 3; base++) begin
+        if (window_base == base[1:0]) begin
+          if (base + n > int'(depth[3])) begin
+            window_sample[n] = '0;
+            window_gap[n] = 1'b1;
+          end else begin
+            window_sample[n] = history[2 + 8 * (base + n)][31:0];
+            window_gap[n] = history[2 + 8 * (base + n)][32];
+          end
+        end
+      end
+    end
+  end
+
+  logic signed [10:0] mu [4:7];
+  logic        window_filled [4:11];
+
+  always_ff @(posedge clk) begin
+    mu[4] <= {1'b0, delay_word[13:4]};
+    mu[5] <= mu[4];
+    mu[6] <= mu[5];
+    mu[7] <= mu[6];
+    window_filled[4] <= window_gap[0] || window_gap[1] || window_gap[2] || window_gap[3];
+    for (int n = 5; n <= 11; n++) begin
+      window_filled[n] <= window_filled[n-1];
+    end
+  end
+
+  // mu / 6 with 17 fraction bits
+  logic signed [27:0] mu_sixth_product;
+  logic signed [15:0] mu_sixth [6:9];
+
+  multiplier #(.A_WIDTH(17), .B_WIDTH(11)) mu_sixth_multiplier (
+    .clk     (clk),
+    .a       (17'sd43691),
+    .b       (mu[4]),
+    .product (mu_sixth_product)
+  );
+
+  always_ff @(posedge clk) begin
+    mu_sixth[6] <= 16'((mu_sixth_product + 28'sd1024) >>> 11);
+    mu_sixth[7] <= mu_sixth[6];
+    mu_sixth[8] <= mu_sixth[7];
+    mu_sixth[9] <= mu_sixth[8];
+  end
+
+  // cubic Lagrange in Farrow form, evaluated by Horner's rule
+  logic signed [15:0] result [2];
+
+  for (genvar part = 0; part < 2; part++) begin : component
+    logic signed [15:0] tap_a;
+    logic signed [15:0] tap_b [4:10];
+    logic signed [15:0] tap_c;
+    logic signed [15:0] tap_e;
+
+    always_ff @(posedge clk) begin
+      tap_a <= window_sample[0][16*part +: 16];
+      tap_b[4] <= window_sample[1][16*part +: 16];
+      tap_c <= window_sample[2][16*part +: 16];
+      tap_e <= window_sample[3][16*part +: 16];
+      for (int n = 5; n <= 10; n++) begin
+        tap_b[n] <= tap_b[n-1];
+      end
+    end
+
+    logic signed [20:0] wide_a;
+    logic signed [20:0] wide_b;
+    logic signed [20:0] wide_c;
+    logic signed [20:0] wide_e;
+
+    assign wide_a = tap_a;
+    assign wide_b = tap_b[4];
+    assign wide_c = tap_c;
+    assign wide_e = tap_e;
+
+    logic signed [18:0] cubic [5:5];
+    logic signed [19:0] square [5:6];
+    logic signed [19:0] linear [5:8];
+
+    always_ff @(posedge clk) begin
+      cubic[5] <= 19'(wide_e - wide_a + 3 * (wide_b - wide_c));
+      square[5] <= 20'(3 * (wide_a - 2 * wide_b + wide_c));
+      linear[5] <= 20'(6 * wide_c - 2 * wide_a - 3 * wide_b - wide_e);
+      square[6] <= square[5];
+      linear[6] <= linear[5];
+      linear[7] <= linear[6];
+      linear[8] <= linear[7];
+    end
+
+    logic signed [29:0] cubic_product;
+    logic signed [39:0] square_scaled;
+    logic signed [20:0] horner_second;
+
+    // each sum is taken whole before the shift, so that it needs one carry chain
+    assign square_scaled = {{10{square[6][19]}}, square[6], 10'd0};
+
+    multiplier #(.A_WIDTH(19), .B_WIDTH(11)) cubic_multiplier (
+      .clk     (clk),
+      .a       (cubic[5]),
+      .b       (mu[5]),
+      .product (cubic_product)
+    );
+
+    always_ff @(posedge clk) begin
+      horner_second <= 21'((square_scaled + cubic_product + 40'sd512) >>> 10);
+    end
+
+    logic signed [31:0] square_product;
+    logic signed [41:0] linear_scaled;
+    logic signed [21:0] horner_first;
+
+    assign linear_scaled = {{12{linear[8][19]}}, linear[8], 10'd0};
+
+    multiplier #(.A_WIDTH(21), .B_WIDTH(11)) square_multiplier (
+      .clk     (clk),
+      .a       (horner_second),
+      .b       (mu[7]),
+      .product (square_product)
+    );
+
+    always_ff @(posedge clk) begin
+      horner_first <= 22'((linear_scaled + square_product + 42'sd512) >>> 10);
+    end
+
+    logic signed [37:0] linear_product;
+    logic signed [39:0] centre_scaled;
+    logic signed [21:0] interpolated;
+
+    assign centre_scaled = {{7{tap_b[10][15]}}, tap_b[10], 17'd0};
+
+    multiplier #(.A_WIDTH(22), .B_WIDTH(16)) linear_multiplier (
+      .clk     (clk),
+      .a       (horner_first),
+      .b       (mu_sixth[9]),
+      .product (linear_product)
+    );
+
+    assign interpolated = 22'((centre_scaled + linear_product + 40'sd65536) >>> 17);
+
+    always_ff @(posedge clk) begin
+      if (interpolated > 22'sd32767) begin
+        result[part] <= 16'sh7FFF;
+      end else if (interpolated < -22'sd32768) begin
+        result[part] <= -16'sh8000;
+      end else begin
+        result[part] <= interpolated[15:0];
+      end
+    end
+  end
+
+  assign delayed_valid = tag[11].valid;
+  assign delayed_channel = tag[11].channel;
+  assign delayed_first = tag[11].first;
+  assign delayed_fresh = tag[11].fresh;
+  assign delayed_epoch = tag[11].epoch;
+  assign delayed_frame_phase = tag[11].frame_phase;
+  assign delayed_filled = window_filled[11];
+  assign delayed_sample.i = result[0];
+  assign delayed_sample.q = result[1];
+
+endmodule

@@ -1,0 +1,132 @@
+module rotator
+  import recombiner_pkg::*;
+(
+  input  logic               clk,
+  input  logic               reset_n,
+
+  input  logic               delayed_valid,
+  input  logic [2:0]         delayed_channel,
+  input  sample_t            delayed_sample,
+  input  logic               delayed_first,
+  input  logic               delayed_filled,
+  input  logic               delayed_fresh,
+  input  logic               delayed_epoch,
+  input  logic [1:0]         delayed_frame_phase,
+
+  input  logic signed [17:0] phasor_real,
+  input  logic signed [17:0] phasor_imaginary,
+
+  output logic               corrected_valid,
+  output logic [2:0]         corrected_channel,
+  output sample_t            corrected_sample,
+  output logic               corrected_first,
+  output logic               corrected_filled,
+  output logic               corrected_fresh,
+  output logic               corrected_epoch,
+  output logic [1:0]         corrected_frame_phase
+);
+
+  typedef struct packed {
+    logic       valid;
+    logic [2:0] channel;
+    logic       first;
+    logic       filled;
+    logic       fresh;
+    logic       epoch;
+    logic [1:0] frame_phase;
+  } tag_t;
+
+  tag_t tag [1:3];
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      for (int n = 1; n <= 3; n++) begin
+        tag[n] <= '0;
+      end
+    end else begin
+      tag[1].valid <= delayed_valid;
+      tag[1].channel <= delayed_channel;
+      tag[1].first <= delayed_first;
+      tag[1].filled <= delayed_filled;
+      tag[1].fresh <= delayed_fresh;
+      tag[1].epoch <= delayed_epoch;
+      tag[1].frame_phase <= delayed_frame_phase;
+      tag[2] <= tag[1];
+      tag[3] <= tag[2];
+    end
+  end
+
+  // complex product
+  logic signed [15:0] sample_real;
+  logic signed [15:0] sample_imaginary;
+  logic signed [33:0] real_by_real;
+  logic signed [33:0] imaginary_by_imaginary;
+  logic signed [33:0] real_by_imaginary;
+  logic signed [33:0] imaginary_by_real;
+
+  assign sample_real = delayed_sample.i;
+  assign sample_imaginary = delayed_sample.q;
+
+  multiplier #(.A_WIDTH(16), .B_WIDTH(18)) real_real_multiplier (
+    .clk     (clk),
+    .a       (sample_real),
+    .b       (phasor_real),
+    .product (real_by_real)
+  );
+
+  multiplier #(.A_WIDTH(16), .B_WIDTH(18)) imaginary_imaginary_multiplier (
+    .clk     (clk),
+    .a       (sample_imaginary),
+    .b       (phasor_imaginary),
+    .product (imaginary_by_imaginary)
+  );
+
+  multiplier #(.A_WIDTH(16), .B_WIDTH(18)) real_imaginary_multiplier (
+    .clk     (clk),
+    .a       (sample_real),
+    .b       (phasor_imaginary),
+    .product (real_by_imaginary)
+  );
+
+  multiplier #(.A_WIDTH(16), .B_WIDTH(18)) imaginary_real_multiplier (
+    .clk     (clk),
+    .a       (sample_imaginary),
+    .b       (phasor_real),
+    .product (imaginary_by_real)
+  );
+
+  // round, then saturate
+  logic signed [17:0] rounded_real;
+  logic signed [17:0] rounded_imaginary;
+
+  always_ff @(posedge clk) begin
+    rounded_real <= 18'((real_by_real - imaginary_by_imaginary + 34'sd32768) >>> 16);
+    rounded_imaginary <= 18'((real_by_imaginary + imaginary_by_real + 34'sd32768) >>> 16);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rounded_real > 18'sd32767) begin
+      corrected_sample.i <= 16'h7FFF;
+    end else if (rounded_real < -18'sd32768) begin
+      corrected_sample.i <= 16'h8000;
+    end else begin
+      corrected_sample.i <= rounded_real[15:0];
+    end
+    if (rounded_imaginary > 18'sd32767) begin
+      corrected_sample.q <= 16'h7FFF;
+    end else if (rounded_imaginary < -18'sd32768) begin
+      corrected_sample.q <= 16'h8000;
+    end else begin
+      corrected_sample.q <= rounded_imaginary[15:0];
+    end
+  end
+
+  assign corrected_valid = tag[3].valid;
+  assign corrected_channel = tag[3].channel;
+  assign corrected_first = tag[3].first;
+  assign corrected_filled = tag[3].filled;
+  assign corrected_fresh = tag[3].fresh;
+  assign corrected_epoch = tag[3].epoch;
+  assign corrected_frame_phase = tag[3].frame_phase;
+
+endmodule
