@@ -14,7 +14,6 @@ module fakeregfile_64x64 (
   localparam int BITS = 64;
 
   logic [BITS-1:0] memory [WORDS];
-  logic [BITS-1:0] write_mask_at [WORDS];
   realtime         written_at [WORDS];
   logic [BITS-1:0] read_word;
   logic [5:0]      read_address;
@@ -27,7 +26,6 @@ module fakeregfile_64x64 (
     read_period = 0.0;
     for (int word = 0; word < WORDS; word++) begin
       written_at[word] = -1.0e9;
-      write_mask_at[word] = '0;
     end
   end
 
@@ -46,15 +44,11 @@ module fakeregfile_64x64 (
         end
       end
       written_at[waddr_in] = $realtime;
-      write_mask_at[waddr_in] = wmask_in;
 
-      // a write landing on the word being read spoils the bits it writes
+      // a write landing on the word being read spoils the whole read, masked bits too, because the
+      // macro's views say nothing of a row shared by both ports
       if (read_taken && read_address === waddr_in && $realtime - read_at < read_period) begin
-        for (int bit_index = 0; bit_index < BITS; bit_index++) begin
-          if (wmask_in[bit_index] !== 1'b0) begin
-            read_word[bit_index] = 1'bx;
-          end
-        end
+        read_word = 'x;
         rdata_out <= read_word;
       end
     end
@@ -72,11 +66,7 @@ module fakeregfile_64x64 (
       read_address = raddr_in;
       read_word = memory[raddr_in];
       if ($realtime - written_at[raddr_in] < read_period) begin
-        for (int bit_index = 0; bit_index < BITS; bit_index++) begin
-          if (write_mask_at[raddr_in][bit_index] !== 1'b0) begin
-            read_word[bit_index] = 1'bx;
-          end
-        end
+        read_word = 'x;
       end
     end else begin
       read_taken = 1'b0;

@@ -1,0 +1,354 @@
+Alignment
+=========
+
+The alignment units turn eight channel streams that arrive with up to 3.6 us of relative skew into one timeline on
+which every channel is read at the same absolute sample index. The ingress (``ingress``, on ``clk_pkt``) gives every
+sample its absolute index and writes it into its channel's buffer. The buffer (``align_buffer``) holds 512 samples
+a channel in two two-clock macros. The read side (``align_read``, on ``clk_core``) keeps one read position R for all
+channels, reads one channel a cycle in channel order 0 to 7, and replaces every sample that its channel has not
+delivered with zero. The read address never moves with the correction loop, which takes the fractional and integer
+delay in the Farrow.
+
+What the ingress port accepts, drops and counts is specified in the ingress section of :doc:`interface`. The register
+view of the counters and of START_MARGIN is in the same document.
+
+Absolute index and buffer position
+----------------------------------
+
+The absolute index of a packet's first sample is seconds x 140,625,000 + count, taken from ``ing_tuser`` and kept
+to 40 bits. Later samples of the packet follow at one index each. Every comparison between two indices is made on
+their 40-bit difference taken as a signed number, so the wrap of the index after 7,818 s is not seen.
+
+The buffer position of index x is x modulo 512. Each channel has two macros, bank 0 for even indices and bank 1 for
+odd ones, and each 64-bit word holds two samples of one parity.
+
+=========  ==============  =============================
+Field      Index bits      Use
+=========  ==============  =============================
+bank       x[0]            macro of the channel pair
+word       x[8:2]          macro address
+half       x[1]            [31:0] when 0, [63:32] when 1
+=========  ==============  =============================
+
+A beat's two samples always have different parities, so a beat writes one half word in each bank at most. The write
+mask selects the half, and the other half of the word keeps its content.
+
+Segments, holes and drops
+-------------------------
+
+The ingress follows each channel's stream as a segment, a run of indices from its first sample to the newest sample
+written, with up to four holes inside. A channel needs a new segment after every reset of either domain and after
+every enable, and it opens one at the first sample that it accepts after that. For every later packet the ingress
+compares the first index h with the channel's newest written index n.
+
+=================================  ==================================================  ===========================
+Header index                       Outcome                                             Counted in
+=================================  ==================================================  ===========================
+h = n + 1                          written as a continuation of the segment
+n + 1 < h <= n + 512               written, and n + 1 to h - 1 become a hole           HOLES[c] (core)
+h > n + 512                        new segment opened at h                             SEGMENT_RESTARTS[c] (core)
+n - 511 <= h <= n                  whole packet dropped, nothing written               DROPPED_PACKETS[c]
+h < n - 511                        new segment opened at h                             SEGMENT_RESTARTS[c] (core)
+=================================  ==================================================  ===========================
+
+A duplicated or reordered packet therefore falls in the drop row, and a lost packet leaves a hole. Inside a packet
+the samples follow one another, so a hole can only start at a packet boundary or after samples refused by the write
+window below.
+
+While the timeline runs, every sample is checked against the write window R to R + 509, with R as the ingress sees
+it. A sample below R is refused and counted in LATE[c], and one above R + 509 is refused and counted in EARLY[c].
+The next sample written after a refused run starts the hole that covers it, or a new segment when the run is longer
+than 511 samples. While the timeline is stopped there is
+no window. The limit R + 509 keeps every write out of the word being read, because R + 510 shares a word with R and
+R + 512 is R's own position.
+
+The read side keeps four holes a channel. A hole is freed when R has passed its end. A fifth hole opens a new
+segment at the sample after it, because the read side cannot mark the fifth gap. The ingress sends each hole to the
+read side before any index beyond it, and when a second hole arises on a channel before the first has been sent, it
+opens a new segment at the later packet instead.
+
+Read timeline
+-------------
+
+While the timeline runs, a frame of eight cycles reads index R of channel 0 to channel 7, one channel a cycle, and R
+increases by one at the start of the next frame. A sample is read from the buffer when all of the following hold,
+and is replaced by zero with ``read_filled`` high otherwise:
+
+* the channel is enabled in CHANNEL_ENABLE,
+* its segment is open,
+* R is at or above the segment's first index,
+* R is at or below the newest index written, as the read side knows it,
+* the newest index is at most R + 509, so the sample has not been overwritten,
+* R lies in none of the channel's holes.
+
+Every zero fill of an enabled channel is counted in ZERO_FILLED[c]. A disabled channel reads as zero with
+``read_filled`` high and is not counted.
+
+The read of index R leaves ``align_read`` five ``clk_core`` cycles after R is presented to the buffer. Its
+stages are the per-channel read registers next to the channel's two macros, the macro read, a per-channel register
+that selects bank and half, a register that selects the channel, and the output register with zero fill. The
+zero-fill decision runs in step in four registered stages (state, comparisons, decision, alignment).
+
+==================  =========  ========  ===============================================================
+Port                Direction  Width     Content
+==================  =========  ========  ===============================================================
+read_valid          out        1         high every cycle while the timeline runs
+read_channel        out        3         channel of the sample, 0 to 7 in order
+read_sample         out        32        sample_t, {Q, I}, zero when filled
+read_filled         out        1         the sample was replaced by zero
+read_first          out        1         channel 0 of the first frame after a timeline start
+timeline_seconds    out        32        seconds of the frame marked by read_first
+timeline_count      out        32        sample count of that frame within its second
+==================  =========  ========  ===============================================================
+
+``timeline_seconds`` and ``timeline_count`` change in the cycle of ``read_first`` and hold until the next one.
+
+Start rule
+----------
+
+When the timeline is stopped and enabled, the read side waits for a start from the ingress. The ingress sends one
+start for each enable, at the first header of a packet on channel c with index h, arriving at ``clk_pkt`` cycle t,
+for which every condition below holds:
+
+* every enabled channel has an open segment, and the header opens none,
+* every other enabled channel has already written index h,
+* every other enabled channel X would already have delivered the header of index h on its own schedule, judged from
+  its latest header (index h_X at cycle t_X): 50 x (h - h_X) <= 9 x (t - t_X), one sample lasting 50/9 ``clk_pkt``
+  cycles,
+* h - START_MARGIN is at or above the latest first index of the enabled channels' segments,
+* the header sample is written.
+
+The third condition picks the channel whose headers arrive latest against their indices. The second alone is not
+enough, because with long packets a channel can hold index h in a packet that began long before, while its next
+header is due after the trigger channel's. Each channel keeps 9 x t_X - 50 x h_X of its latest header to 24 bits,
+which stays constant along its schedule, so the test is one comparison a channel and is exact while two channels'
+lags differ by less than 1.2 ms. A channel without traffic holds the start through the second condition.
+
+The start presets R to h - START_MARGIN. The read side places the first frame so that channel c reads the preset
+index one cycle after the start has arrived. When c is not 0 that index has already passed for channel 0, so the
+first frame reads index h - START_MARGIN + 1, and ``timeline_count`` is one higher. TIMELINE_STARTS counts starts.
+
+R then trails the trigger channel's header by START_MARGIN samples plus the crossing, every other channel delivers
+its headers earlier against R, and R never falls below the first index of any segment, so no enabled channel is read
+before its first sample.
+
+Enable, disable and resets
+--------------------------
+
+At every rise of ENABLE, as seen in the core domain, the read side starts a new epoch and drops every segment. The
+ingress sees the new epoch through a synchronizer, marks every channel as needing a new segment and clears its
+unsent messages. Messages and starts carry their epoch, and the read side ignores those of an old one. The timeline
+then starts again by the start rule. When ENABLE falls the timeline stops at once and ``read_valid`` falls.
+
+A core reset clears the read side. While the core domain is in reset the ingress holds ``ing_tready`` low, because
+the read logic behind the port is in reset, and it treats every channel as needing a new segment. After the reset the
+core configuration is sent again, its ENABLE rises, and the timeline starts as after an enable.
+
+A packet domain reset clears the ingress. While the packet domain is in reset the read side ends every channel's
+segment, so the running timeline reads zeros. After the reset the ingress keeps ``ing_tready`` low until the packet
+configuration has arrived, discards beats up to and including the next ``ing_tlast``, and opens new segments at
+the following packets that fall in the window. Samples that were in the buffer before the reset are not read again,
+so an early channel loses up to its lead on the slowest channel.
+
+The position R keeps its value through a core reset, so that the ingress never sees a position of zero while it
+still sees the timeline running.
+
+Crossings
+---------
+
+==================  =========  ======================================  ==========================================
+Signal              Direction  Scheme                                  Latency
+==================  =========  ======================================  ==========================================
+R                   to pkt     40-bit Gray count, two flops            3 to 4 ``clk_pkt`` edges to the window
+timeline running    to pkt     three flops, one more than R            R is settled when the flag is seen
+waiting, epoch      to pkt     two flops each, levels                  2 to 3 ``clk_pkt`` edges
+START_MARGIN        to pkt     two flops, quasi-static                 changes only while the timeline is stopped
+segment messages    to core    92-bit bundle a channel, toggle         4 to 5 ``clk_core`` edges when idle, one
+                               request, acknowledge                    round trip more when busy
+start               to core    104-bit bundle, toggle request          4 to 5 ``clk_core`` edges, once an epoch
+==================  =========  ======================================  ==========================================
+
+R changes by one at a time while the timeline runs, so its Gray count is exact after the synchronizer. A preset
+changes many bits at once, but it happens while the running flag is low, and that flag arrives one stage later
+than R. A segment message holds the channel's newest index, and, when it opens a segment or reports a hole, the
+first index after the hole and the hole's length. The ingress folds later events into one unsent message while the
+previous one is in flight. Every bundle is held stable from its request until its acknowledge, and the constraints
+bound each bundle's delay to one destination period.
+
+While the core domain is in reset the receivers copy each request into its acknowledge, and the ingress takes its own
+requests as acknowledged. While the packet domain is in reset the ingress' requests return to zero and the
+receivers again follow them. Neither side then sees a transfer that the other did not make, provided the read side
+sees the packet domain leave reset before the ingress sends its first message. The configuration replay keeps
+``ing_tready`` low for far longer than the reset synchronizers take, so that holds.
+
+Budget of the alignment margin
+------------------------------
+
+Skew S is the largest time, in samples, by which a sample is written on one channel ahead of the slowest channel's
+schedule for the same index. The slowest channel's schedule is the write of its packet header plus 8 core cycles for
+each index after it. Packet bursts therefore count in S: the last sample of a 64-sample packet arrives 31 beats
+after its header (5.6 samples of time) but is due 63 samples after it, which adds 57.4 samples to the header-to-header
+offset.
+
+Let D be the time from the write of the slowest channel's header sample to its read at the macro. The start path
+gives
+
+    D = 3.1 + phi + 8 x START_MARGIN core cycles,
+
+with phi from 0 to 1 cycle for the phase of the two clocks. The start leaves the ingress decision register two
+``clk_pkt`` edges before the write, and the preset index is read at the macro seven ``clk_core`` edges later (two
+synchronizer flops, detection, preset, first read slot, read register, macro).
+
+A sample of the early channel is accepted only up to R + 509, with R sampled 6 ``clk_pkt`` edges (8.6 core cycles)
+before the write. R advances at the start of each frame, and channel c reads at the macro c + 2 cycles later, so the
+slowest channel's slot c_B widens the window for it. No sample is lost when
+
+    8 x S + D <= 8 x 509 - 8.6 + 2 + c_B.
+
+=======================================  ===============  ==============================================
+Item                                     Core cycles      Note
+=======================================  ===============  ==============================================
+Window, 509 samples                      4,072
+R sampled before the write               -8.6             two flops, binary register, two decision
+                                                          stages, write register
+Macro read after the frame starts        +2               read register, macro
+Start path, worst phase                  -4.1
+START_MARGIN = 2                         -16
+Slowest channel in slot 0                0                worst order, up to +7 in slot 7
+Left for skew                            4,045.3          505.7 samples, 3.596 us
+Skew of the specification, 3.6 us        4,050            506.25 samples
+=======================================  ===============  ==============================================
+
+With START_MARGIN = 2 the buffer absorbs about 505.7 samples in the worst channel order and 506.5 samples when the
+slowest channel reads last in the frame, against the specification's 506.25. START_MARGIN = 1 gives about 506.7
+samples in every order, and START_MARGIN = 3 about 504.7. A START_MARGIN of 0 acts as 1.
+
+The lower limit of the margin is set by the newest-index crossing. The read side must know the newest index one cycle
+before it reads the macro, which is about 4 cycles after the write when the channel's message bundle is idle and
+about 15 when a message is still in flight at the header. START_MARGIN = 2 gives D of at least 19 cycles, and
+START_MARGIN = 1 gives 11 to 12, enough only when the bundle is idle.
+
+Worked case
+~~~~~~~~~~~
+
+Take 64-sample packets on all eight channels. Channel 7 is the slowest and keeps its schedule, channels 1 to 6 lead it
+by 48 to 8 samples, and channel 0 leads it by 448.6 samples header to header, with its packets offset by half a
+packet so that its bursts do not wait behind channel 7's. Channel 0's skew is 448.6 + 57.4 = 506 samples.
+
+Under the rule of holding R until every channel's newest index reaches R plus the longest packet plus the margin, R
+trails channel 7's header by at least 66 samples. Channel 0 then needs a window of 506 + 66 = 572 samples, and its
+samples arrive beyond R + 509 for as long as the skew lasts, so it is refused as early and read as zeros.
+
+Under the start rule above, the start comes on a header of channel 7, R trails it by D of about 20 cycles, and channel
+0 needs 506 + 2.5 samples, within the window. The model (``model/alignment.py``, function ``skew_case``) gives these
+outcomes for 20 packets a channel, about 1,170 frames, counting the early channel's refusals and zero fills:
+
+==========================  ===========  ===============  ===========  =============
+Case                        Skew         START_MARGIN     EARLY        ZERO_FILLED
+==========================  ===========  ===============  ===========  =============
+slowest 7, early 0          506.0        2                0            0
+slowest 7, early 0          506.25       2                0            0
+slowest 7, early 0          506.6        2                2            2
+slowest 7, early 0          507.4        2                11           771
+slowest 0, early 7          505.4        2                0            0
+slowest 0, early 7          505.7        2                2            2
+slowest 0, early 7          506.25       2                11           771
+slowest 0, early 7          506.25       1                0            0
+slowest 7, early 0          507.4        1                0            0
+slowest 7, early 0          505.4        3                0            0
+slowest 7, early 0          506.0        3                11           770
+==========================  ===========  ===============  ===========  =============
+
+The other channels have no refusal and no zero fill in any of these runs, apart from the frames after their last
+packet.
+
+Once the window is exceeded the early channel leaves one refused sample a packet as a hole. Holes then outnumber the
+four slots before R passes them, so the segment restarts and most of the channel is read as zeros.
+
+Counters
+--------
+
+Every counter is 16 bits wide, saturates at 0xFFFF, and is cleared by its own domain's reset and on every rise of
+ENABLE as seen in that domain.
+
+=======================  ========  ===============================================================
+Counter                  Domain    Counts
+=======================  ========  ===============================================================
+TIMELINE_STARTS          core      starts of the timeline
+ZERO_FILLED[c]           core      samples of an enabled channel read as zero
+HOLES[c]                 core      holes recorded in one of the four slots
+SEGMENT_RESTARTS[c]      core      segments opened while one was open (jump, fifth hole, folded hole)
+UNKNOWN_STREAM           packet    packets whose stream ID matches no enabled channel
+DISCARDED_AFTER_RESET    packet    beats discarded after a packet domain reset
+LATE[c]                  packet    samples refused below R
+EARLY[c]                 packet    samples refused above R + 509
+DROPPED_PACKETS[c]       packet    packets whose first index lies at or below the newest, within 511
+=======================  ========  ===============================================================
+
+A segment opened at an enable or after a reset is not a restart. The samples of a dropped packet are not counted in
+LATE or EARLY.
+
+Model and outcomes that depend on timing
+----------------------------------------
+
+``model/alignment.py`` describes the three units at register level in both clock domains and gives, for a stimulus
+with its clock edges, every ``read_*`` output, the start times and the counters. A synchronizer on silicon can
+resolve one edge later than in simulation, so an outcome decided within a crossing's uncertainty of a limit can
+change. A stimulus is free of such outcomes when:
+
+* no sample is written within 18 core cycles before the read of its index, which START_MARGIN = 2 keeps for the
+  slowest channel,
+* every sample is at least 2 indices inside or outside the window when it arrives,
+* two headers that could trigger the start are at least 24 core cycles apart,
+* resets and configuration changes are at least 40 core cycles away from the nearest beat, and the clock edges of
+  the two domains never coincide.
+
+Tests
+-----
+
+Each case below names its stimulus. In every one the bench compares each ``read_*`` output and the counters with
+the model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Case
+     - Stimulus
+     - Expected
+   * - R1
+     - Eight channels with 64-sample packets and again with 256-sample packets. The slowest channel keeps its
+       schedule, the others lead it by up to 2 us (281.25 samples of skew) in one run and 3.6 us (506.25 samples)
+       in another, counted with bursts as above. The slowest channel reads last in the frame (channel 7).
+       ENABLE is raised before the first packet.
+     - One start. No LATE, EARLY or ZERO_FILLED after the first frame until the stream ends.
+   * - R3
+     - The 3.6 us run of R1 with 256-sample packets, and a second run at 505.4 samples with the slowest channel
+       reading first in the frame (channel 0) and the earliest last (channel 7).
+     - No refusal and no zero fill in either run.
+   * - R6
+     - The R1 stream at 3.6 us with a core reset of 100 ns in the middle of traffic. A second run raises ENABLE
+       in the middle of the stream, 3 us after the first packets.
+     - ``read_valid`` falls in the reset, and the timeline starts again by the start rule after it. The first
+       frame after each start carries ``read_first`` and its time.
+   * - R7
+     - The R1 stream at 2 us with a packet domain reset asserted in the middle of a packet and released with a
+       beat offered in the first ``clk_pkt`` cycle after the reset ends.
+     - ``ing_tready`` stays low until the packet configuration has arrived. The rest of the interrupted packet is
+       discarded and counted, segments reopen at the following packets, and zero fill covers the gap.
+   * - R8
+     - The R1 stream at 2 us with one packet lost on channel 3, two non-adjacent packets lost on channel 5, three
+       adjacent packets lost on channel 6, a packet repeated on channel 1, two packets swapped on channel 2, and one
+       packet of an unknown stream ID. A second run uses 16-sample packets, with channel 0 leading by 300 samples
+       and losing five packets one packet apart.
+     - Zero fill exactly over each lost packet, HOLES and DROPPED_PACKETS as in the table of outcomes above, and
+       UNKNOWN_STREAM 1. In the second run four holes are kept, and the fifth restarts channel 0's segment, so
+       channel 0 reads zeros from R up to the packet after the fifth hole.
+
+Macro instances
+---------------
+
+The 16 macros are instances of ``sram_2c_128x64`` in ``align_buffer``, named ``u_bank0_ch0`` to ``u_bank0_ch7``
+for even indices and ``u_bank1_ch0`` to ``u_bank1_ch7`` for odd ones. The per-channel write and read registers are
+arrays indexed by channel (``bank_write``, ``bank_write_address``, ``bank_write_data``, ``bank_write_mask``,
+``bank_read``, ``bank_read_address``, ``picked``), so each channel's registers can be placed between its two macros.

@@ -1,0 +1,305 @@
+module align_buffer (
+  input  logic             clk_pkt,
+  input  logic             packet_reset_n,
+  input  logic [2:0]       write_channel,
+  input  logic [1:0]       write_enable,
+  input  logic [1:0][6:0]  write_address,
+  input  logic [1:0]       write_half,
+  input  logic [1:0][31:0] write_sample,
+
+  input  logic             clk_core,
+  input  logic             core_reset_n,
+  input  logic             buffer_read,
+  input  logic [2:0]       buffer_channel,
+  input  logic [8:0]       buffer_index,
+  output logic [31:0]      buffer_sample
+);
+
+  localparam int CHANNELS = 8;
+
+  // per-channel write registers
+  logic [CHANNELS-1:0][1:0]       bank_write;
+  logic [CHANNELS-1:0][1:0][6:0]  bank_write_address;
+  logic [CHANNELS-1:0][1:0][63:0] bank_write_data;
+  logic [CHANNELS-1:0][1:0][63:0] bank_write_mask;
+
+  always_ff @(posedge clk_pkt) begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int b = 0; b < 2; b++) begin
+        if (!packet_reset_n) begin
+          bank_write[c][b] <= 1'b0;
+        end else begin
+          bank_write[c][b] <= write_enable[b] & (write_channel == 3'(c));
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk_pkt) begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int b = 0; b < 2; b++) begin
+        if (write_enable[b] && write_channel == 3'(c)) begin
+          bank_write_address[c][b] <= write_address[b];
+          bank_write_data[c][b] <= {write_sample[b], write_sample[b]};
+          bank_write_mask[c][b] <= write_half[b] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
+        end
+      end
+    end
+  end
+
+  // per-channel read registers
+  logic [CHANNELS-1:0][1:0]       bank_read;
+  logic [CHANNELS-1:0][6:0]       bank_read_address;
+  logic [CHANNELS-1:0]            read_taken;
+  logic [CHANNELS-1:0]            read_bank;
+  logic [CHANNELS-1:0]            read_half;
+  logic [CHANNELS-1:0][1:0][63:0] bank_read_data;
+
+  always_ff @(posedge clk_core) begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (!core_reset_n) begin
+        bank_read[c] <= '0;
+      end else begin
+        bank_read[c][0] <= buffer_read & (buffer_channel == 3'(c)) & ~buffer_index[0];
+        bank_read[c][1] <= buffer_read & (buffer_channel == 3'(c)) & buffer_index[0];
+      end
+    end
+  end
+
+  logic [CHANNELS-1:0] bank_read_half;
+
+  always_ff @(posedge clk_core) begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (buffer_read && buffer_channel == 3'(c)) begin
+        bank_read_address[c] <= buffer_index[8:2];
+        bank_read_half[c] <= buffer_index[1];
+      end
+    end
+  end
+
+  sram_2c_128x64 u_bank0_ch0 (
+    .write_clk     (clk_pkt),
+    .write_enable  (bank_write[0][0]),
+    .write_address (bank_write_address[0][0]),
+    .write_data    (bank_write_data[0][0]),
+    .write_mask    (bank_write_mask[0][0]),
+    .read_clk      (clk_core),
+    .read_enable   (bank_read[0][0]),
+    .read_address  (bank_read_address[0]),
+    .read_data     (bank_read_data[0][0])
+  );
+
+  sram_2c_128x64 u_bank1_ch0 (
+    .write_clk     (clk_pkt),
+    .write_enable  (bank_write[0][1]),
+    .write_address (bank_write_address[0][1]),
+    .write_data    (bank_write_data[0][1]),
+    .write_mask    (bank_write_mask[0][1]),
+    .read_clk      (clk_core),
+    .read_enable   (bank_read[0][1]),
+    .read_address  (bank_read_address[0]),
+    .read_data     (bank_read_data[0][1])
+  );
+
+  sram_2c_128x64 u_bank0_ch1 (
+    .write_clk     (clk_pkt),
+    .write_enable  (bank_write[1][0]),
+    .write_address (bank_write_address[1][0]),
+    .write_data    (bank_write_data[1][0]),
+    .write_mask    (bank_write_mask[1][0]),
+    .read_clk      (clk_core),
+    .read_enable   (bank_read[1][0]),
+    .read_address  (bank_read_address[1]),
+    .read_data     (bank_read_data[1][0])
+  );
+
+  sram_2c_128x64 u_bank1_ch1 (
+    .write_clk     (clk_pkt),
+    .write_enable  (bank_write[1][1]),
+    .write_address (bank_write_address[1][1]),
+    .write_data    (bank_write_data[1][1]),
+    .write_mask    (bank_write_mask[1][1]),
+    .read_clk      (clk_core),
+    .read_enable   (bank_read[1][1]),
+    .read_address  (bank_read_address[1]),
+    .read_data     (bank_read_data[1][1])
+  );
+
+  sram_2c_128x64 u_bank0_ch2 (
+    .write_clk     (clk_pkt),
+    .write_enable  (bank_write[2][0]),
+    .write_address (bank_write_address[2][0]),
+    .write_data    (bank_write_data[2][0]),
+    .write_mask    (bank_write_mask[2][0]),
+    .read_clk      (clk_core),
+    .read_enable   (bank_read[2][0]),
+    .read_address  (bank_read_address[2]),
+    .read_data     (bank_read_data[2][0])
+  );
+
+  sram_2c_128x64 u_bank1_ch2 (
+    .write_clk     (clk_pkt),
+    .write_enable  (bank_write[2][1]),
+    .write_address (bank_write_address[2][1]),
+    .write_data    (bank_write_data[2][1]),
+    .write_mask    (bank_write_mask[2][1]),
+    .read_clk      (clk_core),
+    .read_enable   (bank_read[2][1]),
+    .read_address  (bank_read_address[2]),
+    .read_data     (bank_read_data[2][1])
+  );
+
+  sram_2c_128x64 u_bank0_ch3 (
+    .write_clk     (clk_pkt),
+    .write_enable  (bank_write[3][0]),
+    .write_address (bank_write_address[3][0]),
+    .write_data    (bank_write_data[3][0]),
+    .write_mask    (bank_write_mask[3][0]),
+    .read_clk      (clk_core),
+    .read_enable   (bank_read[3][0]),
+    .read_address  (bank_read_address[3]),
+    .read_data     (bank_read_data[3][0])
+  );
+
+  sram_2c_128x64 u_bank1_ch3 (
+    .write_clk     (clk_pkt),
+    .write_enable  (bank_write[3][1]),
+    .write_address (bank_write_address[3][1]),
+    .write_data    (bank_write_data[3][1]),
+    .write_mask    (bank_write_mask[3][1]),
+    .read_clk      (clk_core),
+    .read_enable   (bank_read[3][1]),
+    .read_address  (bank_read_address[3]),
+    .read_data     (bank_read_data[3][1])
+  );
+
+  sram_2c_128x64 u_bank0_ch4 (
+    .write_clk     (clk_pkt),
+    .write_enable  (bank_write[4][0]),
+    .write_address (bank_write_address[4][0]),
+    .write_data    (bank_write_data[4][0]),
+    .write_mask    (bank_write_mask[4][0]),
+    .read_clk      (clk_core),
+    .read_enable   (bank_read[4][0]),
+    .read_address  (bank_read_address[4]),
+    .read_data     (bank_read_data[4][0])
+  );
+
+  sram_2c_128x64 u_bank1_ch4 (
+    .write_clk     (clk_pkt),
+    .write_enable  (bank_write[4][1]),
+    .write_address (bank_write_address[4][1]),
+    .write_data    (bank_write_data[4][1]),
+    .write_mask    (bank_write_mask[4][1]),
+    .read_clk      (clk_core),
+    .read_enable   (bank_read[4][1]),
+    .read_address  (bank_read_address[4]),
+    .read_data     (bank_read_data[4][1])
+  );
+
+  sram_2c_128x64 u_bank0_ch5 (
+    .write_clk     (clk_pkt),
+    .write_enable  (bank_write[5][0]),
+    .write_address (bank_write_address[5][0]),
+    .write_data    (bank_write_data[5][0]),
+    .write_mask    (bank_write_mask[5][0]),
+    .read_clk      (clk_core),
+    .read_enable   (bank_read[5][0]),
+    .read_address  (bank_read_address[5]),
+    .read_data     (bank_read_data[5][0])
+  );
+
+  sram_2c_128x64 u_bank1_ch5 (
+    .write_clk     (clk_pkt),
+    .write_enable  (bank_write[5][1]),
+    .write_address (bank_write_address[5][1]),
+    .write_data    (bank_write_data[5][1]),
+    .write_mask    (bank_write_mask[5][1]),
+    .read_clk      (clk_core),
+    .read_enable   (bank_read[5][1]),
+    .read_address  (bank_read_address[5]),
+    .read_data     (bank_read_data[5][1])
+  );
+
+  sram_2c_128x64 u_bank0_ch6 (
+    .write_clk     (clk_pkt),
+    .write_enable  (bank_write[6][0]),
+    .write_address (bank_write_address[6][0]),
+    .write_data    (bank_write_data[6][0]),
+    .write_mask    (bank_write_mask[6][0]),
+    .read_clk      (clk_core),
+    .read_enable   (bank_read[6][0]),
+    .read_address  (bank_read_address[6]),
+    .read_data     (bank_read_data[6][0])
+  );
+
+  sram_2c_128x64 u_bank1_ch6 (
+    .write_clk     (clk_pkt),
+    .write_enable  (bank_write[6][1]),
+    .write_address (bank_write_address[6][1]),
+    .write_data    (bank_write_data[6][1]),
+    .write_mask    (bank_write_mask[6][1]),
+    .read_clk      (clk_core),
+    .read_enable   (bank_read[6][1]),
+    .read_address  (bank_read_address[6]),
+    .read_data     (bank_read_data[6][1])
+  );
+
+  sram_2c_128x64 u_bank0_ch7 (
+    .write_clk     (clk_pkt),
+    .write_enable  (bank_write[7][0]),
+    .write_address (bank_write_address[7][0]),
+    .write_data    (bank_write_data[7][0]),
+    .write_mask    (bank_write_mask[7][0]),
+    .read_clk      (clk_core),
+    .read_enable   (bank_read[7][0]),
+    .read_address  (bank_read_address[7]),
+    .read_data     (bank_read_data[7][0])
+  );
+
+  sram_2c_128x64 u_bank1_ch7 (
+    .write_clk     (clk_pkt),
+    .write_enable  (bank_write[7][1]),
+    .write_address (bank_write_address[7][1]),
+    .write_data    (bank_write_data[7][1]),
+    .write_mask    (bank_write_mask[7][1]),
+    .read_clk      (clk_core),
+    .read_enable   (bank_read[7][1]),
+    .read_address  (bank_read_address[7]),
+    .read_data     (bank_read_data[7][1])
+  );
+
+  // bank and half select
+  logic [CHANNELS-1:0][31:0] picked;
+  logic [2:0]                channel_delayed [3];
+
+  always_ff @(posedge clk_core) begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      read_taken[c] <= |bank_read[c];
+      read_bank[c] <= bank_read[c][1];
+      read_half[c] <= bank_read_half[c];
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (read_taken[c]) begin
+        case ({read_bank[c], read_half[c]})
+          2'b00: picked[c] <= bank_read_data[c][0][31:0];
+          2'b01: picked[c] <= bank_read_data[c][0][63:32];
+          2'b10: picked[c] <= bank_read_data[c][1][31:0];
+          default: picked[c] <= bank_read_data[c][1][63:32];
+        endcase
+      end
+    end
+  end
+
+  // channel select
+  always_ff @(posedge clk_core) begin
+    channel_delayed[0] <= buffer_channel;
+    channel_delayed[1] <= channel_delayed[0];
+    channel_delayed[2] <= channel_delayed[1];
+    buffer_sample <= picked[channel_delayed[2]];
+  end
+
+endmodule

@@ -1,0 +1,546 @@
+module align_read
+  import recombiner_pkg::*;
+(
+  input  logic               clk,
+  input  logic               reset_n,
+  input  logic               packet_in_reset,
+  input  core_config_t       config_core,
+  input  logic               config_valid,
+
+  input  logic [7:0]         message_request,
+  input  logic [7:0][91:0]   message_data,
+  output logic [7:0]         message_ack,
+  input  logic               start_request,
+  input  logic [103:0]       start_data,
+
+  output logic [39:0]        position_gray,
+  output logic               timeline_running,
+  output logic               timeline_waiting,
+  output logic               timeline_epoch,
+  output logic [3:0]         start_margin,
+
+  output logic               buffer_read,
+  output logic [2:0]         buffer_channel,
+  output logic [8:0]         buffer_index,
+  input  logic [31:0]        buffer_sample,
+
+  output logic               read_valid,
+  output logic [2:0]         read_channel,
+  output sample_t            read_sample,
+  output logic               read_filled,
+  output logic               read_first,
+  output logic [31:0]        timeline_seconds,
+  output logic [31:0]        timeline_count,
+
+  output align_core_status_t status_core
+);
+
+  localparam int HOLE_SLOTS = 4;
+  localparam logic [39:0] WINDOW_AHEAD = 40'd509;
+  localparam logic [1:0] KIND_OPEN = 2'd1;
+  localparam logic [1:0] KIND_GAP = 2'd2;
+
+  logic enable;
+  logic enable_q;
+  logic rise;
+
+  assign enable = config_core.enable & config_valid;
+  assign rise = enable & ~enable_q;
+
+  // message receivers
+  logic [7:0]       request_sync;
+  logic [7:0]       request_last;
+  logic [7:0]       message_valid;
+  logic [7:0][91:0] message;
+
+  synchronizer #(.WIDTH(8), .STAGES(2)) u_request_sync (
+    .clk (clk),
+    .d   (message_request),
+    .q   (request_sync)
+  );
+
+  // the acknowledge follows the request in reset too, so neither side sees a
+  // transfer that the other did not make
+  always_ff @(posedge clk) begin
+    request_last <= request_sync;
+    message_ack <= request_sync;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || packet_in_reset) begin
+      message_valid <= '0;
+    end else begin
+      message_valid <= request_sync ^ request_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (request_sync[c] != request_last[c]) begin
+        message[c] <= message_data[c];
+      end
+    end
+  end
+
+  logic         start_sync;
+  logic         start_last;
+  logic         start_valid;
+  logic [103:0] start_message;
+
+  synchronizer #(.WIDTH(1), .STAGES(2)) u_start_sync (
+    .clk (clk),
+    .d   (start_request),
+    .q   (start_sync)
+  );
+
+  always_ff @(posedge clk) begin
+    start_last <= start_sync;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || packet_in_reset) begin
+      start_valid <= 1'b0;
+    end else begin
+      start_valid <= start_sync ^ start_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_sync != start_last) begin
+      start_message <= start_data;
+    end
+  end
+
+  // message fields
+  logic [7:0]       message_epoch;
+  logic [7:0][1:0]  message_kind;
+  logic [7:0][39:0] message_first;
+  logic [7:0][8:0]  message_length;
+  logic [7:0][39:0] message_newest;
+
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      message_epoch[c] = message[c][91];
+      message_kind[c] = message[c][90:89];
+      message_first[c] = message[c][88:49];
+      message_length[c] = message[c][48:40];
+      message_newest[c] = message[c][39:0];
+    end
+  end
+
+  // timeline
+  logic        epoch;
+  logic        waiting;
+  logic        running;
+  logic        armed;
+  logic [2:0]  delay;
+  logic [2:0]  slot;
+  logic [39:0] position;
+  logic        first_pending;
+  logic [31:0] start_seconds;
+  logic [31:0] start_count;
+
+  logic        start_epoch;
+  logic [2:0]  start_channel;
+  logic [39:0] start_first;
+  logic [31:0] start_message_seconds;
+  logic [27:0] start_message_count;
+  logic        start_take;
+
+  assign start_epoch = start_message[103];
+  assign start_channel = start_message[102:100];
+  assign start_first = start_message[99:60];
+  assign start_message_seconds = start_message[59:28];
+  assign start_message_count = start_message[27:0];
+  assign start_take = reset_n & start_valid & waiting & enable & (start_epoch == epoch);
+
+  // the frame end and the next position are prepared a cycle ahead
+  logic        frame_end;
+  logic [39:0] position_plus;
+  logic [39:0] position_next;
+
+  always_comb begin
+    position_next = position;
+    if (reset_n && running && frame_end) begin
+      position_next = position_plus;
+    end
+    if (start_take) begin
+      position_next = start_first;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      epoch <= 1'b0;
+      waiting <= 1'b0;
+      running <= 1'b0;
+      armed <= 1'b0;
+      delay <= '0;
+      slot <= '0;
+      frame_end <= 1'b0;
+      first_pending <= 1'b0;
+      start_seconds <= '0;
+      start_count <= '0;
+      enable_q <= 1'b0;
+      start_margin <= '0;
+    end else begin
+      enable_q <= enable;
+      start_margin <= config_core.start_margin;
+      frame_end <= running & (slot == 3'd6);
+      if (running) begin
+        slot <= slot + 3'd1;
+        if (slot == 3'd7) begin
+          first_pending <= 1'b0;
+        end
+      end
+      if (armed) begin
+        if (delay == '0) begin
+          armed <= 1'b0;
+          running <= 1'b1;
+          slot <= '0;
+          first_pending <= 1'b1;
+        end else begin
+          delay <= delay - 3'd1;
+        end
+      end
+
+      // the first frame is placed so that the start channel reads the preset
+      // one cycle after the start arrives, whatever its slot
+      if (start_take) begin
+        delay <= 3'd0 - start_channel;
+        start_seconds <= start_message_seconds;
+        start_count <= 32'(start_message_count);
+        armed <= 1'b1;
+        waiting <= 1'b0;
+      end
+      if (rise) begin
+        epoch <= ~epoch;
+        waiting <= 1'b1;
+      end
+      if (!enable) begin
+        waiting <= 1'b0;
+        running <= 1'b0;
+        armed <= 1'b0;
+        slot <= '0;
+        first_pending <= 1'b0;
+      end
+    end
+  end
+
+  // the position keeps its value through a core reset, so that the ingress
+  // never sees a position of zero while it still sees the timeline running
+  always_ff @(posedge clk) begin
+    position <= position_next;
+    position_plus <= position_next + 40'd1;
+    position_gray <= position_next ^ (position_next >> 1);
+  end
+
+  assign timeline_running = running;
+  assign timeline_waiting = waiting;
+  assign timeline_epoch = epoch;
+
+  // channel segments
+  logic [7:0]                        seg_open;
+  logic [7:0][39:0]                  seg_start;
+  logic [7:0][39:0]                  newest;
+  logic [7:0][HOLE_SLOTS-1:0]        hole_valid;
+  logic [7:0][HOLE_SLOTS-1:0][39:0]  hole_low;
+  logic [7:0][HOLE_SLOTS-1:0][8:0]   hole_length;
+  logic [7:0]                        changed;
+
+  logic [7:0]                 apply;
+  logic [7:0]                 restart;
+  logic [7:0]                 allocate;
+  logic [7:0][HOLE_SLOTS-1:0] allocate_slot;
+  logic [7:0][HOLE_SLOTS-1:0] retire;
+
+  logic [2:0]  f3_channel;
+  logic        f3_valid;
+  logic [HOLE_SLOTS-1:0] f3_passed;
+
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      apply[c] = message_valid[c] & (message_epoch[c] == epoch) & enable;
+      allocate[c] = 1'b0;
+      allocate_slot[c] = '0;
+      for (int k = HOLE_SLOTS - 1; k >= 0; k--) begin
+        if (!hole_valid[c][k]) begin
+          allocate_slot[c] = '0;
+          allocate_slot[c][k] = 1'b1;
+        end
+      end
+      if (apply[c] && seg_open[c] && message_kind[c] == KIND_GAP) begin
+        allocate[c] = ~&hole_valid[c];
+      end
+      restart[c] = apply[c] & seg_open[c] & (message_kind[c] == KIND_GAP) & (&hole_valid[c]);
+      retire[c] = (f3_valid && f3_channel == 3'(c) && !changed[c]) ? f3_passed : '0;
+    end
+  end
+
+  logic f1_take;
+
+  assign f1_take = running;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      seg_open <= '0;
+      seg_start <= '0;
+      newest <= '0;
+      hole_valid <= '0;
+      hole_low <= '0;
+      hole_length <= '0;
+      changed <= '0;
+    end else begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        hole_valid[c] <= hole_valid[c] & ~retire[c];
+        if (f1_take && slot == 3'(c)) begin
+          changed[c] <= 1'b0;
+        end
+        if (apply[c] && message_kind[c] == KIND_OPEN) begin
+          seg_open[c] <= 1'b1;
+          seg_start[c] <= message_first[c];
+          newest[c] <= message_newest[c];
+          hole_valid[c] <= '0;
+          changed[c] <= 1'b1;
+        end else if (apply[c] && seg_open[c]) begin
+          newest[c] <= message_newest[c];
+          if (allocate[c]) begin
+            hole_valid[c] <= (hole_valid[c] & ~retire[c]) | allocate_slot[c];
+            for (int k = 0; k < HOLE_SLOTS; k++) begin
+              if (allocate_slot[c][k]) begin
+                hole_low[c][k] <= message_first[c] - 40'(message_length[c]);
+                hole_length[c][k] <= message_length[c];
+              end
+            end
+          end
+          if (restart[c]) begin
+            seg_start[c] <= message_first[c];
+            hole_valid[c] <= '0;
+            changed[c] <= 1'b1;
+          end
+        end
+      end
+      if (rise || packet_in_reset) begin
+        seg_open <= '0;
+      end
+    end
+  end
+
+  // read request to the buffer
+  assign buffer_read = running;
+  assign buffer_channel = slot;
+  assign buffer_index = position[8:0];
+
+  // zero-fill decision, aligned with the buffer's read pipeline
+  logic        f1_valid;
+  logic [2:0]  f1_channel;
+  logic [39:0] f1_position;
+  logic        f1_first;
+  logic        f1_enabled;
+  logic        f1_open;
+  logic [39:0] f1_start;
+  logic [39:0] f1_newest;
+  logic [HOLE_SLOTS-1:0]       f1_hole_valid;
+  logic [HOLE_SLOTS-1:0][39:0] f1_hole_low;
+  logic [HOLE_SLOTS-1:0][8:0]  f1_hole_length;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      f1_valid <= 1'b0;
+    end else begin
+      f1_valid <= f1_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (f1_take) begin
+      f1_channel <= slot;
+      f1_position <= position;
+      f1_first <= first_pending & (slot == 3'd0);
+      f1_enabled <= config_core.channel_enable[slot];
+      f1_open <= seg_open[slot];
+      f1_start <= seg_start[slot];
+      f1_newest <= newest[slot];
+      f1_hole_valid <= hole_valid[slot];
+      f1_hole_low <= hole_low[slot];
+      f1_hole_length <= hole_length[slot];
+    end
+  end
+
+  logic [39:0] start_distance;
+  logic [39:0] newest_distance;
+  logic [HOLE_SLOTS-1:0][39:0] hole_distance;
+
+  always_comb begin
+    start_distance = f1_position - f1_start;
+    newest_distance = f1_newest - f1_position;
+    for (int k = 0; k < HOLE_SLOTS; k++) begin
+      hole_distance[k] = f1_position - f1_hole_low[k];
+    end
+  end
+
+  logic        f2_valid;
+  logic [2:0]  f2_channel;
+  logic        f2_first;
+  logic        f2_enabled;
+  logic        f2_open;
+  logic        f2_after_start;
+  logic        f2_before_newest;
+  logic        f2_newest_high;
+  logic [8:0]  f2_newest_low;
+  logic [HOLE_SLOTS-1:0]      f2_hole_valid;
+  logic [HOLE_SLOTS-1:0]      f2_hole_ahead;
+  logic [HOLE_SLOTS-1:0]      f2_hole_far;
+  logic [HOLE_SLOTS-1:0][8:0] f2_hole_distance;
+  logic [HOLE_SLOTS-1:0][8:0] f2_hole_length;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      f2_valid <= 1'b0;
+    end else begin
+      f2_valid <= f1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (f1_valid) begin
+      f2_channel <= f1_channel;
+      f2_first <= f1_first;
+      f2_enabled <= f1_enabled;
+      f2_open <= f1_open;
+      f2_after_start <= ~start_distance[39];
+      f2_before_newest <= ~newest_distance[39];
+      f2_newest_high <= |newest_distance[38:9];
+      f2_newest_low <= newest_distance[8:0];
+      f2_hole_valid <= f1_hole_valid;
+      f2_hole_length <= f1_hole_length;
+      for (int k = 0; k < HOLE_SLOTS; k++) begin
+        f2_hole_ahead[k] <= hole_distance[k][39];
+        f2_hole_far[k] <= |hole_distance[k][38:9];
+        f2_hole_distance[k] <= hole_distance[k][8:0];
+      end
+    end
+  end
+
+  logic                  within_window;
+  logic [HOLE_SLOTS-1:0] in_hole;
+  logic [HOLE_SLOTS-1:0] passed;
+
+  always_comb begin
+    within_window = ~f2_before_newest | (~f2_newest_high & (f2_newest_low <= 9'(WINDOW_AHEAD)));
+    for (int k = 0; k < HOLE_SLOTS; k++) begin
+      in_hole[k] = f2_hole_valid[k] & ~f2_hole_ahead[k] & ~f2_hole_far[k] & (f2_hole_distance[k] < f2_hole_length[k]);
+      passed[k] = f2_hole_valid[k] & ~f2_hole_ahead[k] & (f2_hole_far[k] | (f2_hole_distance[k] >= f2_hole_length[k]));
+    end
+  end
+
+  logic f3_readable;
+  logic f3_first;
+  logic f3_enabled;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      f3_valid <= 1'b0;
+    end else begin
+      f3_valid <= f2_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (f2_valid) begin
+      f3_channel <= f2_channel;
+      f3_readable <= f2_enabled & f2_open & f2_after_start & f2_before_newest & within_window & ~|in_hole;
+      f3_passed <= passed;
+      f3_first <= f2_first;
+      f3_enabled <= f2_enabled;
+    end
+  end
+
+  logic       f4_valid;
+  logic [2:0] f4_channel;
+  logic       f4_filled;
+  logic       f4_first;
+  logic       f4_enabled;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      f4_valid <= 1'b0;
+    end else begin
+      f4_valid <= f3_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (f3_valid) begin
+      f4_channel <= f3_channel;
+      f4_filled <= ~f3_readable;
+      f4_first <= f3_first;
+      f4_enabled <= f3_enabled;
+    end
+  end
+
+  // output with zero fill
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      read_valid <= 1'b0;
+      read_channel <= '0;
+      read_sample <= '0;
+      read_filled <= 1'b0;
+      read_first <= 1'b0;
+      timeline_seconds <= '0;
+      timeline_count <= '0;
+    end else begin
+      read_valid <= f4_valid;
+      if (f4_valid) begin
+        read_channel <= f4_channel;
+        read_sample <= f4_filled ? '0 : buffer_sample;
+        read_filled <= f4_filled;
+        read_first <= f4_first;
+        if (f4_first) begin
+          timeline_seconds <= start_seconds;
+          timeline_count <= start_count;
+        end
+      end else begin
+        read_first <= 1'b0;
+      end
+    end
+  end
+
+  // counters
+  logic [15:0]      starts_count;
+  logic [7:0][15:0] filled_count;
+  logic [7:0][15:0] holes_count;
+  logic [7:0][15:0] restarts_count;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || rise) begin
+      starts_count <= '0;
+      filled_count <= '0;
+      holes_count <= '0;
+      restarts_count <= '0;
+    end else begin
+      if (start_take && starts_count != '1) begin
+        starts_count <= starts_count + 16'd1;
+      end
+      if (f4_valid && f4_filled && f4_enabled && filled_count[f4_channel] != '1) begin
+        filled_count[f4_channel] <= filled_count[f4_channel] + 16'd1;
+      end
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (allocate[c] && holes_count[c] != '1) begin
+          holes_count[c] <= holes_count[c] + 16'd1;
+        end
+        if ((restart[c] || (apply[c] && message_kind[c] == KIND_OPEN && seg_open[c]))
+            && restarts_count[c] != '1) begin
+          restarts_count[c] <= restarts_count[c] + 16'd1;
+        end
+      end
+    end
+  end
+
+  assign status_core.timeline_running = running;
+  assign status_core.timeline_starts = starts_count;
+  assign status_core.zero_filled = filled_count;
+  assign status_core.holes = holes_count;
+  assign status_core.segment_restarts = restarts_count;
+
+endmodule
