@@ -23,21 +23,17 @@ module align_buffer (
   logic [CHANNELS-1:0][1:0][63:0] bank_write_data;
   logic [CHANNELS-1:0][1:0][63:0] bank_write_mask;
 
-  always_ff @(posedge clk_pkt) begin
-    for (int c = 0; c < CHANNELS; c++) begin
-      for (int b = 0; b < 2; b++) begin
+  for (genvar c = 0; c < CHANNELS; c++) begin : write_channels
+    for (genvar b = 0; b < 2; b++) begin : banks
+      always_ff @(posedge clk_pkt) begin
         if (!packet_reset_n) begin
           bank_write[c][b] <= 1'b0;
         end else begin
           bank_write[c][b] <= write_enable[b] & (write_channel == 3'(c));
         end
       end
-    end
-  end
 
-  always_ff @(posedge clk_pkt) begin
-    for (int c = 0; c < CHANNELS; c++) begin
-      for (int b = 0; b < 2; b++) begin
+      always_ff @(posedge clk_pkt) begin
         if (write_enable[b] && write_channel == 3'(c)) begin
           bank_write_address[c][b] <= write_address[b];
           bank_write_data[c][b] <= {write_sample[b], write_sample[b]};
@@ -53,10 +49,11 @@ module align_buffer (
   logic [CHANNELS-1:0]            read_taken;
   logic [CHANNELS-1:0]            read_bank;
   logic [CHANNELS-1:0]            read_half;
+  logic [CHANNELS-1:0]            bank_read_half;
   logic [CHANNELS-1:0][1:0][63:0] bank_read_data;
 
-  always_ff @(posedge clk_core) begin
-    for (int c = 0; c < CHANNELS; c++) begin
+  for (genvar c = 0; c < CHANNELS; c++) begin : read_channels
+    always_ff @(posedge clk_core) begin
       if (!core_reset_n) begin
         bank_read[c] <= '0;
       end else begin
@@ -64,12 +61,8 @@ module align_buffer (
         bank_read[c][1] <= buffer_read & (buffer_channel == 3'(c)) & buffer_index[0];
       end
     end
-  end
 
-  logic [CHANNELS-1:0] bank_read_half;
-
-  always_ff @(posedge clk_core) begin
-    for (int c = 0; c < CHANNELS; c++) begin
+    always_ff @(posedge clk_core) begin
       if (buffer_read && buffer_channel == 3'(c)) begin
         bank_read_address[c] <= buffer_index[8:2];
         bank_read_half[c] <= buffer_index[1];
@@ -273,16 +266,14 @@ module align_buffer (
   logic [CHANNELS-1:0][31:0] picked;
   logic [2:0]                channel_delayed [3];
 
-  always_ff @(posedge clk_core) begin
-    for (int c = 0; c < CHANNELS; c++) begin
+  for (genvar c = 0; c < CHANNELS; c++) begin : pick_channels
+    always_ff @(posedge clk_core) begin
       read_taken[c] <= |bank_read[c];
       read_bank[c] <= bank_read[c][1];
       read_half[c] <= bank_read_half[c];
     end
-  end
 
-  always_ff @(posedge clk_core) begin
-    for (int c = 0; c < CHANNELS; c++) begin
+    always_ff @(posedge clk_core) begin
       if (read_taken[c]) begin
         case ({read_bank[c], read_half[c]})
           2'b00: picked[c] <= bank_read_data[c][0][31:0];

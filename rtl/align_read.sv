@@ -118,14 +118,12 @@ module align_read
   logic [7:0][8:0]  message_length;
   logic [7:0][39:0] message_newest;
 
-  always_comb begin
-    for (int c = 0; c < CHANNELS; c++) begin
-      message_epoch[c] = message[c][91];
-      message_kind[c] = message[c][90:89];
-      message_first[c] = message[c][88:49];
-      message_length[c] = message[c][48:40];
-      message_newest[c] = message[c][39:0];
-    end
+  for (genvar c = 0; c < CHANNELS; c++) begin : message_fields
+    assign message_epoch[c] = message[c][91];
+    assign message_kind[c] = message[c][90:89];
+    assign message_first[c] = message[c][88:49];
+    assign message_length[c] = message[c][48:40];
+    assign message_newest[c] = message[c][39:0];
   end
 
   // timeline
@@ -258,40 +256,41 @@ module align_read
   logic        f3_valid;
   logic [HOLE_SLOTS-1:0] f3_passed;
 
-  always_comb begin
-    for (int c = 0; c < CHANNELS; c++) begin
-      apply[c] = message_valid[c] & (message_epoch[c] == epoch) & enable;
-      allocate[c] = 1'b0;
-      allocate_slot[c] = '0;
+  for (genvar c = 0; c < CHANNELS; c++) begin : segment_control
+    logic [HOLE_SLOTS-1:0] free_slot;
+
+    always_comb begin
+      free_slot = '0;
       for (int k = HOLE_SLOTS - 1; k >= 0; k--) begin
         if (!hole_valid[c][k]) begin
-          allocate_slot[c] = '0;
-          allocate_slot[c][k] = 1'b1;
+          free_slot = '0;
+          free_slot[k] = 1'b1;
         end
       end
-      if (apply[c] && seg_open[c] && message_kind[c] == KIND_GAP) begin
-        allocate[c] = ~&hole_valid[c];
-      end
-      restart[c] = apply[c] & seg_open[c] & (message_kind[c] == KIND_GAP) & (&hole_valid[c]);
-      retire[c] = (f3_valid && f3_channel == 3'(c) && !changed[c]) ? f3_passed : '0;
     end
+
+    assign apply[c] = message_valid[c] & (message_epoch[c] == epoch) & enable;
+    assign allocate_slot[c] = free_slot;
+    assign allocate[c] = apply[c] & seg_open[c] & (message_kind[c] == KIND_GAP) & ~&hole_valid[c];
+    assign restart[c] = apply[c] & seg_open[c] & (message_kind[c] == KIND_GAP) & (&hole_valid[c]);
+    assign retire[c] = (f3_valid && f3_channel == 3'(c) && !changed[c]) ? f3_passed : '0;
   end
 
   logic f1_take;
 
   assign f1_take = running;
 
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      seg_open <= '0;
-      seg_start <= '0;
-      newest <= '0;
-      hole_valid <= '0;
-      hole_low <= '0;
-      hole_length <= '0;
-      changed <= '0;
-    end else begin
-      for (int c = 0; c < CHANNELS; c++) begin
+  for (genvar c = 0; c < CHANNELS; c++) begin : segments
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        seg_open[c] <= 1'b0;
+        seg_start[c] <= '0;
+        newest[c] <= '0;
+        hole_valid[c] <= '0;
+        hole_low[c] <= '0;
+        hole_length[c] <= '0;
+        changed[c] <= 1'b0;
+      end else begin
         hole_valid[c] <= hole_valid[c] & ~retire[c];
         if (f1_take && slot == 3'(c)) begin
           changed[c] <= 1'b0;
@@ -319,9 +318,9 @@ module align_read
             changed[c] <= 1'b1;
           end
         end
-      end
-      if (rise || packet_in_reset) begin
-        seg_open <= '0;
+        if (rise || packet_in_reset) begin
+          seg_open[c] <= 1'b0;
+        end
       end
     end
   end
@@ -343,6 +342,9 @@ module align_read
   logic [HOLE_SLOTS-1:0]       f1_hole_valid;
   logic [HOLE_SLOTS-1:0][39:0] f1_hole_low;
   logic [HOLE_SLOTS-1:0][8:0]  f1_hole_length;
+  logic [7:0]                  channel_enable;
+
+  assign channel_enable = config_core.channel_enable;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -357,7 +359,7 @@ module align_read
       f1_channel <= slot;
       f1_position <= position;
       f1_first <= first_pending & (slot == 3'd0);
-      f1_enabled <= config_core.channel_enable[slot];
+      f1_enabled <= channel_enable[slot];
       f1_open <= seg_open[slot];
       f1_start <= seg_start[slot];
       f1_newest <= newest[slot];
@@ -414,7 +416,12 @@ module align_read
       f2_newest_low <= newest_distance[8:0];
       f2_hole_valid <= f1_hole_valid;
       f2_hole_length <= f1_hole_length;
-      for (int k = 0; k < HOLE_SLOTS; k++) begin
+    end
+  end
+
+  for (genvar k = 0; k < HOLE_SLOTS; k++) begin : hole_distances
+    always_ff @(posedge clk) begin
+      if (f1_valid) begin
         f2_hole_ahead[k] <= hole_distance[k][39];
         f2_hole_far[k] <= |hole_distance[k][38:9];
         f2_hole_distance[k] <= hole_distance[k][8:0];

@@ -166,10 +166,8 @@ module ingress
   logic       in_packet;
   logic [7:0] match;
 
-  always_comb begin
-    for (int c = 0; c < CHANNELS; c++) begin
-      match[c] = config_packet.channel_enable[c] & (s0_user[31:0] == config_packet.stream_id[c]);
-    end
+  for (genvar c = 0; c < CHANNELS; c++) begin : stream_match
+    assign match[c] = config_packet.channel_enable[c] & (s0_user[31:0] == config_packet.stream_id[c]);
   end
 
   logic        s1_valid;
@@ -446,23 +444,19 @@ module ingress
   logic [7:0]  lag_ready;
   logic [23:0] lag_difference [CHANNELS];
 
-  always_comb begin
-    for (int c = 0; c < CHANNELS; c++) begin
-      lag_difference[c] = s4_lag - header_lag[c];
-      slower[c] = lag_difference[c][23];
-      lag_ready[c] = (c == int'(s4_channel)) | ~config_packet.channel_enable[c] | (header_valid[c] & ~slower[c]);
-    end
+  for (genvar c = 0; c < CHANNELS; c++) begin : start_checks
+    assign lag_difference[c] = s4_lag - header_lag[c];
+    assign slower[c] = lag_difference[c][23];
+    assign lag_ready[c] = (c == int'(s4_channel)) | ~config_packet.channel_enable[c] | (header_valid[c] & ~slower[c]);
+    assign other_distance[c] = newest[c] - s4_index;
+    assign other_ready[c] = (c == int'(s4_channel)) | ~config_packet.channel_enable[c]
+                            | (~needs_open[c] & ~other_distance[c][39]);
   end
 
   assign margin_floor = (margin_sync == '0) ? 4'd1 : margin_sync;
   assign margin_first = margin_floor - 4'(s4_channel != 3'd0);
 
   always_comb begin
-    for (int c = 0; c < CHANNELS; c++) begin
-      other_distance[c] = newest[c] - s4_index;
-      other_ready[c] = (c == int'(s4_channel)) | ~config_packet.channel_enable[c]
-                       | (~needs_open[c] & ~other_distance[c][39]);
-    end
     preset = s4_index - 40'(margin_first);
     preset_distance = preset - latest_first;
     start_ready = s4_header & ~opening & (&other_ready) & (&lag_ready) & latest_valid & ~preset_distance[39]
@@ -628,7 +622,12 @@ module ingress
   always_ff @(posedge clk) begin
     if (s6_valid) begin
       write_channel <= s6_channel;
-      for (int b = 0; b < 2; b++) begin
+    end
+  end
+
+  for (genvar b = 0; b < 2; b++) begin : write_banks
+    always_ff @(posedge clk) begin
+      if (s6_valid) begin
         write_address[b] <= bank_index[b][8:2];
         write_half[b] <= bank_index[b][1];
         write_sample[b] <= bank_sample[b];
@@ -735,25 +734,41 @@ module ingress
   end
 
   // counters
+  logic [15:0]      discarded_count;
+  logic [15:0]      unknown_count;
+  logic [7:0][15:0] late_count;
+  logic [7:0][15:0] early_count;
+  logic [7:0][15:0] dropped_count;
+
   always_ff @(posedge clk) begin
     if (!reset_n || clear) begin
-      status_packet <= '0;
+      discarded_count <= '0;
+      unknown_count <= '0;
+      late_count <= '0;
+      early_count <= '0;
+      dropped_count <= '0;
     end else begin
-      if (s0_valid && discarding && status_packet.discarded_after_reset != '1) begin
-        status_packet.discarded_after_reset <= status_packet.discarded_after_reset + 16'd1;
+      if (s0_valid && discarding && discarded_count != '1) begin
+        discarded_count <= discarded_count + 16'd1;
       end
-      if (s1_valid && s1_header && !match_known && status_packet.unknown_stream != '1) begin
-        status_packet.unknown_stream <= status_packet.unknown_stream + 16'd1;
+      if (s1_valid && s1_header && !match_known && unknown_count != '1) begin
+        unknown_count <= unknown_count + 16'd1;
       end
       if (s6_valid) begin
-        status_packet.late[s6_channel] <= saturate(status_packet.late[s6_channel], late_step);
-        status_packet.early[s6_channel] <= saturate(status_packet.early[s6_channel], early_step);
-        if (s6_header && s6_drop && status_packet.dropped_packets[s6_channel] != '1) begin
-          status_packet.dropped_packets[s6_channel] <= status_packet.dropped_packets[s6_channel] + 16'd1;
+        late_count[s6_channel] <= saturate(late_count[s6_channel], late_step);
+        early_count[s6_channel] <= saturate(early_count[s6_channel], early_step);
+        if (s6_header && s6_drop && dropped_count[s6_channel] != '1) begin
+          dropped_count[s6_channel] <= dropped_count[s6_channel] + 16'd1;
         end
       end
     end
   end
+
+  assign status_packet.unknown_stream = unknown_count;
+  assign status_packet.discarded_after_reset = discarded_count;
+  assign status_packet.late = late_count;
+  assign status_packet.early = early_count;
+  assign status_packet.dropped_packets = dropped_count;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
