@@ -347,11 +347,15 @@ module recombiner
   );
 
   // egress
+  logic timeline_start;
+
+  assign timeline_start = corrected_valid & corrected_first;
+
   egress u_egress (
     .clk              (core_clk),
     .reset_n          (core_reset_n),
     .config_core      (config_core),
-    .timeline_start   (read_first),
+    .timeline_start   (timeline_start),
     .timeline_seconds (timeline_seconds),
     .timeline_count   (timeline_count),
     .wideband_valid   (wideband_valid),
