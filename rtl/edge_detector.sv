@@ -74,10 +74,13 @@ module edge_detector
   // corrected samples of the last two frames, reduced to 10 bits
   entry_t incoming;
   entry_t recent [1:16];
+  logic [7:0] channel_enable;
 
+  // copied out of the struct because Icarus refuses a variable index into a struct member
+  assign channel_enable = config_core.channel_enable;
   assign incoming.real_part = corrected_sample.i[15:6];
   assign incoming.imaginary_part = corrected_sample.q[15:6];
-  assign incoming.usable = corrected_valid && !corrected_filled && config_core.channel_enable[corrected_channel];
+  assign incoming.usable = corrected_valid && !corrected_filled && channel_enable[corrected_channel];
   assign incoming.frame_phase = corrected_frame_phase;
 
   always_ff @(posedge clk) begin

@@ -35,15 +35,6 @@ module farrow
   output logic [7:0][15:0] delay_readback
 );
 
-  typedef struct packed {
-    logic       valid;
-    logic [2:0] channel;
-    logic       first;
-    logic       fresh;
-    logic       epoch;
-    logic [1:0] frame_phase;
-  } tag_t;
-
   // frame count since the timeline start, and the absolute sample index modulo 4
   logic [2:0] frame_count;
   logic [1:0] frame_phase;
@@ -79,23 +70,38 @@ module farrow
   end
 
   // tag pipeline
-  tag_t       tag [1:11];
+  logic       tag_valid [1:11];
+  logic [2:0] tag_channel [1:11];
+  logic       tag_first [1:11];
+  logic       tag_fresh [1:11];
+  logic       tag_epoch [1:11];
+  logic [1:0] tag_frame_phase [1:11];
   logic [2:0] depth [1:3];
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       for (int n = 1; n <= 11; n++) begin
-        tag[n] <= '0;
+        tag_valid[n] <= 1'b0;
+        tag_channel[n] <= '0;
+        tag_first[n] <= 1'b0;
+        tag_fresh[n] <= 1'b0;
+        tag_epoch[n] <= 1'b0;
+        tag_frame_phase[n] <= '0;
       end
     end else begin
-      tag[1].valid <= read_valid;
-      tag[1].channel <= read_channel;
-      tag[1].first <= read_first;
-      tag[1].fresh <= read_valid && incoming_count == '0;
-      tag[1].epoch <= incoming_epoch;
-      tag[1].frame_phase <= incoming_phase;
+      tag_valid[1] <= read_valid;
+      tag_channel[1] <= read_channel;
+      tag_first[1] <= read_first;
+      tag_fresh[1] <= read_valid && incoming_count == '0;
+      tag_epoch[1] <= incoming_epoch;
+      tag_frame_phase[1] <= incoming_phase;
       for (int n = 2; n <= 11; n++) begin
-        tag[n] <= tag[n-1];
+        tag_valid[n] <= tag_valid[n-1];
+        tag_channel[n] <= tag_channel[n-1];
+        tag_first[n] <= tag_first[n-1];
+        tag_fresh[n] <= tag_fresh[n-1];
+        tag_epoch[n] <= tag_epoch[n-1];
+        tag_frame_phase[n] <= tag_frame_phase[n-1];
       end
     end
   end
@@ -124,12 +130,12 @@ module farrow
   logic signed [31:0] delay_next;
   logic               step_accepted;
 
-  assign step_accepted = delay_step_valid && delay_step_epoch == tag[1].epoch;
+  assign step_accepted = delay_step_valid && delay_step_epoch == tag_epoch[1];
   assign delay_sum = delay_accumulator[7] + delay_step;
 
   always_comb begin
     delay_next = delay_accumulator[7];
-    if (tag[1].fresh || !config_core.delay_loop) begin
+    if (tag_fresh[1] || !config_core.delay_loop) begin
       delay_next = '0;
     end else if (step_accepted) begin
       if (delay_sum > 33'sh0_7FFF_FFFF) begin
@@ -144,8 +150,8 @@ module farrow
 
   // a step lands on its own channel only if the delay loop is exactly four samples long
   always_ff @(posedge clk) begin
-    if (reset_n && tag[1].valid && step_accepted) begin
-      assert (delay_step_channel == tag[1].channel);
+    if (reset_n && tag_valid[1] && step_accepted) begin
+      assert (delay_step_channel == tag_channel[1]);
     end
   end
 
@@ -156,18 +162,21 @@ module farrow
     end
   end
 
-  assign slot_valid = tag[2].valid;
-  assign slot_channel = tag[2].channel;
-  assign slot_fresh = tag[2].fresh;
-  assign slot_epoch = tag[2].epoch;
+  assign slot_valid = tag_valid[2];
+  assign slot_channel = tag_channel[2];
+  assign slot_fresh = tag_fresh[2];
+  assign slot_epoch = tag_epoch[2];
 
   // delay word, saturated to [1, 4) samples
   logic signed [17:0] nominal_wide;
   logic signed [17:0] delay_raw;
   logic [15:0]        delay_word;
   logic               delay_clipped;
+  logic [7:0][15:0]   delay_nominal;
 
-  assign nominal_wide = {2'b00, config_core.delay_nominal[tag[2].channel]};
+  // copied out of the struct because Icarus refuses a variable index into a struct member
+  assign delay_nominal = config_core.delay_nominal;
+  assign nominal_wide = {2'b00, delay_nominal[tag_channel[2]]};
   assign delay_raw = nominal_wide + (delay_accumulator[0] >>> 16);
 
   always_ff @(posedge clk) begin
@@ -195,11 +204,11 @@ module farrow
       enable_previous <= config_core.enable;
       if (config_core.enable && !enable_previous) begin
         delay_saturated <= '0;
-      end else if (tag[3].valid && delay_clipped) begin
-        delay_saturated[tag[3].channel] <= 1'b1;
+      end else if (tag_valid[3] && delay_clipped) begin
+        delay_saturated[tag_channel[3]] <= 1'b1;
       end
-      if (tag[3].valid) begin
-        delay_readback[tag[3].channel] <= delay_word;
+      if (tag_valid[3]) begin
+        delay_readback[tag_channel[3]] <= delay_word;
       end
     end
   end
@@ -365,12 +374,12 @@ module farrow
     end
   end
 
-  assign delayed_valid = tag[11].valid;
-  assign delayed_channel = tag[11].channel;
-  assign delayed_first = tag[11].first;
-  assign delayed_fresh = tag[11].fresh;
-  assign delayed_epoch = tag[11].epoch;
-  assign delayed_frame_phase = tag[11].frame_phase;
+  assign delayed_valid = tag_valid[11];
+  assign delayed_channel = tag_channel[11];
+  assign delayed_first = tag_first[11];
+  assign delayed_fresh = tag_fresh[11];
+  assign delayed_epoch = tag_epoch[11];
+  assign delayed_frame_phase = tag_frame_phase[11];
   assign delayed_filled = window_filled[11];
   assign delayed_sample.i = result[0];
   assign delayed_sample.q = result[1];

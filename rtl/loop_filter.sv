@@ -24,27 +24,32 @@ module loop_filter
   output logic signed [31:0] delay_step
 );
 
-  typedef struct packed {
-    logic       valid;
-    logic [2:0] channel;
-    logic       fresh;
-    logic       epoch;
-    logic       steer;
-  } tag_t;
-
-  tag_t tag [1:2];
+  logic       tag_valid [1:2];
+  logic [2:0] tag_channel [1:2];
+  logic       tag_fresh [1:2];
+  logic       tag_epoch [1:2];
+  logic       tag_steer [1:2];
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      tag[1] <= '0;
-      tag[2] <= '0;
+      for (int n = 1; n <= 2; n++) begin
+        tag_valid[n] <= 1'b0;
+        tag_channel[n] <= '0;
+        tag_fresh[n] <= 1'b0;
+        tag_epoch[n] <= 1'b0;
+        tag_steer[n] <= 1'b0;
+      end
     end else begin
-      tag[1].valid <= error_valid;
-      tag[1].channel <= error_channel;
-      tag[1].fresh <= error_fresh;
-      tag[1].epoch <= error_epoch;
-      tag[1].steer <= error_steer;
-      tag[2] <= tag[1];
+      tag_valid[1] <= error_valid;
+      tag_channel[1] <= error_channel;
+      tag_fresh[1] <= error_fresh;
+      tag_epoch[1] <= error_epoch;
+      tag_steer[1] <= error_steer;
+      tag_valid[2] <= tag_valid[1];
+      tag_channel[2] <= tag_channel[1];
+      tag_fresh[2] <= tag_fresh[1];
+      tag_epoch[2] <= tag_epoch[1];
+      tag_steer[2] <= tag_steer[1];
     end
   end
 
@@ -102,12 +107,12 @@ module loop_filter
 
   assign phase_active = config_core.phase_loop && config_core.nco_enable;
   assign delay_active = config_core.delay_loop;
-  assign update = tag[2].steer && !tag[2].fresh;
+  assign update = tag_steer[2] && !tag_fresh[2];
   assign delay_integrator_sum = delay_integrator[7] + delay_integral_term;
 
   always_comb begin
     phase_integrator_next = phase_integrator[7];
-    if (tag[2].fresh || !phase_active) begin
+    if (tag_fresh[2] || !phase_active) begin
       phase_integrator_next = '0;
     end else if (update) begin
       phase_integrator_next = phase_integrator[7] + phase_integral_term;
@@ -116,7 +121,7 @@ module loop_filter
 
   always_comb begin
     delay_integrator_next = delay_integrator[7];
-    if (tag[2].fresh || !delay_active) begin
+    if (tag_fresh[2] || !delay_active) begin
       delay_integrator_next = '0;
     end else if (update) begin
       if (delay_integrator_sum > 33'sh0_7FFF_FFFF) begin
@@ -146,8 +151,8 @@ module loop_filter
       phase_step_epoch <= 1'b0;
     end else begin
       phase_step_valid <= update && phase_active;
-      phase_step_channel <= tag[2].channel;
-      phase_step_epoch <= tag[2].epoch;
+      phase_step_channel <= tag_channel[2];
+      phase_step_epoch <= tag_epoch[2];
     end
   end
 
@@ -190,8 +195,8 @@ module loop_filter
       end
     end else begin
       delay_valid[1] <= update && delay_active;
-      delay_channel[1] <= tag[2].channel;
-      delay_epoch[1] <= tag[2].epoch;
+      delay_channel[1] <= tag_channel[2];
+      delay_epoch[1] <= tag_epoch[2];
       for (int n = 2; n <= 8; n++) begin
         delay_valid[n] <= delay_valid[n-1];
         delay_channel[n] <= delay_channel[n-1];

@@ -83,8 +83,11 @@ module nco
   logic [15:0] phase_sum;
   logic [9:0]  phase_index [4:7];
   logic        lookup [4:7];
+  logic [7:0][15:0] phase_offset;
 
-  assign phase_sum = theta[0][31:16] + config_core.phase_offset[theta_channel] + 16'd32;
+  // copied out of the struct because Icarus refuses a variable index into a struct member
+  assign phase_offset = config_core.phase_offset;
+  assign phase_sum = theta[0][31:16] + phase_offset[theta_channel] + 16'd32;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin

@@ -26,33 +26,42 @@ module rotator
   output logic [1:0]         corrected_frame_phase
 );
 
-  typedef struct packed {
-    logic       valid;
-    logic [2:0] channel;
-    logic       first;
-    logic       filled;
-    logic       fresh;
-    logic       epoch;
-    logic [1:0] frame_phase;
-  } tag_t;
-
-  tag_t tag [1:3];
+  logic       tag_valid [1:3];
+  logic [2:0] tag_channel [1:3];
+  logic       tag_first [1:3];
+  logic       tag_filled [1:3];
+  logic       tag_fresh [1:3];
+  logic       tag_epoch [1:3];
+  logic [1:0] tag_frame_phase [1:3];
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       for (int n = 1; n <= 3; n++) begin
-        tag[n] <= '0;
+        tag_valid[n] <= 1'b0;
+        tag_channel[n] <= '0;
+        tag_first[n] <= 1'b0;
+        tag_filled[n] <= 1'b0;
+        tag_fresh[n] <= 1'b0;
+        tag_epoch[n] <= 1'b0;
+        tag_frame_phase[n] <= '0;
       end
     end else begin
-      tag[1].valid <= delayed_valid;
-      tag[1].channel <= delayed_channel;
-      tag[1].first <= delayed_first;
-      tag[1].filled <= delayed_filled;
-      tag[1].fresh <= delayed_fresh;
-      tag[1].epoch <= delayed_epoch;
-      tag[1].frame_phase <= delayed_frame_phase;
-      tag[2] <= tag[1];
-      tag[3] <= tag[2];
+      tag_valid[1] <= delayed_valid;
+      tag_channel[1] <= delayed_channel;
+      tag_first[1] <= delayed_first;
+      tag_filled[1] <= delayed_filled;
+      tag_fresh[1] <= delayed_fresh;
+      tag_epoch[1] <= delayed_epoch;
+      tag_frame_phase[1] <= delayed_frame_phase;
+      for (int n = 2; n <= 3; n++) begin
+        tag_valid[n] <= tag_valid[n-1];
+        tag_channel[n] <= tag_channel[n-1];
+        tag_first[n] <= tag_first[n-1];
+        tag_filled[n] <= tag_filled[n-1];
+        tag_fresh[n] <= tag_fresh[n-1];
+        tag_epoch[n] <= tag_epoch[n-1];
+        tag_frame_phase[n] <= tag_frame_phase[n-1];
+      end
     end
   end
 
@@ -121,12 +130,12 @@ module rotator
     end
   end
 
-  assign corrected_valid = tag[3].valid;
-  assign corrected_channel = tag[3].channel;
-  assign corrected_first = tag[3].first;
-  assign corrected_filled = tag[3].filled;
-  assign corrected_fresh = tag[3].fresh;
-  assign corrected_epoch = tag[3].epoch;
-  assign corrected_frame_phase = tag[3].frame_phase;
+  assign corrected_valid = tag_valid[3];
+  assign corrected_channel = tag_channel[3];
+  assign corrected_first = tag_first[3];
+  assign corrected_filled = tag_filled[3];
+  assign corrected_fresh = tag_fresh[3];
+  assign corrected_epoch = tag_epoch[3];
+  assign corrected_frame_phase = tag_frame_phase[3];
 
 endmodule
