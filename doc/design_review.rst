@@ -20,7 +20,7 @@ shown by its failing case, and each has the test or run that covers it.
      - high
      - R is held until the slowest channel has delivered past the start point, with ``egr_tvalid`` low. The start
        rule was replaced again after S2.
-     - Bench runs ``skew_2us`` and ``skew_full``.
+     - Bench runs ``skew_2us`` and ``skew_3p6us``.
    * - R2
      - The integer part of the loop's delay moved the read address. A step from 2.03 to 1.97 samples skipped one
        sample and interpolated three outputs over an uneven window, nearly full scale wrong at the band edge.
@@ -34,33 +34,33 @@ shown by its failing case, and each has the test or run that covers it.
      - high
      - Skew is defined per sample index, bursts included. The read address is common, and the margin covers only
        the crossings.
-     - Bench run ``skew_full``.
+     - Bench run ``skew_3p6us``.
    * - R4
      - After enable or a core reset the polyphase filter summed seven frames of state never written since, so the
        first 28 outputs were stale, and unknown in four-state simulation.
      - medium
      - A frame count since the timeline start zeroes the terms of older frames.
-     - Four-state run (``make xprop``), and bench runs ``core_reset`` and ``workload`` (first outputs after enable).
+     - Four-state run (``make xprop``), and bench runs ``reset_core`` and ``workload`` (first outputs after enable).
    * - R5
      - The kit's models of the register files have one clock and no mask, and the model of fakeram7_256x32 ORs
        each write into the old word, so the sine table never held what was loaded.
      - medium
      - The project's own model of each macro, from its LEF and Liberty, for RTL and netlists.
-     - Bench run ``registers`` (table load and read-back over the ring).
+     - Bench run ``registers_table`` (table load and read-back over the ring).
    * - R6
      - A core reset alone restarted R at 0 while the ingress kept its segments, so every beat was dropped as early
        and the timeline never restarted.
      - high
      - At core reset exit and at every enable the core asks the ingress for new segments at the next headers.
        While the timeline is stopped the ingress applies no lower bound.
-     - Bench runs ``core_reset`` and ``channel_enable``.
+     - Bench runs ``reset_core`` and ``channel_toggle``.
    * - R7
      - A packet domain reset in mid-packet made the next beat a header, so the rest of the packet overwrote earlier
        samples uncounted, and ``ing_tready`` rose before the stream IDs were restored.
      - high
      - ``ing_tready`` stays low until the configuration replay has ended, the ingress discards beats up to the next
        ``ing_tlast``, and the core ends every segment while the packet domain is in reset.
-     - Bench run ``packet_reset``.
+     - Bench run ``reset_packet``.
    * - R8
      - A lost packet could only be shown by moving the segment start, which zero-filled samples already written,
        or by a jumping Gray count, which can be sampled wrongly.
@@ -114,14 +114,14 @@ shown by its failing case, and each has the test or run that covers it.
      - high
      - The start is timed from packet arrivals: R is released when a header arrives on the slowest channel, preset
        to that header's index less the margin and never below the latest first index.
-     - Bench run ``skew_full``.
+     - Bench run ``skew_3p6us``.
    * - S3
      - An alignment word holds two samples of one parity, so an accepted write of R + 510 hit the word being read at
        R, and the macro returns an unknown word for a read during a write from the other clock.
      - high
      - Writes are accepted only up to R + 509, the margin is at least two samples, and R crosses to the packet
        domain as a Gray count.
-     - Bench run ``skew_full`` and the alignment window budget in the alignment document.
+     - Bench run ``skew_3p6us`` and the alignment window budget in the alignment document.
    * - S4
      - With ``egr_tready`` held low for 80 cycles the 16-beat FIFO overflows. Stalling the core spends the alignment
        margin for good, and dropping beats displaces every later sample of the block.
@@ -135,4 +135,4 @@ shown by its failing case, and each has the test or run that covers it.
      - medium
      - ``ing_tready`` is low while the core domain is in reset. Table writes are refused with a status flag while
        the core is in reset, and an accepted write is kept in the ring domain until the core acknowledges it.
-     - Bench run ``core_reset``.
+     - Bench run ``reset_core``.

@@ -130,14 +130,18 @@ Crossings
 ===================  ==================  =========================================  =================================
 From                 To                  Signals                                    Scheme
 ===================  ==================  =========================================  =================================
-clk_pkt              clk_core            newest written index, segment start and    bundled binary with request and
-                                         hole bounds of each channel                acknowledge
-clk_core             clk_pkt             read position R                            Gray count through a synchronizer
-clk_core             clk_pkt             timeline stopped, new-segment request      toggle handshake
+clk_pkt              clk_core            each channel's newest written index,       bundled binary with toggle
+                                         segment start and hole bounds, and the     request and acknowledge
+                                         start bundle
+clk_core             clk_pkt             read position R                            40-bit Gray count through a
+                                                                                    two-flop synchronizer
+clk_core             clk_pkt             timeline running, waiting and epoch,       levels through synchronizers
+                                         START_MARGIN
 clk_ring             clk_core, clk_pkt   configuration, table accesses              toggle handshake, destination
                                                                                     registers enabled by the
                                                                                     synchronized toggle
-clk_core, clk_pkt    clk_ring            status and counters                        continuous snapshot handshake
+clk_core, clk_pkt    clk_ring            status and counters                        snapshot handshake, one word
+                                                                                    at a time
 resets               each domain         rst_core_n, rst_pkt_n, rst_ring_n          reset synchronizer
 ===================  ==================  =========================================  =================================
 
