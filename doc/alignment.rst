@@ -59,8 +59,9 @@ While the timeline runs, every sample is checked against the write window R to R
 it. A sample below R is refused and counted in LATE[c], and one above R + 509 is refused and counted in EARLY[c].
 The next sample written after a refused run starts the hole that covers it, or a new segment when the run is longer
 than 511 samples. While the timeline is stopped there is
-no window. The limit R + 509 keeps every write out of the word being read, because R + 510 shares a word with R and
-R + 512 is R's own position.
+no window. The limit R + 509 keeps R + 510 and R + 512 out of the buffer while R is read, because R + 512 is R's own
+position and R + 510 shares R's word when bit 1 of R is set. When bit 1 of R is clear, R + 2 shares R's word
+instead, and the read side outvotes a write of it, as described under the read timeline.
 
 The read side keeps four holes a channel. A hole is freed when R has passed its end. A fifth hole opens a new
 segment at the sample after it, because the read side cannot mark the fifth gap. The ingress sends each hole to the
@@ -84,10 +85,19 @@ and is replaced by zero with ``read_filled`` high otherwise:
 Every zero fill of an enabled channel is counted in ZERO_FILLED[c]. A disabled channel reads as zero with
 ``read_filled`` high and is not counted.
 
-The read of index R leaves ``align_read`` five ``clk_core`` cycles after R is presented to the buffer. Its
-stages are the per-channel read registers next to the channel's two macros, the macro read, a per-channel register
-that selects bank and half, a register that selects the channel, and the output register with zero fill. The
-zero-fill decision runs in step in four registered stages (state, comparisons, decision, alignment).
+A write into the other half of a word spoils a read of that word within one ``clk_core`` cycle of it, because the
+macro's views say nothing of a row that both ports use, and the macro model then returns an unknown word. While R is
+read, the only index that can still be written into R's word is R + 2, when bit 1 of R is clear, and it is written
+at most once. The other indices of the word lie outside the write window, and a sample that the read side knows as
+written reached its macro at least 3.5 ``clk_core`` cycles before the first read. Such a word is therefore read
+three times, two ``clk_core`` cycles apart, and R's half is taken as the bitwise majority of the three copies, of
+which one write can spoil only one. When bit 1 of R is set, the word is read once.
+
+The read of index R leaves ``align_read`` nine ``clk_core`` cycles after R is presented to the buffer. Its stages
+are the per-channel read registers next to the channel's two macros, the macro reads, a per-channel register that
+selects bank and half and keeps the vote, a register that selects the channel, and the output register with zero
+fill. The zero-fill decision runs in step in four registered stages (state, comparisons, decision, alignment), and
+its result then waits four cycles for the vote.
 
 ==================  =========  ========  ===============================================================
 Port                Direction  Width     Content
@@ -131,6 +141,12 @@ first frame reads index h - START_MARGIN + 1, and ``timeline_count`` is one high
 R then trails the trigger channel's header by START_MARGIN samples plus the crossing, every other channel delivers
 its headers earlier against R, and R never falls below the first index of any segment, so no enabled channel is read
 before its first sample.
+
+This holds for every later header that arrives at the trigger header's lag against its index. A header that arrives
+d samples later against its index, because its packet is longer or waited on the bus, comes d samples closer to R.
+When START_MARGIN leaves too little for that, the first samples of its packet are refused as late or written after
+their read, so they are read as zeros and counted in ZERO_FILLED[c], next to any lost packet before them. Such a
+channel stays free of zero fill outside its lost packets when START_MARGIN is raised by d, rounded up.
 
 Enable, disable and resets
 --------------------------
@@ -297,7 +313,7 @@ resolve one edge later than in simulation, so an outcome decided within a crossi
 change. A stimulus is free of such outcomes when:
 
 * no sample is written within 18 core cycles before the read of its index, which START_MARGIN = 2 keeps for the
-  slowest channel,
+  slowest channel while its headers arrive at the trigger header's lag (see the start rule),
 * every sample is at least 2 indices inside or outside the window when it arrives,
 * two headers that could trigger the start are at least 24 core cycles apart,
 * resets and configuration changes are at least 40 core cycles away from the nearest beat, and the clock edges of
@@ -344,6 +360,11 @@ the model.
      - Zero fill exactly over each lost packet, HOLES and DROPPED_PACKETS as in the table of outcomes above, and
        UNKNOWN_STREAM 1. In the second run four holes are kept, and the fifth restarts channel 0's segment, so
        channel 0 reads zeros from R up to the packet after the fifth hole.
+   * - S3
+     - The R1 stream at 2 us with START_MARGIN 1 and 2, in which the slowest channel sends packets of 63 and 65
+       samples, and other channels packets of random length from 17 to 97 samples, with lost packets. Headers then
+       write R + 2 into R's word while R is read.
+     - Every sample read equals the one written, with memories and flops started from random values.
 
 Macro instances
 ---------------
@@ -351,4 +372,5 @@ Macro instances
 The 16 macros are instances of ``sram_2c_128x64`` in ``align_buffer``, named ``u_bank0_ch0`` to ``u_bank0_ch7``
 for even indices and ``u_bank1_ch0`` to ``u_bank1_ch7`` for odd ones. The per-channel write and read registers are
 arrays indexed by channel (``bank_write``, ``bank_write_address``, ``bank_write_data``, ``bank_write_mask``,
-``bank_read``, ``bank_read_address``, ``picked``), so each channel's registers can be placed between its two macros.
+``bank_read``, ``bank_read_address``, ``picked``, ``second``), so each channel's registers can be placed between its
+two macros.

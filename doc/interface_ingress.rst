@@ -127,7 +127,8 @@ Requests that meet
        later sample overwrites the earlier, and the read side reads neither if it lies more than 509 below the
        newest index.
    * - A write to the word being read on the core side
-     - Cannot occur while the timeline runs, because R + 510 and R + 512 lie outside the window.
+     - While the timeline runs only R + 2 can be written into R's word, when bit 1 of R is clear. The read side
+       reads that word three times and votes, so R is read as written. R + 510 and R + 512 lie outside the window.
    * - Headers of two channels that both meet the start rule
      - Beats are taken in bus order, so the first of them starts the timeline and the other is an ordinary header.
    * - A header on a channel whose previous message to the core is still in flight

@@ -66,6 +66,7 @@ INDEX_MASK = (1 << INDEX_BITS) - 1
 WINDOW_AHEAD = 509
 JUMP_LIMIT = 511
 HOLE_SLOTS = 4
+VOTE_CYCLES = 4
 BUFFER_WORDS = 128
 COUNTER_MAX = 0xFFFF
 
@@ -234,6 +235,7 @@ class CoreDomain:
         self.f2 = None
         self.f3 = None
         self.f4 = None
+        self.vote = [None] * VOTE_CYCLES
         self.output = None
 
     def link_reset(self):
@@ -670,13 +672,12 @@ class Alignment:
         rise = enable and not c.enable_q
         packet_down = lv["packet_in_reset_core"]
 
-        # output stage
+        # output stage, after the buffer's repeated reads and vote
         output = None
         zero_filled = list(c.zero_filled)
         timeline = c.timeline
-        if c.f4 is not None:
-            channel, index, filled, first, enabled = c.f4
-            word = c.read_selected
+        if c.vote[-1] is not None:
+            (channel, index, filled, first, enabled), word = c.vote[-1]
             if filled:
                 i, q = 0, 0
             else:
@@ -825,6 +826,7 @@ class Alignment:
         c.output = output
         c.timeline = timeline
         c.zero_filled = zero_filled
+        c.vote = [(c.f4, c.read_selected) if c.f4 is not None else None] + c.vote[:-1]
         c.read_selected = read_selected
         c.read_picked = read_picked
         c.read_word = read_word

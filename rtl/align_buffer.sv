@@ -45,27 +45,51 @@ module align_buffer (
 
   // per-channel read registers
   logic [CHANNELS-1:0][1:0]       bank_read;
+  logic [CHANNELS-1:0][1:0]       bank_read_pass;
   logic [CHANNELS-1:0][6:0]       bank_read_address;
+  logic [CHANNELS-1:0]            bank_read_half;
+  logic [CHANNELS-1:0]            bank_read_bank;
+  logic [CHANNELS-1:0][3:0]       repeat_schedule;
   logic [CHANNELS-1:0]            read_taken;
   logic [CHANNELS-1:0]            read_bank;
   logic [CHANNELS-1:0]            read_half;
-  logic [CHANNELS-1:0]            bank_read_half;
+  logic [CHANNELS-1:0][1:0]       read_pass;
   logic [CHANNELS-1:0][1:0][63:0] bank_read_data;
 
+  // A write from the packet side to the other half of the word being read
+  // spoils the whole read. Only index R + 2 can be written then, and only
+  // once, so a word whose other half lies ahead (index bit 1 clear) is read
+  // three times, two cycles apart, and the three copies are voted bit by bit.
   for (genvar c = 0; c < CHANNELS; c++) begin : read_channels
+    logic requested;
+    logic repeated;
+
+    assign requested = buffer_read & (buffer_channel == 3'(c));
+    assign repeated = repeat_schedule[c][0];
+
     always_ff @(posedge clk_core) begin
       if (!core_reset_n) begin
         bank_read[c] <= '0;
+        bank_read_pass[c] <= '0;
+        repeat_schedule[c] <= '0;
       end else begin
-        bank_read[c][0] <= buffer_read & (buffer_channel == 3'(c)) & ~buffer_index[0];
-        bank_read[c][1] <= buffer_read & (buffer_channel == 3'(c)) & buffer_index[0];
+        bank_read[c][0] <= (requested & ~buffer_index[0]) | (repeated & ~bank_read_bank[c]);
+        bank_read[c][1] <= (requested & buffer_index[0]) | (repeated & bank_read_bank[c]);
+        if (requested) begin
+          bank_read_pass[c] <= 2'd0;
+          repeat_schedule[c] <= {~buffer_index[1], 1'b0, ~buffer_index[1], 1'b0};
+        end else begin
+          bank_read_pass[c] <= repeat_schedule[c][2] ? 2'd1 : 2'd2;
+          repeat_schedule[c] <= {1'b0, repeat_schedule[c][3:1]};
+        end
       end
     end
 
     always_ff @(posedge clk_core) begin
-      if (buffer_read && buffer_channel == 3'(c)) begin
+      if (requested) begin
         bank_read_address[c] <= buffer_index[8:2];
         bank_read_half[c] <= buffer_index[1];
+        bank_read_bank[c] <= buffer_index[0];
       end
     end
   end
@@ -262,24 +286,36 @@ module align_buffer (
     .read_data     (bank_read_data[7][1])
   );
 
-  // bank and half select
+  // bank and half select, then the vote
   logic [CHANNELS-1:0][31:0] picked;
-  logic [2:0]                channel_delayed [3];
+  logic [CHANNELS-1:0][31:0] second;
+  logic [2:0]                channel_delayed [7];
 
   for (genvar c = 0; c < CHANNELS; c++) begin : pick_channels
+    logic [31:0] returned;
+
     always_ff @(posedge clk_core) begin
       read_taken[c] <= |bank_read[c];
       read_bank[c] <= bank_read[c][1];
       read_half[c] <= bank_read_half[c];
+      read_pass[c] <= bank_read_pass[c];
+    end
+
+    always_comb begin
+      case ({read_bank[c], read_half[c]})
+        2'b00: returned = bank_read_data[c][0][31:0];
+        2'b01: returned = bank_read_data[c][0][63:32];
+        2'b10: returned = bank_read_data[c][1][31:0];
+        default: returned = bank_read_data[c][1][63:32];
+      endcase
     end
 
     always_ff @(posedge clk_core) begin
       if (read_taken[c]) begin
-        case ({read_bank[c], read_half[c]})
-          2'b00: picked[c] <= bank_read_data[c][0][31:0];
-          2'b01: picked[c] <= bank_read_data[c][0][63:32];
-          2'b10: picked[c] <= bank_read_data[c][1][31:0];
-          default: picked[c] <= bank_read_data[c][1][63:32];
+        case (read_pass[c])
+          2'd0: picked[c] <= returned;
+          2'd1: second[c] <= returned;
+          default: picked[c] <= (picked[c] & second[c]) | (picked[c] & returned) | (second[c] & returned);
         endcase
       end
     end
@@ -288,9 +324,10 @@ module align_buffer (
   // channel select
   always_ff @(posedge clk_core) begin
     channel_delayed[0] <= buffer_channel;
-    channel_delayed[1] <= channel_delayed[0];
-    channel_delayed[2] <= channel_delayed[1];
-    buffer_sample <= picked[channel_delayed[2]];
+    for (int k = 1; k < 7; k++) begin
+      channel_delayed[k] <= channel_delayed[k-1];
+    end
+    buffer_sample <= picked[channel_delayed[6]];
   end
 
 endmodule

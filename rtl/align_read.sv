@@ -486,6 +486,30 @@ module align_read
     end
   end
 
+  // wait for the buffer's repeated reads
+  logic [3:0]      vote_valid;
+  logic [3:0][5:0] vote_flags;
+  logic            out_valid;
+  logic [2:0]      out_channel;
+  logic            out_filled;
+  logic            out_first;
+  logic            out_enabled;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      vote_valid <= '0;
+    end else begin
+      vote_valid <= {vote_valid[2:0], f4_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    vote_flags <= {vote_flags[2:0], {f4_channel, f4_filled, f4_first, f4_enabled}};
+  end
+
+  assign out_valid = vote_valid[3];
+  assign {out_channel, out_filled, out_first, out_enabled} = vote_flags[3];
+
   // output with zero fill
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -497,13 +521,13 @@ module align_read
       timeline_seconds <= '0;
       timeline_count <= '0;
     end else begin
-      read_valid <= f4_valid;
-      if (f4_valid) begin
-        read_channel <= f4_channel;
-        read_sample <= f4_filled ? '0 : buffer_sample;
-        read_filled <= f4_filled;
-        read_first <= f4_first;
-        if (f4_first) begin
+      read_valid <= out_valid;
+      if (out_valid) begin
+        read_channel <= out_channel;
+        read_sample <= out_filled ? '0 : buffer_sample;
+        read_filled <= out_filled;
+        read_first <= out_first;
+        if (out_first) begin
           timeline_seconds <= start_seconds;
           timeline_count <= start_count;
         end
@@ -529,8 +553,8 @@ module align_read
       if (start_take && starts_count != '1) begin
         starts_count <= starts_count + 16'd1;
       end
-      if (f4_valid && f4_filled && f4_enabled && filled_count[f4_channel] != '1) begin
-        filled_count[f4_channel] <= filled_count[f4_channel] + 16'd1;
+      if (out_valid && out_filled && out_enabled && filled_count[out_channel] != '1) begin
+        filled_count[out_channel] <= filled_count[out_channel] + 16'd1;
       end
       for (int c = 0; c < CHANNELS; c++) begin
         if (allocate[c] && holes_count[c] != '1) begin
