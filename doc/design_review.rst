@@ -117,11 +117,15 @@ shown by its failing case, and each has the test or run that covers it.
      - Bench run ``skew_3p6us``.
    * - S3
      - An alignment word holds two samples of one parity, so an accepted write of R + 510 hit the word being read at
-       R, and the macro returns an unknown word for a read during a write from the other clock.
+       R, and the macro returns an unknown word for a read during a write from the other clock. The same holds for
+       a header of the slowest channel that writes R + 2 while R is read, which a late header on a busy bus made
+       happen at a margin of two samples.
      - high
-     - Writes are accepted only up to R + 509, the margin is at least two samples, and R crosses to the packet
-       domain as a Gray count.
-     - Bench run ``skew_3p6us`` and the alignment window budget in the alignment document.
+     - Writes are accepted only up to R + 509, and R crosses to the packet domain as a Gray count. A word whose
+       even half holds R is read three times, two core cycles apart, and R's half is the bitwise majority, because
+       only R + 2 can be written into it and only once.
+     - Bench runs ``packet_faults`` (odd-length packets on the slowest channel) and ``skew_3p6us``, and the
+       alignment window budget in the alignment document.
    * - S4
      - With ``egr_tready`` held low for 80 cycles the 16-beat FIFO overflows. Stalling the core spends the alignment
        margin for good, and dropping beats displaces every later sample of the block.
