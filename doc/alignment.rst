@@ -48,25 +48,35 @@ h = n + 1                          written as a continuation of the segment
 n + 1 < h <= n + 512               written, and n + 1 to h - 1 become a hole           HOLES[c] (core)
 h > n + 512                        new segment opened at h                             SEGMENT_RESTARTS[c] (core)
 n - 511 <= h <= n                  whole packet dropped, nothing written               DROPPED_PACKETS[c]
-h < n - 511                        new segment opened at h                             SEGMENT_RESTARTS[c] (core)
+h < n - 511                        new segment opened at the first sample written      SEGMENT_RESTARTS[c] (core)
+                                   from the packet on
 =================================  ==================================================  ===========================
 
 A duplicated or reordered packet therefore falls in the drop row, and a lost packet leaves a hole. Inside a packet
 the samples follow one another, so a hole can only start at a packet boundary or after samples refused by the write
-window below.
+window below. A segment always opens at the first sample that is written after the event that asked for it, so a
+header whose own samples are refused opens the segment at a later sample of the packet or of a later packet.
 
-While the timeline runs, every sample is checked against the write window R to R + 509, with R as the ingress sees
-it. A sample below R is refused and counted in LATE[c], and one above R + 509 is refused and counted in EARLY[c].
+While the timeline runs, every sample is checked against the write window R to R + 510, with R as the ingress sees
+it. A sample below R is refused and counted in LATE[c], and one above R + 510 is refused and counted in EARLY[c].
 The next sample written after a refused run starts the hole that covers it, or a new segment when the run is longer
-than 511 samples. While the timeline is stopped there is
-no window. The limit R + 509 keeps R + 510 and R + 512 out of the buffer while R is read, because R + 512 is R's own
-position and R + 510 shares R's word when bit 1 of R is set. When bit 1 of R is clear, R + 2 shares R's word
-instead, and the read side outvotes a write of it, as described under the read timeline.
+than 511 samples. While the timeline is stopped there is no window.
 
-The read side keeps four holes a channel. A hole is freed when R has passed its end. A fifth hole opens a new
-segment at the sample after it, because the read side cannot mark the fifth gap. The ingress sends each hole to the
-read side before any index beyond it, and when a second hole arises on a channel before the first has been sent, it
-opens a new segment at the later packet instead.
+The limit R + 510 keeps R + 511 and R + 512 out of the buffer while R is read, because R + 512 is R's own position.
+One other index can still reach R's word while R is read: R + 2 when bit 1 of R is clear, and R + 510 when it is
+set. While the timeline runs each index of a channel is written at most once, and the read side outvotes that one
+write, as described under the read timeline.
+
+After a backward jump (h < n - 511) while the timeline runs, every sample of the channel at or below the old
+segment's newest index n is refused and counted in LATE[c], because the read side still reads the old segment from
+the same words until the new segment's message arrives. The rule ends when the timeline stops, and by then R has
+passed n in any case, since n was at most R + 510 when it was written.
+
+The read side keeps four holes a channel. A hole slot is freed at the fourth ``clk_core`` edge after the start of
+the channel's slot in the first frame whose index lies above the hole's last index, unless a message changed the
+channel's segment since that slot. A fifth hole opens a new segment at the sample after it, because the read side
+cannot mark the fifth gap. The ingress sends each hole to the read side before any index beyond it, and when a
+second hole arises on a channel before the first has been sent, it opens a new segment at the later packet instead.
 
 Read timeline
 -------------
@@ -79,19 +89,23 @@ and is replaced by zero with ``read_filled`` high otherwise:
 * its segment is open,
 * R is at or above the segment's first index,
 * R is at or below the newest index written, as the read side knows it,
-* the newest index is at most R + 509, so the sample has not been overwritten,
+* the newest index is at most R + 510, so the sample has not been overwritten,
 * R lies in none of the channel's holes.
 
 Every zero fill of an enabled channel is counted in ZERO_FILLED[c]. A disabled channel reads as zero with
 ``read_filled`` high and is not counted.
 
-A write into the other half of a word spoils a read of that word within one ``clk_core`` cycle of it, because the
-macro's views say nothing of a row that both ports use, and the macro model then returns an unknown word. While R is
-read, the only index that can still be written into R's word is R + 2, when bit 1 of R is clear, and it is written
-at most once. The other indices of the word lie outside the write window, and a sample that the read side knows as
-written reached its macro at least 3.5 ``clk_core`` cycles before the first read. Such a word is therefore read
-three times, two ``clk_core`` cycles apart, and R's half is taken as the bitwise majority of the three copies, of
-which one write can spoil only one. When bit 1 of R is set, the word is read once.
+A write into the other half of a word spoils a read of that word when the write edge and the read edge lie less than
+one ``clk_core`` period apart, in either order, because the macro's views say nothing of a row that both ports use.
+The macro model then returns an unknown word. While R is read, one index can still be written into R's word (R + 2
+or R + 510), and only once. A sample that the read side knows as written reached its macro at least 3.5 ``clk_core``
+cycles before the first read. Every word is therefore read three times, at the second, fourth and sixth ``clk_core``
+edges after the start of channel c's slot, and R's half is taken as the bitwise majority of the three copies. One
+write can spoil only one of them.
+
+``model/alignment.py`` takes the sample as the macro holds it at the first of the three reads. The RTL gives the
+same value whenever no write of the sample's own index falls within the three reads, which the timing-free
+conditions below ensure.
 
 The read of index R leaves ``align_read`` nine ``clk_core`` cycles after R is presented to the buffer. Its stages
 are the per-channel read registers next to the channel's two macros, the macro reads, a per-channel register that
@@ -122,31 +136,41 @@ for which every condition below holds:
 
 * every enabled channel has an open segment, and the header opens none,
 * every other enabled channel has already written index h,
-* every other enabled channel X would already have delivered the header of index h on its own schedule, judged from
-  its latest header (index h_X at cycle t_X): 50 x (h - h_X) <= 9 x (t - t_X), one sample lasting 50/9 ``clk_pkt``
-  cycles,
+* every enabled channel has a header history, which is two headers for the other channels and one for channel c,
+  the trigger being its second,
+* no enabled channel, channel c included, lags the header by more than one ``clk_pkt`` cycle. The lag of channel X
+  is the larger of 9 x t_X - 50 x h_X over its last two headers in the history (index h_X at cycle t_X), and the
+  header's own is 9 x t - 50 x h, one sample lasting 50/9 ``clk_pkt`` cycles. Channel X lags the header by more
+  than one cycle when its lag exceeds the header's by more than 9,
 * h - START_MARGIN is at or above the latest first index of the enabled channels' segments,
 * the header sample is written.
 
-The third condition picks the channel whose headers arrive latest against their indices. The second alone is not
-enough, because with long packets a channel can hold index h in a packet that began long before, while its next
-header is due after the trigger channel's. Each channel keeps 9 x t_X - 50 x h_X of its latest header to 24 bits,
-which stays constant along its schedule, so the test is one comparison a channel and is exact while two channels'
-lags differ by less than 1.2 ms. A channel without traffic holds the start through the second condition.
+A header enters its channel's history when its first sample is written in the current epoch. Dropped headers,
+headers whose first sample is refused and headers of an earlier epoch do not enter it, while headers that open a
+hole or a segment do. The cycle t_X is the ``clk_pkt`` edge at which the header beat was accepted at the port, and a
+header accepted in the ``clk_pkt`` cycle directly before the trigger is not yet in the history. Each lag is kept to
+24 bits and compared on its 24-bit difference, which is exact while two lags differ by less than 2^23 / 9
+``clk_pkt`` cycles (about 1.19 ms).
 
-The start presets R to h - START_MARGIN. The read side places the first frame so that channel c reads the preset
-index one cycle after the start has arrived. When c is not 0 that index has already passed for channel 0, so the
-first frame reads index h - START_MARGIN + 1, and ``timeline_count`` is one higher. TIMELINE_STARTS counts starts.
+The lag stays constant along a channel's schedule, so the lag condition picks the channel whose headers arrive
+latest against their indices. The second condition alone is not enough, because with long packets a channel can
+hold index h in a packet that began long before, while its next header is due after the trigger channel's. Taking
+the larger lag of two headers keeps an early header (for example the later of two swapped packets) from making a
+slow channel look fast, and lets a one-off late header age out, so the start cannot be held for good. The slack of
+one cycle covers the rounding of arrivals to ``clk_pkt`` edges. A channel without traffic holds the start through
+the second condition.
 
-R then trails the trigger channel's header by START_MARGIN samples plus the crossing, every other channel delivers
-its headers earlier against R, and R never falls below the first index of any segment, so no enabled channel is read
-before its first sample.
+The start presets R to h - START_MARGIN, using the START_MARGIN that the ingress applied to the conditions. The
+ingress takes a new START_MARGIN once two successive synchronized samples agree, and the preset travels in the start
+bundle, so the core never combines it with its own copy. The read side places the first frame so that channel c
+reads the preset index one cycle after the start has arrived. When c is not 0 that index has already passed for
+channel 0, so the first frame reads index h - START_MARGIN + 1, and ``timeline_count`` is one higher. Channels c to
+7 of index h - START_MARGIN are not read, and ``read_valid`` rises with channel 0 of the first frame, marked by
+``read_first``. TIMELINE_STARTS counts starts.
 
-This holds for every later header that arrives at the trigger header's lag against its index. A header that arrives
-d samples later against its index, because its packet is longer or waited on the bus, comes d samples closer to R.
-When START_MARGIN leaves too little for that, the first samples of its packet are refused as late or written after
-their read, so they are read as zeros and counted in ZERO_FILLED[c], next to any lost packet before them. Such a
-channel stays free of zero fill outside its lost packets when START_MARGIN is raised by d, rounded up.
+R then trails the trigger channel's header by START_MARGIN samples plus the crossing. Every other channel delivers
+its headers earlier against R, by the lag condition, and R never falls below the first index of any segment, so no
+enabled channel is read before its first sample.
 
 Enable, disable and resets
 --------------------------
@@ -154,11 +178,20 @@ Enable, disable and resets
 At every rise of ENABLE, as seen in the core domain, the read side starts a new epoch and drops every segment. The
 ingress sees the new epoch through a synchronizer, marks every channel as needing a new segment and clears its
 unsent messages. Messages and starts carry their epoch, and the read side ignores those of an old one. The timeline
-then starts again by the start rule. When ENABLE falls the timeline stops at once and ``read_valid`` falls.
+then starts again by the start rule. When ENABLE falls the timeline stops at once. Reads already issued to the
+buffer still leave with ``read_valid`` high, so ``read_valid`` falls nine cycles later and the last frame can end
+before channel 7. A start that arrives while ENABLE is 0 is ignored and not counted, and the next rise of ENABLE
+waits for a start of its own epoch.
 
-A core reset clears the read side. While the core domain is in reset the ingress holds ``ing_tready`` low, because
-the read logic behind the port is in reset, and it treats every channel as needing a new segment. After the reset the
-core configuration is sent again, its ENABLE rises, and the timeline starts as after an enable.
+A change of CHANNEL_ENABLE neither drops nor opens a segment. While a channel is disabled the ingress counts its
+packets in UNKNOWN_STREAM, it reads as zero without a count, and the start rule ignores it. When it is enabled
+again its next packet is judged against its newest index like any other, so a jump of more than 511 samples is
+counted in SEGMENT_RESTARTS[c]. A channel that has had no segment in the epoch opens one without a count.
+
+A core reset clears the read side, and ``read_valid`` falls at the first ``clk_core`` edge of the reset. While the
+core domain is in reset the ingress holds ``ing_tready`` low, because the read logic behind the port is in reset,
+and it treats every channel as needing a new segment. After the reset the core configuration is sent again, its
+ENABLE rises, and the timeline starts as after an enable.
 
 A packet domain reset clears the ingress. While the packet domain is in reset the read side ends every channel's
 segment, so the running timeline reads zeros. After the reset the ingress keeps ``ing_tready`` low until the packet
@@ -175,21 +208,25 @@ Crossings
 ==================  =========  ======================================  ==========================================
 Signal              Direction  Scheme                                  Latency
 ==================  =========  ======================================  ==========================================
-R                   to pkt     40-bit Gray count, two flops            3 to 4 ``clk_pkt`` edges to the window
-timeline running    to pkt     three flops, one more than R            R is settled when the flag is seen
+R                   to pkt     40-bit Gray count, two flops and a      3 to 4 ``clk_pkt`` edges to the window
+                               binary register
+timeline running    to pkt     three flops and a register              one edge more than R
 waiting, epoch      to pkt     two flops each, levels                  2 to 3 ``clk_pkt`` edges
-START_MARGIN        to pkt     two flops, quasi-static                 changes only while the timeline is stopped
+START_MARGIN        to pkt     two flops, taken when two samples       4 to 5 ``clk_pkt`` edges, changes only
+                               agree                                   while the timeline is stopped
 segment messages    to core    92-bit bundle a channel, toggle         4 to 5 ``clk_core`` edges when idle, one
                                request, acknowledge                    round trip more when busy
 start               to core    104-bit bundle, toggle request          4 to 5 ``clk_core`` edges, once an epoch
 ==================  =========  ======================================  ==========================================
 
 R changes by one at a time while the timeline runs, so its Gray count is exact after the synchronizer. A preset
-changes many bits at once, but it happens while the running flag is low, and that flag arrives one stage later
-than R. A segment message holds the channel's newest index, and, when it opens a segment or reports a hole, the
+changes many bits at once, but it happens while the running flag is low, and the running flag rises at least one
+``clk_core`` cycle after the preset and passes one register stage more than R, so R is settled when the flag is
+seen. A segment message holds the channel's newest index, and, when it opens a segment or reports a hole, the
 first index after the hole and the hole's length. The ingress folds later events into one unsent message while the
 previous one is in flight. Every bundle is held stable from its request until its acknowledge, and the constraints
-bound each bundle's delay to one destination period.
+bound each bundle's delay to one destination period. The Gray bus of R and the start request are bounded to
+0.3 ns each, because both paths enter the budget below.
 
 While the core domain is in reset the receivers copy each request into its acknowledge, and the ingress takes its own
 requests as acknowledged. While the packet domain is in reset the ingress' requests return to zero and the
@@ -201,82 +238,99 @@ Budget of the alignment margin
 ------------------------------
 
 Skew S is the largest time, in samples, by which a sample is written on one channel ahead of the slowest channel's
-schedule for the same index. The slowest channel's schedule is the write of its packet header plus 8 core cycles for
-each index after it. Packet bursts therefore count in S: the last sample of a 64-sample packet arrives 31 beats
-after its header (5.6 samples of time) but is due 63 samples after it, which adds 57.4 samples to the header-to-header
-offset.
+schedule for the same index, measured at the block's port with bursts and bus waits included. The slowest channel's
+schedule is the write of its latest header, the one with the larger lag of the two in its history at the start,
+plus 8 core cycles for each index after it. Packet bursts therefore count in S: the last sample of a 64-sample packet
+arrives 31 beats after its header (5.6 samples of time) but is due 63 samples after it, which adds 57.4 samples to
+the header-to-header offset.
 
 Let D be the time from the write of the slowest channel's header sample to its read at the macro. The start path
 gives
 
-    D = 3.1 + phi + 8 x START_MARGIN core cycles,
+    D = 3.1 + phi + d_start + 8 x START_MARGIN core cycles,
 
-with phi from 0 to 1 cycle for the phase of the two clocks. The start leaves the ingress decision register two
-``clk_pkt`` edges before the write, and the preset index is read at the macro seven ``clk_core`` edges later (two
-synchronizer flops, detection, preset, first read slot, read register, macro).
+with phi from 0 to 1 cycle for the phase of the two clocks and d_start the wire delay of the start request. The
+start leaves the ingress decision register two ``clk_pkt`` edges before the write, and the preset index is read at
+the macro seven ``clk_core`` edges later (two synchronizer flops, detection, preset, first read slot, read register,
+macro).
 
-A sample of the early channel is accepted only up to R + 509, with R sampled 6 ``clk_pkt`` edges (8.6 core cycles)
-before the write. R advances at the start of each frame, and channel c reads at the macro c + 2 cycles later, so the
-slowest channel's slot c_B widens the window for it. No sample is lost when
+A sample of the early channel is accepted only up to R + 510, with R sampled 6 ``clk_pkt`` edges (8.6 core cycles)
+before the write, plus the wire delay d_gray of the Gray bus. R advances at the start of each frame, and channel c
+reads at the macro c + 2 cycles later, so the slowest channel's slot c_B widens the window for it. No sample is lost
+when
 
-    8 x S + D <= 8 x 509 - 8.6 + 2 + c_B.
+    8 x S + D <= 8 x 510 - 8.6 - d_gray + 2 + c_B.
 
 =======================================  ===============  ==============================================
 Item                                     Core cycles      Note
 =======================================  ===============  ==============================================
-Window, 509 samples                      4,072
+Window, 510 samples                      4,080
 R sampled before the write               -8.6             two flops, binary register, two decision
                                                           stages, write register
+Gray bus of R, at most 0.3 ns            -0.34
 Macro read after the frame starts        +2               read register, macro
 Start path, worst phase                  -4.1
+Start request, at most 0.3 ns            -0.34
 START_MARGIN = 2                         -16
 Slowest channel in slot 0                0                worst order, up to +7 in slot 7
-Left for skew                            4,045.3          505.7 samples, 3.596 us
+Left for skew                            4,052.6          506.58 samples, 3.602 us
 Skew of the specification, 3.6 us        4,050            506.25 samples
 =======================================  ===============  ==============================================
 
-With START_MARGIN = 2 the buffer absorbs about 505.7 samples in the worst channel order and 506.5 samples when the
-slowest channel reads last in the frame, against the specification's 506.25. START_MARGIN = 1 gives about 506.7
-samples in every order, and START_MARGIN = 3 about 504.7. A START_MARGIN of 0 acts as 1.
+With START_MARGIN = 2 the buffer absorbs 506.58 samples in the worst channel order and 507.45 samples when the
+slowest channel reads last in the frame, against the specification's 506.25. Each further sample of START_MARGIN
+costs one sample of skew, so START_MARGIN = 3 absorbs 505.58 samples and misses the specification in the worst
+order. START_MARGIN = 1 gains a sample but leaves D at 11.1 cycles, which is enough only while the slowest channel's
+message bundle is idle at its headers. A START_MARGIN of 0 acts as 1.
 
-The lower limit of the margin is set by the newest-index crossing. The read side must know the newest index one cycle
-before it reads the macro, which is about 4 cycles after the write when the channel's message bundle is idle and
-about 15 when a message is still in flight at the header. START_MARGIN = 2 gives D of at least 19 cycles, and
-START_MARGIN = 1 gives 11 to 12, enough only when the bundle is idle.
+The late side of the budget is set by the newest-index crossing. The read side must know a header's newest index
+one cycle before it reads the macro, which is about 4 cycles after the write when the channel's message bundle is
+idle and about 15 when a message is still in flight at the header. START_MARGIN = 2 gives D of at least 19.1
+cycles. The lag slack of the start rule lets the slowest channel's headers arrive up to one ``clk_pkt`` cycle (1.44
+core cycles) later than the trigger, which leaves 17.7 cycles, about 2.7 more than the busy crossing needs.
+
+The 3.6 us therefore assumes that no header of the slowest channel after the start arrives later against its index
+than the later of the two headers in its history, plus those 2.7 cycles (0.3 samples). Packet lengths that
+alternate between two values, and a bus wait that also hit one of the two headers before the start, are within
+that. Header jitter beyond it, such as a bus wait that only begins after the start, is not covered at the
+specification's skew. A header that arrives d samples later than assumed comes d samples closer to R, and its first
+samples are refused as late or written after their read, so they read as zeros and count in ZERO_FILLED[c]. Raising
+START_MARGIN by d, rounded up, removes that at the cost of d samples of skew.
 
 Worked case
 ~~~~~~~~~~~
 
-Take 64-sample packets on all eight channels. Channel 7 is the slowest and keeps its schedule, channels 1 to 6 lead it
-by 48 to 8 samples, and channel 0 leads it by 448.6 samples header to header, with its packets offset by half a
-packet so that its bursts do not wait behind channel 7's. Channel 0's skew is 448.6 + 57.4 = 506 samples.
+Take 64-sample packets on all eight channels. The slowest channel keeps its schedule, the channels between lead it
+by 8 to 48 samples, and the channel at the other end of the frame leads it by 448.85 samples header to header, with
+its packets offset by half a packet so that its bursts do not wait behind the slowest channel's. The earliest
+channel's skew is 448.85 + 57.4 = 506.25 samples.
 
 Under the rule of holding R until every channel's newest index reaches R plus the longest packet plus the margin, R
-trails channel 7's header by at least 66 samples. Channel 0 then needs a window of 506 + 66 = 572 samples, and its
-samples arrive beyond R + 509 for as long as the skew lasts, so it is refused as early and read as zeros.
+trails the slowest channel's header by at least 66 samples. The earliest channel then needs a window of 506 + 66 =
+572 samples, and its samples arrive beyond R + 510 for as long as the skew lasts, so it is refused as early and read
+as zeros.
 
-Under the start rule above, the start comes on a header of channel 7, R trails it by D of about 20 cycles, and channel
-0 needs 506 + 2.5 samples, within the window. The model (``model/alignment.py``, function ``skew_case``) gives these
-outcomes for 20 packets a channel, about 1,170 frames, counting the early channel's refusals and zero fills:
+Under the start rule above, the start comes on a header of the slowest channel, R trails it by D of about 20 cycles,
+and the earliest channel needs 506.25 + 2.5 samples, within the window. The model (``model/alignment.py``, function
+``skew_case``, without wire delays) gives these outcomes for 20 packets a channel, about 1,170 frames, counting the
+earliest channel's refusals and zero fills:
 
 ==========================  ===========  ===============  ===========  =============
 Case                        Skew         START_MARGIN     EARLY        ZERO_FILLED
 ==========================  ===========  ===============  ===========  =============
-slowest 7, early 0          506.0        2                0            0
-slowest 7, early 0          506.25       2                0            0
-slowest 7, early 0          506.6        2                2            2
-slowest 7, early 0          507.4        2                11           771
-slowest 0, early 7          505.4        2                0            0
-slowest 0, early 7          505.7        2                2            2
-slowest 0, early 7          506.25       2                11           771
-slowest 0, early 7          506.25       1                0            0
-slowest 7, early 0          507.4        1                0            0
-slowest 7, early 0          505.4        3                0            0
-slowest 7, early 0          506.0        3                11           770
+slowest 0, earliest 7       505.4        2                0            0
+slowest 0, earliest 7       506.25       2                0            0
+slowest 0, earliest 7       506.5        2                0            0
+slowest 0, earliest 7       506.75       2                2            2
+slowest 0, earliest 7       507.0        2                11           772
+slowest 7, earliest 0       506.25       2                0            0
+slowest 7, earliest 0       507.5        2                0            0
+slowest 7, earliest 0       507.75       2                11           771
 ==========================  ===========  ===============  ===========  =============
 
 The other channels have no refusal and no zero fill in any of these runs, apart from the frames after their last
-packet.
+packet. The limits found, between 506.5 and 506.75 samples in slot 0 and between 507.5 and 507.75 in slot 7, agree
+with the budget without wire delays (506.66 and 507.54).
 
 Once the window is exceeded the early channel leaves one refused sample a packet as a hole. Holes then outnumber the
 four slots before R passes them, so the segment restarts and most of the channel is read as zeros.
@@ -296,9 +350,11 @@ HOLES[c]                 core      holes recorded in one of the four slots
 SEGMENT_RESTARTS[c]      core      segments opened while one was open (jump, fifth hole, folded hole)
 UNKNOWN_STREAM           packet    packets whose stream ID matches no enabled channel
 DISCARDED_AFTER_RESET    packet    beats discarded after a packet domain reset
-LATE[c]                  packet    samples refused below R
-EARLY[c]                 packet    samples refused above R + 509
-DROPPED_PACKETS[c]       packet    packets whose first index lies at or below the newest, within 511
+LATE[c]                  packet    samples refused below R, or at or below the old newest index
+                                   after a backward jump
+EARLY[c]                 packet    samples refused above R + 510
+DROPPED_PACKETS[c]       packet    packets whose first index lies at or below the newest, by at most
+                                   511
 =======================  ========  ===============================================================
 
 A segment opened at an enable or after a reset is not a restart. The samples of a dropped packet are not counted in
@@ -312,18 +368,25 @@ with its clock edges, every ``read_*`` output, the start times and the counters.
 resolve one edge later than in simulation, so an outcome decided within a crossing's uncertainty of a limit can
 change. A stimulus is free of such outcomes when:
 
-* no sample is written within 18 core cycles before the read of its index, which START_MARGIN = 2 keeps for the
-  slowest channel while its headers arrive at the trigger header's lag (see the start rule),
+* no sample is written within 18 core cycles before the read of its index. START_MARGIN = 2 keeps this for the
+  slowest channel while its headers arrive no later against their index than the trigger header. The lag slack of
+  the start rule lets them arrive up to 1.44 cycles later, which can bring a header to 17.7 cycles,
 * every sample is at least 2 indices inside or outside the window when it arrives,
 * two headers that could trigger the start are at least 24 core cycles apart,
-* resets and configuration changes are at least 40 core cycles away from the nearest beat, and the clock edges of
-  the two domains never coincide.
+* no hole message reaches the read side within 4 core cycles of the freeing of a hole slot on the same channel,
+  because that decides whether a hole is the fifth,
+* resets and configuration changes (CHANNEL_ENABLE included) are at least 40 core cycles away from the nearest
+  beat, and the clock edges of the two domains never coincide.
+
+Cases that break one of these are marked timing-dependent below. The bench still compares them with the model,
+whose synchronizers resolve as the RTL's do in simulation, but only the outcome stated for them is required of
+silicon.
 
 Tests
 -----
 
 Each case below names its stimulus. In every one the bench compares each ``read_*`` output and the counters with
-the model.
+the model. Unless marked timing-dependent, the expected outcome is also exactly the model's.
 
 .. list-table::
    :header-rows: 1
@@ -339,17 +402,18 @@ the model.
        ENABLE is raised before the first packet.
      - One start. No LATE, EARLY or ZERO_FILLED after the first frame until the stream ends.
    * - R3
-     - The 3.6 us run of R1 with 256-sample packets, and a second run at 505.4 samples with the slowest channel
-       reading first in the frame (channel 0) and the earliest last (channel 7).
+     - The 3.6 us run of R1 with 64-sample packets and 506.25 samples of skew, with the slowest channel reading
+       first in the frame (channel 0) and the earliest last (channel 7), so the window is at its narrowest. A second
+       run uses 256-sample packets with the slowest channel in slot 7.
      - No refusal and no zero fill in either run.
    * - R6
      - The R1 stream at 3.6 us with a core reset of 100 ns in the middle of traffic. A second run raises ENABLE
-       in the middle of the stream, 3 us after the first packets.
+       in the middle of the stream, 3 us after the first packets. Timing-dependent (reset near beats).
      - ``read_valid`` falls in the reset, and the timeline starts again by the start rule after it. The first
        frame after each start carries ``read_first`` and its time.
    * - R7
      - The R1 stream at 2 us with a packet domain reset asserted in the middle of a packet and released with a
-       beat offered in the first ``clk_pkt`` cycle after the reset ends.
+       beat offered in the first ``clk_pkt`` cycle after the reset ends. Timing-dependent (reset near beats).
      - ``ing_tready`` stays low until the packet configuration has arrived. The rest of the interrupted packet is
        discarded and counted, segments reopen at the following packets, and zero fill covers the gap.
    * - R8
@@ -360,11 +424,29 @@ the model.
      - Zero fill exactly over each lost packet, HOLES and DROPPED_PACKETS as in the table of outcomes above, and
        UNKNOWN_STREAM 1. In the second run four holes are kept, and the fifth restarts channel 0's segment, so
        channel 0 reads zeros from R up to the packet after the fifth hole.
+   * - R9
+     - The R1 stream at 2 us in which the slowest channel's second and third packets are swapped, so that the
+       later one arrives in the earlier one's slot just before the start.
+     - The start waits for the slowest channel's next header. Only the late packet is dropped, and no channel has
+       a refusal or zero fill after the first frame.
+   * - R10
+     - Channel 6 leads the slowest channel by 447 samples header to header. Its thirteenth packet follows the
+       twelfth directly on the bus, with every index 520 lower (a backward jump just over 511 samples) and sample
+       values that differ from the earlier ones, and its later packets keep that offset.
+     - Every sample of channel 6 from the jump on is refused as late, and the old segment is read unchanged up to
+       its newest index and as zeros after it. No read returns a sample of the new packets.
+   * - R11
+     - The R1 stream at 2 us in which every packet is sent once its last sample exists, and the slowest channel
+       alternates packets of 65 and 63 samples, so its headers alternate by two samples of lag.
+     - The start comes on the header of a 65-sample packet, and the slowest channel has no refusal and no zero
+       fill after the first frame.
    * - S3
      - The R1 stream at 2 us with START_MARGIN 1 and 2, in which the slowest channel sends packets of 63 and 65
        samples, and other channels packets of random length from 17 to 97 samples, with lost packets. Headers then
-       write R + 2 into R's word while R is read.
-     - Every sample read equals the one written, with memories and flops started from random values.
+       write R + 2 into R's word while R is read, 11 to 17 core cycles before the read of R + 2.
+       Timing-dependent (writes within 18 cycles of their read).
+     - Every sample read equals the one written or is a counted zero fill, with memories and flops started from
+       random values. No read returns an unknown value.
 
 Macro instances
 ---------------

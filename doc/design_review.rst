@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed before design work by working concrete cases through it: ordinary operation, limits, errors
-and mode changes, and the budgets. A second review of the plan followed with five more cases. Each fault below is
+and mode changes, and the budgets. A second review of the plan followed with five more cases (S1 to S5), and a review of the alignment design as built
+found seven more (A1 to A7). Each fault below is
 shown by its failing case, and each has the test or run that covers it.
 
 .. list-table::
@@ -121,11 +122,11 @@ shown by its failing case, and each has the test or run that covers it.
        a header of the slowest channel that writes R + 2 while R is read, which a late header on a busy bus made
        happen at a margin of two samples.
      - high
-     - Writes are accepted only up to R + 509, and R crosses to the packet domain as a Gray count. A word whose
-       even half holds R is read three times, two core cycles apart, and R's half is the bitwise majority, because
-       only R + 2 can be written into it and only once.
+     - R crosses to the packet domain as a Gray count. Every alignment word is read three times, two core cycles
+       apart, and R's half is the bitwise majority, because only one index (R + 2 or R + 510) can be written into it
+       and only once. Writes are accepted up to R + 510.
      - Bench runs ``packet_faults`` (odd-length packets on the slowest channel) and ``skew_3p6us``, and the
-       alignment window budget in the alignment document.
+       alignment unit case S3.
    * - S4
      - With ``egr_tready`` held low for 80 cycles the 16-beat FIFO overflows. Stalling the core spends the alignment
        margin for good, and dropping beats displaces every later sample of the block.
@@ -140,3 +141,49 @@ shown by its failing case, and each has the test or run that covers it.
      - ``ing_tready`` is low while the core domain is in reset. Table writes are refused with a status flag while
        the core is in reset, and an accepted write is kept in the ring domain until the core acknowledges it.
      - Bench run ``reset_core``.
+   * - A1
+     - With the window ending at R + 509 and a margin of two samples, the budget left 505.7 samples of skew with the
+       slowest channel read first in the frame, short of the 506.25 samples (3.6 us) required.
+     - high
+     - The triple read covers every word, so the window ends at R + 510. The budget with 0.3 ns of wire on the Gray
+       R bus and on the start request leaves 506.58 samples in the worst channel order.
+     - Alignment unit case ``slot0`` (506.25 samples, slowest channel in slot 0).
+   * - A2
+     - The slowest channel's headers can arrive later than the header that started the timeline, by a bus wait or
+       by alternating packet lengths, and every later packet then loses samples as late.
+     - high
+     - A start needs two headers from every enabled channel and uses the larger lag of each channel's last two.
+       Header jitter beyond that costs START_MARGIN one for one against skew, as the alignment document states.
+     - Alignment unit case ``jitter`` (63- and 65-sample packets). A bus-wait case is not run.
+   * - A3
+     - A jump back by more than 511 samples opened a new segment whose first writes landed on words that the read
+       side still read from the old segment, returning unknown or mixed samples.
+     - medium
+     - After a backward restart every sample at or below the old segment's newest index is refused and counted as
+       late until the timeline stops.
+     - Alignment unit case ``backjump`` (a jump back by 520 samples).
+   * - A4
+     - Two packets of the slowest channel swapped just before the start made its latest header look early, so the
+       timeline started on another channel and the slowest channel lost samples for the rest of the epoch.
+     - medium
+     - Each channel keeps the larger lag of its last two written headers, so one early header never lowers it.
+     - Alignment unit case ``swap``.
+   * - A5
+     - A START_MARGIN change caught in mid-change by the ingress could let it start with a different margin than
+       the preset it sends.
+     - low
+     - The ingress takes a new START_MARGIN only once two synchronized samples agree, and the preset travels in
+       the start bundle.
+     - Not run as a case; the margin is held static in the unit bench.
+   * - A6
+     - Rules that verification needs were missing: the cycles of the three reads, the collision window, which headers
+       enter the start history, hole release, a CHANNEL_ENABLE change while running, and the ``ing_tready`` edge
+       counts after each reset.
+     - medium
+     - Each rule is given once in the alignment and ingress documents.
+     - Documents only.
+   * - A7
+     - The DROPPED_PACKETS description differed between the register table and the alignment document.
+     - low
+     - Both now say at or below the newest index, by at most 511.
+     - Documents only.

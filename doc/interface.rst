@@ -143,8 +143,8 @@ Address    Name                 Access  Reset   Content
 0x00 + c   LATE[c]              RO      0x0000  samples rejected as late (packet)
 0x08 + c   EARLY[c]             RO      0x0000  samples rejected as early (packet)
 0x10 + c   ZERO_FILLED[c]       RO      0x0000  samples read as zero (core)
-0x18 + c   DROPPED_PACKETS[c]   RO      0x0000  packets whose first index lies below the newest
-                                                (packet)
+0x18 + c   DROPPED_PACKETS[c]   RO      0x0000  packets whose first index lies at or below the
+                                                newest, by at most 511 (packet)
 0x20 + c   HOLES[c]             RO      0x0000  holes opened in the channel's segment (core)
 0x28 + c   SEGMENT_RESTARTS[c]  RO      0x0000  segment restarts (core)
 =========  ===================  ======  ======  ==================================================

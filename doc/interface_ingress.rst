@@ -30,7 +30,10 @@ rising edge of ``clk_pkt`` at which ``ing_tvalid`` and ``ing_tready`` are both h
 * the core domain is in reset, because the read logic behind the port is in reset,
 * the packet domain's copy of the configuration has not yet arrived after a reset of the packet or ring domain.
 
-It changes one ``clk_pkt`` cycle after the condition, so a beat offered in the first cycle after a reset ends is
+It falls at the first rising edge of ``clk_pkt`` after ``rst_pkt_n`` or ``rst_core_n`` falls. After ``rst_core_n``
+rises it rises at the third rising edge of ``clk_pkt``, two for the reset synchronizer and one for the port
+register, or at the fourth when the synchronizer resolves late. After ``rst_pkt_n`` rises it rises at the first
+edge after the packet configuration has arrived. A beat offered in the first cycle after a reset ends is therefore
 not accepted. ENABLE does not affect ``ing_tready``. While ENABLE is 0, beats are accepted and ignored without a
 count.
 
@@ -90,10 +93,10 @@ index, for the write window and for segments are given in :doc:`alignment`.
    * - First index at or below the channel's newest, by at most 511
      - packet dropped
      - DROPPED_PACKETS[c], one a packet
-   * - Timeline running and index below R
+   * - Timeline running and index below R, or at or below the old newest index after a backward jump
      - sample refused
      - LATE[c], one a sample
-   * - Timeline running and index above R + 509
+   * - Timeline running and index above R + 510
      - sample refused
      - EARLY[c], one a sample
    * - Any other sample
@@ -123,12 +126,16 @@ Requests that meet
    * - Two packets of one channel in reversed order
      - The later index is written first, the earlier packet is dropped and its samples are read as zeros.
    * - A sample whose position holds an unread sample of the same channel
-     - Cannot occur while the timeline runs, because the window ends at R + 509. While the timeline is stopped the
-       later sample overwrites the earlier, and the read side reads neither if it lies more than 509 below the
+     - Cannot occur while the timeline runs, because the window ends at R + 510. While the timeline is stopped the
+       later sample overwrites the earlier, and the read side reads neither if it lies more than 510 below the
        newest index.
    * - A write to the word being read on the core side
-     - While the timeline runs only R + 2 can be written into R's word, when bit 1 of R is clear. The read side
-       reads that word three times and votes, so R is read as written. R + 510 and R + 512 lie outside the window.
+     - While the timeline runs only R + 2 (bit 1 of R clear) or R + 510 (bit 1 set) can be written into R's word.
+       The read side reads every word three times and votes, so R is read as written. R + 511 and R + 512 lie
+       outside the window.
+   * - A backward jump of a channel whose old segment the core still reads
+     - Samples at or below the old newest index are refused while the timeline runs, so the old segment is read
+       unchanged.
    * - Headers of two channels that both meet the start rule
      - Beats are taken in bus order, so the first of them starts the timeline and the other is an ordinary header.
    * - A header on a channel whose previous message to the core is still in flight

@@ -17,13 +17,20 @@ anything close to a reset or a configuration change. Stimulus that keeps
 clear of these is timing-free:
 
 * no sample is written within 18 core cycles before the read of its index,
-  which a START_MARGIN of 2 keeps for the slowest channel,
+  which a START_MARGIN of 2 keeps for the slowest channel while its headers
+  arrive no later against their index than the trigger header,
 * every sample of every channel is either at least 2 indices inside the
-  window (position to position + 509) when it arrives or at least 2 outside,
+  window (position to position + 510) when it arrives or at least 2 outside,
 * two channels' headers that could trigger the start are at least 24 core
   cycles apart,
+* no hole message meets the freeing of a hole slot of its channel within 4
+  core cycles,
 * resets and configuration changes are at least 40 core cycles from the
   nearest beat, and the clock edges of the two domains never coincide.
+
+The buffer's triple read is not modelled: a read takes the sample as the
+memory holds it at the first of the three reads, which is what the vote
+returns while no write of the sample's own index falls among them.
 
 Within that rule the bench can compare every read_* output of every cycle
 with the model.
@@ -63,8 +70,9 @@ CHANNELS = 8
 SAMPLES_PER_SECOND = 140625000
 INDEX_BITS = 40
 INDEX_MASK = (1 << INDEX_BITS) - 1
-WINDOW_AHEAD = 509
+WINDOW_AHEAD = 510
 JUMP_LIMIT = 511
+LAG_SLACK = 9
 HOLE_SLOTS = 4
 VOTE_CYCLES = 4
 BUFFER_WORDS = 128
@@ -163,6 +171,7 @@ class PacketDomain:
         self.packet_dropped = 0
         self.packet_time = 0
         self.header_lag = [0] * CHANNELS
+        self.header_peak = [0] * CHANNELS
         self.enable_q = 0
         self.link_reset()
         self.gray_sync = [0, 0]
@@ -186,7 +195,9 @@ class PacketDomain:
         self.latest_first = 0
         self.latest_valid = 0
         self.start_sent = 0
-        self.header_valid = [0] * CHANNELS
+        self.header_count = [0] * CHANNELS
+        self.floor_valid = [0] * CHANNELS
+        self.floor_index = [0] * CHANNELS
 
     def counters_clear(self):
         self.unknown_stream = 0
@@ -412,7 +423,10 @@ class Alignment:
         latest_valid = p.latest_valid
         start_sent = p.start_sent
         header_lag = list(p.header_lag)
-        header_valid = list(p.header_valid)
+        header_peak = list(p.header_peak)
+        header_count = list(p.header_count)
+        floor_valid = list(p.floor_valid)
+        floor_index = list(p.floor_index)
         write_bus = None
         event = None
         event_channel = None
@@ -462,8 +476,16 @@ class Alignment:
                 else:
                     needs_open[channel] = int(q["opening"])
                 if q["header"] and take0:
+                    # larger lag of the channel's last two written headers
+                    later = (q["lag"] - p.header_lag[channel]) & 0x800000 == 0
+                    if p.header_count[channel] == 0 or later:
+                        header_peak[channel] = q["lag"]
+                    else:
+                        header_peak[channel] = p.header_lag[channel]
                     header_lag[channel] = q["lag"]
-                    header_valid[channel] = 1
+                    header_count[channel] = min(2, p.header_count[channel] + 1)
+                floor_valid[channel] = int(q["floor_valid"])
+                floor_index[channel] = q["floor"]
                 if q["start_ready"] and take0:
                     start = (q["preset"], channel, q["start_seconds"], q["start_count"], p.epoch_last)
                     start_sent = 1
@@ -481,6 +503,7 @@ class Alignment:
                 channel_needs = p.needs_open[channel]
             behind = signed(index - channel_newest)
             opening = channel_needs
+            backward = False
             if header:
                 drop = 0
                 if not channel_needs:
@@ -488,8 +511,22 @@ class Alignment:
                         drop = 1
                     elif behind < -JUMP_LIMIT or behind > JUMP_LIMIT + 1:
                         opening = 1
+                        backward = behind < 0
             else:
                 drop = p.packet_dropped
+            # after a backward restart the old segment's newest index is a floor
+            if forward:
+                floor_seen_valid = p.running_seen and p.s6["floor_valid"]
+                floor_seen = p.s6["floor"]
+            else:
+                floor_seen_valid = p.running_seen and p.floor_valid[channel]
+                floor_seen = p.floor_index[channel]
+            if backward and p.running_seen:
+                floor_seen_valid = True
+                floor_seen = channel_newest
+            floor_distance = signed(floor_seen - index)
+            below0 = bool(floor_seen_valid) and floor_distance >= 0
+            below1 = bool(floor_seen_valid) and floor_distance > 0
             packet_dropped = drop
             ahead = signed(index - p.position)
             gaps = (behind - 1, behind)
@@ -500,10 +537,11 @@ class Alignment:
             margin = max(1, self.start_margin) - int(channel != 0)
             preset = (index - margin) & INDEX_MASK
             # a channel is slower when its header for this index is still due
-            slower = [(lag - p.header_lag[k]) & 0x800000 != 0 for k in range(CHANNELS)]
+            slower = [(lag + LAG_SLACK - p.header_peak[k]) & 0x800000 != 0 for k in range(CHANNELS)]
+            settled = [p.header_count[k] != 0 if k == channel else p.header_count[k] == 2
+                       for k in range(CHANNELS)]
             lags = all(
-                k == channel or ((self.channel_enable >> k) & 1) == 0
-                or (p.header_valid[k] and not slower[k])
+                ((self.channel_enable >> k) & 1) == 0 or (settled[k] and not slower[k])
                 for k in range(CHANNELS))
             start_ready = (header and not opening and others and lags and p.latest_valid
                            and signed(preset - p.latest_first) >= 0 and p.waiting_seen
@@ -519,10 +557,11 @@ class Alignment:
                 "live": not epoch_change and not link_down,
                 "header": header, "channel": channel, "index": index, "data": data,
                 "two": samples == 2, "drop": drop, "opening": opening,
-                "late0": p.running_seen and ahead < 0,
-                "late1": p.running_seen and ahead < -1,
-                "early0": p.running_seen and ahead > WINDOW_AHEAD,
-                "early1": p.running_seen and ahead > WINDOW_AHEAD - 1,
+                "late0": (p.running_seen and ahead < 0) or below0,
+                "late1": (p.running_seen and ahead < -1) or below1,
+                "early0": p.running_seen and ahead > WINDOW_AHEAD and not below0,
+                "early1": p.running_seen and ahead > WINDOW_AHEAD - 1 and not below1,
+                "floor_valid": floor_seen_valid, "floor": floor_seen,
                 "gap_zero": [g == 0 for g in gaps],
                 "gap_range": [0 <= g <= JUMP_LIMIT for g in gaps],
                 "gap_length": [g & 0x1FF for g in gaps],
@@ -568,7 +607,8 @@ class Alignment:
             pending_valid = [0] * CHANNELS
             latest_valid = 0
             start_sent = 0
-            header_valid = [0] * CHANNELS
+            header_count = [0] * CHANNELS
+            floor_valid = [0] * CHANNELS
             epoch_last = epoch_seen
         if link_down:
             busy = [0] * CHANNELS
@@ -592,7 +632,10 @@ class Alignment:
         p.latest_valid = latest_valid
         p.start_sent = start_sent
         p.header_lag = header_lag
-        p.header_valid = header_valid
+        p.header_peak = header_peak
+        p.header_count = header_count
+        p.floor_valid = floor_valid if p.running_seen else [0] * CHANNELS
+        p.floor_index = floor_index
         p.packet_time = (p.packet_time + 1) & 0xFFFFFF
         p.epoch_last = epoch_last
         p.write_bus = write_bus
@@ -993,15 +1036,17 @@ def wrong_values(result):
     return wrong
 
 
-def skew_case(lead_samples, packet_samples=64, margin=2, packets=40):
-    """Channel 7 is the slowest and keeps its nominal schedule, channels 1 to
-    6 lead it by 8 samples each step, and channel 0 leads by `lead_samples`
-    with its packets shifted by half a packet, so that its bursts never wait
-    behind channel 7's on the bus."""
-    lead = [8.0 * (CHANNELS - 1 - k) for k in range(CHANNELS)]
-    lead[0] = lead_samples
+def skew_case(lead_samples, packet_samples=64, margin=2, packets=40, slowest=7):
+    """The slowest channel (7 or 0) keeps its nominal schedule, the channels
+    between lead it by 8 samples each step, and the channel at the other end
+    leads by `lead_samples` with its packets shifted by half a packet, so
+    that its bursts never wait behind the slowest channel's on the bus."""
+    step = [CHANNELS - 1 - k if slowest == CHANNELS - 1 else k for k in range(CHANNELS)]
+    lead = [8.0 * n for n in step]
+    early = 0 if slowest == CHANNELS - 1 else CHANNELS - 1
+    lead[early] = lead_samples
     phase = [0] * CHANNELS
-    phase[0] = packet_samples // 2
+    phase[early] = packet_samples // 2
     base = 5 * SAMPLES_PER_SECOND + 1000
     beats = schedule(lead, base, packet_samples, packets, phase)
     config = {"stream_id": [0x100 + k for k in range(CHANNELS)], "channel_enable": 0xFF,
@@ -1027,9 +1072,10 @@ def summary(result):
 
 def main(arguments):
     if arguments and arguments[0] == "skew":
-        margin = int(arguments[1]) if len(arguments) > 1 else 2
-        for lead in [float(x) for x in arguments[2:]] or (0.0, 256.0, 448.0, 448.6, 449.0):
-            result = skew_case(lead, margin=margin)
+        slowest = int(arguments[1]) if len(arguments) > 1 else 7
+        margin = int(arguments[2]) if len(arguments) > 2 else 2
+        for lead in [float(x) for x in arguments[3:]] or (0.0, 256.0, 448.0, 448.6, 449.0):
+            result = skew_case(lead, margin=margin, slowest=slowest)
             print(lead, summary(result))
         return 0
     print(__doc__)

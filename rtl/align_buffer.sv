@@ -57,9 +57,9 @@ module align_buffer (
   logic [CHANNELS-1:0][1:0][63:0] bank_read_data;
 
   // A write from the packet side to the other half of the word being read
-  // spoils the whole read. Only index R + 2 can be written then, and only
-  // once, so a word whose other half lies ahead (index bit 1 clear) is read
-  // three times, two cycles apart, and the three copies are voted bit by bit.
+  // spoils the whole read. One index can still be written into R's word
+  // (R + 2 or R + 510), and only once, so every word is read three times,
+  // two cycles apart, and the three copies are voted bit by bit.
   for (genvar c = 0; c < CHANNELS; c++) begin : read_channels
     logic requested;
     logic repeated;
@@ -77,7 +77,7 @@ module align_buffer (
         bank_read[c][1] <= (requested & buffer_index[0]) | (repeated & bank_read_bank[c]);
         if (requested) begin
           bank_read_pass[c] <= 2'd0;
-          repeat_schedule[c] <= {~buffer_index[1], 1'b0, ~buffer_index[1], 1'b0};
+          repeat_schedule[c] <= 4'b1010;
         end else begin
           bank_read_pass[c] <= repeat_schedule[c][2] ? 2'd1 : 2'd2;
           repeat_schedule[c] <= {1'b0, repeat_schedule[c][3:1]};

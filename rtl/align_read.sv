@@ -36,7 +36,7 @@ module align_read
 );
 
   localparam int HOLE_SLOTS = 4;
-  localparam logic [39:0] WINDOW_AHEAD = 40'd509;
+  localparam logic [39:0] WINDOW_AHEAD = 40'd510;
   localparam logic [1:0] KIND_OPEN = 2'd1;
   localparam logic [1:0] KIND_GAP = 2'd2;
 

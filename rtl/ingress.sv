@@ -34,9 +34,10 @@ module ingress
   output align_packet_status_t status_packet
 );
 
-  localparam logic [39:0] WINDOW_AHEAD = 40'd509;
+  localparam logic [39:0] WINDOW_AHEAD = 40'd510;
   localparam logic [39:0] JUMP_LIMIT = 40'd511;
   localparam logic [27:0] SECOND = 28'(SAMPLES_PER_SECOND);
+  localparam logic [23:0] LAG_SLACK = 24'd9;
   localparam logic [1:0] KIND_NEWEST = 2'd0;
   localparam logic [1:0] KIND_OPEN = 2'd1;
   localparam logic [1:0] KIND_GAP = 2'd2;
@@ -82,6 +83,23 @@ module ingress
     .d   (message_ack),
     .q   (ack_sync)
   );
+
+  // the margin is taken only once two samples agree, so a change caught
+  // half way through the synchronizer never reaches the preset
+  logic [3:0] margin_last;
+  logic [3:0] margin_held;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      margin_last <= '0;
+      margin_held <= '0;
+    end else begin
+      margin_last <= margin_sync;
+      if (margin_sync == margin_last) begin
+        margin_held <= margin_sync;
+      end
+    end
+  end
 
   logic [39:0] position_binary;
   logic [39:0] position;
@@ -302,7 +320,8 @@ module ingress
 
   logic [23:0]      packet_time;
   logic [7:0][23:0] header_lag;
-  logic [7:0]       header_valid;
+  logic [7:0][23:0] header_peak;
+  logic [7:0][1:0]  header_count;
   logic [23:0]      s4_lag;
 
   always_ff @(posedge clk) begin
@@ -390,6 +409,8 @@ module ingress
   logic [31:0]      s6_start_seconds;
   logic [27:0]      s6_start_count;
   logic [23:0]      s6_lag;
+  logic             s6_floor_valid;
+  logic [39:0]      s6_floor;
 
   logic        take0;
   logic        take1;
@@ -408,6 +429,18 @@ module ingress
   logic [39:0] ahead;
   logic [39:0] gap_first;
   logic [39:0] gap_second;
+  logic        backward;
+  logic        floor_seen_valid;
+  logic [39:0] floor_seen;
+  logic [39:0] floor_distance;
+  logic        below_floor0;
+  logic        below_floor1;
+
+  // after a backward restart, samples at or below the old segment's newest
+  // index are refused while the timeline runs, because the read side may
+  // still read that segment from the same words
+  logic [7:0]       floor_valid;
+  logic [7:0][39:0] floor_index;
 
   always_comb begin
     forward = s6_live & (s6_channel == s4_channel);
@@ -416,6 +449,7 @@ module ingress
     behind = s4_index - channel_newest;
     opening = channel_needs;
     drop = packet_dropped;
+    backward = 1'b0;
     if (s4_header) begin
       drop = 1'b0;
       if (!channel_needs) begin
@@ -423,8 +457,22 @@ module ingress
           drop = 1'b1;
         end else if (behind[39] || behind > JUMP_LIMIT + 40'd1) begin
           opening = 1'b1;
+          backward = behind[39];
         end
       end
+    end
+    // a backward header lies more than 511 below its own floor, so its
+    // comparison is known without the subtraction
+    floor_seen_valid = running_seen & (forward ? s6_floor_valid : floor_valid[s4_channel]);
+    floor_seen = forward ? s6_floor : floor_index[s4_channel];
+    floor_distance = floor_seen - s4_index;
+    below_floor0 = floor_seen_valid & ~floor_distance[39];
+    below_floor1 = floor_seen_valid & ~floor_distance[39] & (floor_distance != '0);
+    if (backward && running_seen) begin
+      floor_seen_valid = 1'b1;
+      floor_seen = channel_newest;
+      below_floor0 = 1'b1;
+      below_floor1 = 1'b1;
     end
     ahead = s4_index - position;
     gap_first = behind - 40'd1;
@@ -444,16 +492,23 @@ module ingress
   logic [7:0]  lag_ready;
   logic [23:0] lag_difference [CHANNELS];
 
+  // every enabled channel needs two written headers, the trigger's own
+  // channel counting the trigger, and none may lag more than one clk_pkt
+  // cycle (9 lag units) behind the trigger, because header arrival is
+  // rounded to a clk_pkt edge
   for (genvar c = 0; c < CHANNELS; c++) begin : start_checks
-    assign lag_difference[c] = s4_lag - header_lag[c];
+    logic settled;
+
+    assign settled = (c == int'(s4_channel)) ? (header_count[c] != 2'd0) : (header_count[c] == 2'd2);
+    assign lag_difference[c] = s4_lag + LAG_SLACK - header_peak[c];
     assign slower[c] = lag_difference[c][23];
-    assign lag_ready[c] = (c == int'(s4_channel)) | ~config_packet.channel_enable[c] | (header_valid[c] & ~slower[c]);
+    assign lag_ready[c] = ~config_packet.channel_enable[c] | (settled & ~slower[c]);
     assign other_distance[c] = newest[c] - s4_index;
     assign other_ready[c] = (c == int'(s4_channel)) | ~config_packet.channel_enable[c]
                             | (~needs_open[c] & ~other_distance[c][39]);
   end
 
-  assign margin_floor = (margin_sync == '0) ? 4'd1 : margin_sync;
+  assign margin_floor = (margin_held == '0) ? 4'd1 : margin_held;
   assign margin_first = margin_floor - 4'(s4_channel != 3'd0);
 
   always_comb begin
@@ -487,10 +542,12 @@ module ingress
       s6_two <= s4_two;
       s6_drop <= drop;
       s6_opening <= opening;
-      s6_late0 <= running_seen & ahead[39];
-      s6_late1 <= running_seen & ahead[39] & (ahead != '1);
-      s6_early0 <= running_seen & ~ahead[39] & (ahead > WINDOW_AHEAD);
-      s6_early1 <= running_seen & ~ahead[39] & (ahead > WINDOW_AHEAD - 40'd1);
+      s6_late0 <= (running_seen & ahead[39]) | below_floor0;
+      s6_late1 <= (running_seen & ahead[39] & (ahead != '1)) | below_floor1;
+      s6_early0 <= running_seen & ~ahead[39] & (ahead > WINDOW_AHEAD) & ~below_floor0;
+      s6_early1 <= running_seen & ~ahead[39] & (ahead > WINDOW_AHEAD - 40'd1) & ~below_floor1;
+      s6_floor_valid <= floor_seen_valid;
+      s6_floor <= floor_seen;
       s6_gap_zero[0] <= gap_first == '0;
       s6_gap_zero[1] <= gap_second == '0;
       s6_gap_range[0] <= ~gap_first[39] & (gap_first <= JUMP_LIMIT);
@@ -520,6 +577,8 @@ module ingress
   logic [8:0]  event_length;
   logic [39:0] first_distance;
   logic        later_first;
+  logic [23:0] peak_step;
+  logic [23:0] lag_peak;
 
   always_comb begin
     take0 = ~s6_drop & ~s6_late0 & ~s6_early0;
@@ -543,6 +602,8 @@ module ingress
     first_distance = first_taken - latest_first;
     later_first = ~latest_valid | (~first_distance[39] & (first_distance != '0));
     start = s6_live & s6_start_ready & take0;
+    peak_step = s6_lag - header_lag[s6_channel];
+    lag_peak = (header_count[s6_channel] == 2'd0 || !peak_step[23]) ? s6_lag : header_lag[s6_channel];
   end
 
   always_ff @(posedge clk) begin
@@ -553,7 +614,9 @@ module ingress
       latest_valid <= 1'b0;
       start_sent <= 1'b0;
       header_lag <= '0;
-      header_valid <= '0;
+      header_peak <= '0;
+      header_count <= '0;
+      floor_valid <= '0;
       epoch_last <= 1'b0;
     end else begin
       if (s6_live) begin
@@ -570,7 +633,16 @@ module ingress
       end
       if (s6_live && s6_header && take0) begin
         header_lag[s6_channel] <= s6_lag;
-        header_valid[s6_channel] <= 1'b1;
+        header_peak[s6_channel] <= lag_peak;
+        if (header_count[s6_channel] != 2'd2) begin
+          header_count[s6_channel] <= header_count[s6_channel] + 2'd1;
+        end
+      end
+      if (s6_live) begin
+        floor_valid[s6_channel] <= s6_floor_valid;
+      end
+      if (!running_seen) begin
+        floor_valid <= '0;
       end
       if (start) begin
         start_sent <= 1'b1;
@@ -579,9 +651,16 @@ module ingress
         needs_open <= '1;
         latest_valid <= 1'b0;
         start_sent <= 1'b0;
-        header_valid <= '0;
+        header_count <= '0;
+        floor_valid <= '0;
         epoch_last <= epoch_sync;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s6_live) begin
+      floor_index[s6_channel] <= s6_floor;
     end
   end
 
