@@ -15,7 +15,7 @@ bench:
 	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
 
 model:
-	$(PYTHON) model/check_tones.py
+	$(PYTHON) model/check_synthesis.py
 	$(PYTHON) model/loop_analysis.py
 
 occ:

@@ -68,9 +68,9 @@ After a core reset no beat of the old run is delivered.
 Latency
 -------
 
-With the FIFO empty and ``egr_tready`` high, the first beat of a run is valid 38 core cycles after the cycle in which
-the rotator presents channel 0 of the run's first frame with ``corrected_first``. Each frame gives its two beats 38
-and 42 cycles after its channel 0.
+With the FIFO empty and ``egr_tready`` high, the first beat of a run is valid 34 core cycles after the cycle in which
+the rotator presents channel 0 of the run's first frame with ``corrected_first``. Each frame gives its two beats 34
+and 38 cycles after its channel 0. Above 32 taps both figures are one cycle later.
 
 Backpressure and overflow
 -------------------------

@@ -87,15 +87,16 @@ Twiddle 1/sqrt(2)                 23170/2^15  error -94 dB, product rounded half
 IFFT sum                          21 bits     exact after the twiddle
 IFFT output v                     Q1.15       sum / 8 rounded half up, saturated
 Coefficient h                     Q3.13       16 bits, 8 x prototype, largest 32,705 (about 3.99)
-Accumulator                       35 bits     exact, 2^-28 per unit
+Accumulator                       33 bits     exact, carry-save until the last stage, 2^-28 per unit
 Wideband sample                   Q1.15       accumulator / 2^13 rounded half up, saturated
 ================================  ==========  ===========================================================
 
 The IFFT output is divided by 8 so that it always fits a 16-bit state word. It saturates only when the eight
 channels add coherently beyond full scale, for example all eight at full scale on one carrier phase. The factor of 8
 comes back through the coefficients, so a single channel reaches the output at unit gain. Several channels that
-together exceed full scale saturate the output. The accumulator never wraps, and no rounding happens between the IFFT
-output and the final shift.
+together exceed full scale saturate the output. The accumulator never wraps, because the largest sum of absolute
+coefficients of one phase is 78,644 at 48 taps, so the largest sum with the rounding constant stays below 2^32. No
+rounding happens between the IFFT output and the final shift.
 
 IFFT
 ----
@@ -110,9 +111,12 @@ x_k - x_k+4 are registered, and the eight outputs are then formed one a cycle in
 
    X_n = \left(e_0 + j^n e_2\right) + w^n \left(e_1 + j^n e_3\right), \qquad w = e^{\, j\pi/4}
 
-with e_k the sum for even n and the difference for odd n. Only odd n need the twiddle, which is a constant multiply
-split over two register stages. The last output of a frame carries a flag that marks the run's final frame. It is
-decided on that output's first cycle, which is exactly when the next frame of the same run would complete.
+with e_k the sum for even n and the difference for odd n. The set of sums and the set of differences trade
+registers every cycle, so the first adder stage always reads the same registers. The add, subtract and swap selects
+of both j^n stages are decoded a cycle early into separate registers, so that no single flop drives a whole stage.
+Only odd n need the twiddle, which is a constant multiply split over two register stages. The last output of a
+frame carries a flag that marks the run's final frame. It is decided on that output's first cycle, which is exactly
+when the next frame of the same run would complete.
 
 State memory
 ------------
@@ -134,16 +138,45 @@ Data [63:32]    v[n + 1]
 Frame r needs the columns 4 a_r + d, so it reads address [1] = a_r of every older frame, with address [0] = 0 for
 outputs d = 0 and 1 and 1 for d = 2 and 3.
 
-The four outputs of frame r take eight cycles. Steps 0 to 3 form outputs d = 0 and 1 and steps 4 to 7 form d = 2 and
-3. At every step each macro is read once, one for frame r - E - 2q and the other for frame r - E - 2q - 1 (q = step
-mod 4), which gives the eight frames of 32 taps. E is the number of newest frames held in flops, zero up to 32 taps
-and TAPS/4 - 8 above, so each further 4 taps holds one more frame of 256 flops (with one 256-flop assembly frame
-when E is at least 1). A flop frame supplies one real product a step, so the filter uses 8 + E real multipliers,
-each split into two registered halves at the middle of the coefficient. Below 32 taps the unused steps read nothing
-and their coefficients are zero, so the multiplier count stays at 8.
+Filter schedule
+---------------
 
-While frame r + 1 is written, the reads for frame r reach back at most 11 frames, so the slot being written is never
-one being read. A frame's own words reach their macro at least three cycles before the first read of them.
+Lag p of frame r is frame r - p, for p = 0 to TAPS/4 - 1. Every lag has its own real multiplier, which forms the
+eight products of that lag for frame r (I and Q of outputs d = 0 to 3, in that order) in eight consecutive cycles.
+The filter therefore uses exactly TAPS/4 real multipliers, and its size follows TAPS.
+
+The lags are paired into sections, one frame of each pair in each macro. Section k (k = 0 to 3) holds lags
+E + 6 - 2k and E + 7 - 2k, where E is the number of newest frames held in flops (zero up to 32 taps, TAPS/4 - 8
+above). Section k reads half 0 of both its frames at step k of the frame's schedule and half 1 at step k + 4, so each
+macro is read once in every cycle when all four sections are present. The lane keeps the word it has read and takes
+its four components one a cycle. Sections beyond TAPS/4 lags are left out, and at 28 taps section 0 has a single
+lag, which is read from whichever macro holds its frame. Above 32 taps the E newest frames are taken from a delay
+line of 8E + 6 words (256E + 192 flops) and multiplied at a fifth position after section 3. The line moves every
+cycle without an enable, because the frames of a run arrive back to back and the frame count masks any older word it
+still holds.
+
+Every multiplier's coefficient is one of at most eight constants (two lags and four phases). The lane holds the
+radix-4 digit selects of its current coefficient in a register, loaded from a constant table, and its partial
+product rows go directly into the carry-save adder of its section. The chain of sections runs one cycle apart, so
+section k adds its rows for output component u to the carry-save sum that section k - 1 formed a cycle before. The
+chain starts from the rounding constant and ends in a single carry-propagate adder, followed by saturation. A lane
+whose lag is not below the frame count gets all digit selects zero, which is how terms from before the run start are
+removed.
+
+The schedule of frame r starts when IFFT output 3 of the frame arrives, because the IFFT only sends whole frames.
+Frame r's own words are written at least two cycles before they are read. The macro model makes a read within one
+clock period of a write to the same word unknown, and a 0.8889 ns clock on a 1 ps simulation grid alternates between
+periods of 888 and 889 ps, so a read in the next cycle would not be safe in simulation. While frame r + 1 is
+written, the reads for frame r reach back at most 11 frames, so the slot being written is never one being read.
+
+==================  ==============================  =====================
+TAPS                Real multipliers                Frames in flops (E)
+==================  ==============================  =====================
+24                  6                               0
+28                  7                               0
+32                  8                               0
+36 to 48            TAPS/4                          TAPS/4 - 8
+==================  ==============================  =====================
 
 Latency
 -------
@@ -153,11 +186,13 @@ Cycles are counted from the cycle in which ``corrected_channel`` is 0 for the fr
 ==============================================  =====
 Event                                           Cycle
 ==============================================  =====
-Sample d = 0 of the frame leaves ``polyphase``  33
-Sample d of the frame leaves ``polyphase``      33 + 2d
-First beat at ``egr_tvalid``, FIFO empty        38
-Second beat at ``egr_tvalid``, FIFO empty       42
+Sample d = 0 of the frame leaves ``polyphase``  29
+Sample d of the frame leaves ``polyphase``      29 + 2d
+First beat at ``egr_tvalid``, FIFO empty        34
+Second beat at ``egr_tvalid``, FIFO empty       38
 ==============================================  =====
+
+Above 32 taps every figure is one cycle later, because of the position for the frames in flops.
 
 The timestamp of a run's first output is the time of its first frame. Output n of the run is stamped with the
 wideband count 4 x ``timeline_count`` + n, carried into the seconds at 562,500,000. The prototype's group delay of
@@ -181,19 +216,22 @@ stored. The FIFO holds 16 beats, of which one is the output register and one is 
 be cut. The timestamps of waiting blocks are held in a separate FIFO of four entries, which can only fill with blocks
 of fewer than five beats. The overflow rule is given in :doc:`interface_egress`. The core never stalls.
 
-Size
-----
+Size and timing
+---------------
 
-The counts below come from Yosys with the flow's Kogge-Stone adder map and ABC speed script on the ASAP7 RVT
-slow-corner Liberty, before scan, buffering and hold repair, with the macros as black boxes. They are estimates for
-choosing TAPS, not results of the flow.
+The counts below come from Yosys with the flow's Kogge-Stone adder map and ABC speed script on the ASAP7 LVT
+slow-corner Liberty, before scan, buffering and hold repair, with the macros as black boxes. The slack is the worst
+setup slack of each module alone from OpenSTA at 0.8889 ns with 25 ps of uncertainty, ideal clocks, no wire load and
+no buffering, inputs and outputs taken at the clock edge. They are estimates for choosing TAPS and for checking the
+pipeline, not results of the flow. With the RVT Liberty the same check gives +67 ps for ``polyphase`` at 32 taps,
++219 ps for ``egress`` and -10 ps for ``ifft8``, whose first j^n adder therefore needs LVT cells.
 
-=================  =======  =======  ===========================================
-Module             Cells    Flops    Note
-=================  =======  =======  ===========================================
-ifft8              6,877    991
-polyphase, 24      18,787   1,066    8 multipliers, as at 32
-polyphase, 32      18,548   1,077
-polyphase, 48      29,677   2,701    12 multipliers, 4 frames in flops
-egress             8,895    1,649
-=================  =======  =======  ===========================================
+=================  =======  =======  ==========  ===========================================
+Module             Cells    Flops    Slack (ps)  Note
+=================  =======  =======  ==========  ===========================================
+ifft8              6,163    1,004    +210
+polyphase, 24      8,092    932      +233        6 multipliers
+polyphase, 32      10,084   1,172    +289        8 multipliers
+polyphase, 48      15,309   2,532    +145        12 multipliers, 4 frames in flops
+egress             7,054    1,669    +325
+=================  =======  =======  ==========  ===========================================

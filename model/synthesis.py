@@ -32,8 +32,9 @@ IFFT_SHIFT = 3
 OUTPUT_SHIFT = COEFFICIENT_FRACTION
 
 # cycles from corrected channel 7 of a frame to its first wideband sample
-# at the polyphase output, and from that sample to its beat at the FIFO
-POLYPHASE_LATENCY = 26
+# at the polyphase output, one more when frames are also held in flops, and
+# from the second sample of a pair to its beat at the FIFO
+POLYPHASE_LATENCY = 22
 BEAT_DELAY = 1
 FIFO_DEPTH = 16
 FIFO_STORAGE = FIFO_DEPTH - 1
@@ -247,6 +248,7 @@ def wideband_stream(valid, channel, first, sample_i, sample_q, timeline_count, t
     """The polyphase output stream for a cycle-by-cycle corrected stream.
     timeline_count[cycle] is the count input at each cycle. Returns a list
     of samples (cycle, i, q, first, last)."""
+    latency = POLYPHASE_LATENCY + int(taps > 32)
     samples = []
     for run in find_runs(valid, channel, first):
         starts = np.array(run)
@@ -258,7 +260,7 @@ def wideband_stream(valid, channel, first, sample_i, sample_q, timeline_count, t
         for r, start in enumerate(run):
             continued = r + 1 < len(run) and run[r + 1] == start + CHANNELS
             for d in range(INTERPOLATION):
-                cycle = start + 7 + POLYPHASE_LATENCY + 2 * d
+                cycle = start + 7 + latency + 2 * d
                 samples.append((cycle, int(out_i[4 * r + d]), int(out_q[4 * r + d]),
                                 r == 0 and d == 0, d == 3 and not continued))
     samples.sort()

@@ -164,57 +164,84 @@ module egress
 
   // fifo of 15 beats behind the output register, one entry kept for a cut.
   // Block timestamps wait in a separate fifo of four, which only
-  // BLOCK_BEATS below 5 can fill.
-  logic [63:0] entry_data [STORAGE];
-  logic        entry_start [STORAGE];
-  logic        entry_last [STORAGE];
-  logic [31:0] header_seconds [HEADERS];
-  logic [29:0] header_count [HEADERS];
-  logic [3:0]  write_pointer;
-  logic [3:0]  read_pointer;
-  logic [1:0]  header_write_pointer;
-  logic [1:0]  header_read_pointer;
-  logic        pop;
-  logic        push_header;
-  logic        pop_header;
+  // BLOCK_BEATS below 5 can fill. Pointers are one-hot so that no single
+  // register selects the whole read word.
+  logic [63:0]          entry_data [STORAGE];
+  logic                 entry_start [STORAGE];
+  logic                 entry_last [STORAGE];
+  logic [31:0]          header_seconds [HEADERS];
+  logic [29:0]          header_count [HEADERS];
+  logic [STORAGE-1:0]   write_select;
+  logic [STORAGE-1:0]   read_select;
+  logic [HEADERS-1:0]   header_write_select;
+  logic [HEADERS-1:0]   header_read_select;
+  logic                 pop;
+  logic                 push_header;
+  logic                 pop_header;
+  logic                 read_start;
+  logic                 read_last;
+  logic [63:0]          read_data;
+  logic [31:0]          read_seconds;
+  logic [29:0]          read_count;
+
+  always_comb begin
+    read_start = 1'b0;
+    read_last = 1'b0;
+    read_data = '0;
+    for (int e = 0; e < STORAGE; e++) begin
+      read_start = read_start | (read_select[e] & entry_start[e]);
+      read_last = read_last | (read_select[e] & entry_last[e]);
+      read_data = read_data | ({64{read_select[e]}} & entry_data[e]);
+    end
+    read_seconds = '0;
+    read_count = '0;
+    for (int h = 0; h < HEADERS; h++) begin
+      read_seconds = read_seconds | ({32{header_read_select[h]}} & header_seconds[h]);
+      read_count = read_count | ({30{header_read_select[h]}} & header_count[h]);
+    end
+  end
 
   assign pop = storage_count != 5'd0 && (!out_valid || egr_tready);
   assign push_header = push && block_start;
-  assign pop_header = pop && entry_start[read_pointer];
+  assign pop_header = pop && read_start;
 
   always_ff @(posedge clk) begin
-    if (push) begin
-      entry_data[write_pointer] <= beat_data;
-      entry_start[write_pointer] <= block_start;
-      entry_last[write_pointer] <= block_end || cut;
+    for (int e = 0; e < STORAGE; e++) begin
+      if (push && write_select[e]) begin
+        entry_data[e] <= beat_data;
+        entry_start[e] <= block_start;
+        entry_last[e] <= block_end || cut;
+      end
     end
-    if (push_header) begin
-      header_seconds[header_write_pointer] <= stamp_seconds;
-      header_count[header_write_pointer] <= stamp_count;
+    for (int h = 0; h < HEADERS; h++) begin
+      if (push_header && header_write_select[h]) begin
+        header_seconds[h] <= stamp_seconds;
+        header_count[h] <= stamp_count;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      write_pointer <= 4'd0;
-      read_pointer <= 4'd0;
+      write_select <= STORAGE'(1);
+      read_select <= STORAGE'(1);
       storage_count <= 5'd0;
-      header_write_pointer <= 2'd0;
-      header_read_pointer <= 2'd0;
+      header_write_select <= HEADERS'(1);
+      header_read_select <= HEADERS'(1);
       headers_used <= 3'd0;
       out_valid <= 1'b0;
     end else begin
       if (push) begin
-        write_pointer <= write_pointer == 4'(STORAGE - 1) ? 4'd0 : write_pointer + 4'd1;
+        write_select <= {write_select[STORAGE-2:0], write_select[STORAGE-1]};
       end
       if (pop) begin
-        read_pointer <= read_pointer == 4'(STORAGE - 1) ? 4'd0 : read_pointer + 4'd1;
+        read_select <= {read_select[STORAGE-2:0], read_select[STORAGE-1]};
       end
       if (push_header) begin
-        header_write_pointer <= header_write_pointer + 2'd1;
+        header_write_select <= {header_write_select[HEADERS-2:0], header_write_select[HEADERS-1]};
       end
       if (pop_header) begin
-        header_read_pointer <= header_read_pointer + 2'd1;
+        header_read_select <= {header_read_select[HEADERS-2:0], header_read_select[HEADERS-1]};
       end
       storage_count <= storage_count + {4'd0, push} - {4'd0, pop};
       headers_used <= headers_used + {2'd0, push_header} - {2'd0, pop_header};
@@ -228,9 +255,9 @@ module egress
       egr_tuser <= 96'd0;
       egr_tlast <= 1'b0;
     end else if (pop) begin
-      egr_tdata <= entry_data[read_pointer];
-      egr_tuser <= pop_header ? {34'd0, header_count[header_read_pointer], header_seconds[header_read_pointer]} : 96'd0;
-      egr_tlast <= entry_last[read_pointer];
+      egr_tdata <= read_data;
+      egr_tuser <= pop_header ? {34'd0, read_count, read_seconds} : 96'd0;
+      egr_tlast <= read_last;
     end
   end
 

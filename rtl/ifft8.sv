@@ -79,28 +79,42 @@ module ifft8
     end
   end
 
-  // first butterflies, once a frame
-  logic signed [16:0] sum_i [4];
-  logic signed [16:0] sum_q [4];
-  logic signed [16:0] difference_i [4];
-  logic signed [16:0] difference_q [4];
-
-  always_ff @(posedge clk) begin
-    if (complete) begin
-      for (int k = 0; k < 4; k++) begin
-        sum_i[k] <= frame_i[k] + frame_i[k + 4];
-        sum_q[k] <= frame_q[k] + frame_q[k + 4];
-        difference_i[k] <= frame_i[k] - frame_i[k + 4];
-        difference_q[k] <= frame_q[k] - frame_q[k + 4];
-      end
-    end
-  end
+  // first butterflies, once a frame. The sums serve even outputs and the
+  // differences odd ones, so the two sets trade places every cycle and
+  // stage 1 always reads the current set without a select. They also trade
+  // between frames, when nothing reads them, which saves a hold select.
+  logic signed [16:0] current_i [4];
+  logic signed [16:0] current_q [4];
+  logic signed [16:0] waiting_i [4];
+  logic signed [16:0] waiting_q [4];
 
   // output sequence n = 0..7
   logic       sequence_active;
   logic [2:0] sequence_index;
   logic       sequence_first;
   logic       sequence_odd;
+  logic       swap_even;
+  logic       swap_odd;
+  logic       subtract_i;
+  logic       subtract_q;
+
+  always_ff @(posedge clk) begin
+    if (complete) begin
+      for (int k = 0; k < 4; k++) begin
+        current_i[k] <= frame_i[k] + frame_i[k + 4];
+        current_q[k] <= frame_q[k] + frame_q[k + 4];
+        waiting_i[k] <= frame_i[k] - frame_i[k + 4];
+        waiting_q[k] <= frame_q[k] - frame_q[k + 4];
+      end
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        current_i[k] <= waiting_i[k];
+        current_q[k] <= waiting_q[k];
+        waiting_i[k] <= current_i[k];
+        waiting_q[k] <= current_q[k];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -121,37 +135,41 @@ module ifft8
     end
   end
 
+  // selects of a + j^n b for the next n, held as separate registers so that
+  // none of them drives the whole stage. swap_odd is kept inverted so that
+  // synthesis does not merge it with swap_even.
+  logic [2:0] index_next;
+
+  assign index_next = complete ? 3'd0 : sequence_index + 3'd1;
+
+  always_ff @(posedge clk) begin
+    swap_even <= index_next[0];
+    swap_odd <= !index_next[0];
+    subtract_i <= index_next[0] ^ index_next[1];
+    subtract_q <= index_next[1];
+  end
+
   // stage 1: even and odd halves, each a + j^n b
-  logic signed [16:0] even_a_i;
-  logic signed [16:0] even_a_q;
   logic signed [16:0] even_b_i;
   logic signed [16:0] even_b_q;
-  logic signed [16:0] odd_a_i;
-  logic signed [16:0] odd_a_q;
   logic signed [16:0] odd_b_i;
   logic signed [16:0] odd_b_q;
 
-  always_comb begin
-    if (sequence_index[0]) begin
-      even_a_i = difference_i[0];
-      even_a_q = difference_q[0];
-      even_b_i = difference_i[2];
-      even_b_q = difference_q[2];
-      odd_a_i = difference_i[1];
-      odd_a_q = difference_q[1];
-      odd_b_i = difference_i[3];
-      odd_b_q = difference_q[3];
-    end else begin
-      even_a_i = sum_i[0];
-      even_a_q = sum_q[0];
-      even_b_i = sum_i[2];
-      even_b_q = sum_q[2];
-      odd_a_i = sum_i[1];
-      odd_a_q = sum_q[1];
-      odd_b_i = sum_i[3];
-      odd_b_q = sum_q[3];
-    end
-  end
+  logic signed [17:0] even_add_i;
+  logic signed [17:0] even_add_q;
+  logic signed [17:0] odd_add_i;
+  logic signed [17:0] odd_add_q;
+
+  assign even_b_i = swap_even ? current_q[2] : current_i[2];
+  assign even_b_q = swap_even ? current_i[2] : current_q[2];
+  assign odd_b_i = swap_odd ? current_i[3] : current_q[3];
+  assign odd_b_q = swap_odd ? current_q[3] : current_i[3];
+
+  // a subtraction adds the complement and a carry in
+  assign even_add_i = 18'(even_b_i) ^ {18{subtract_i}};
+  assign even_add_q = 18'(even_b_q) ^ {18{subtract_q}};
+  assign odd_add_i = 18'(odd_b_i) ^ {18{subtract_i}};
+  assign odd_add_q = 18'(odd_b_q) ^ {18{subtract_q}};
 
   logic               stage1_valid;
   logic [2:0]         stage1_index;
@@ -178,32 +196,10 @@ module ifft8
     stage1_first <= sequence_first;
     stage1_odd <= sequence_odd;
     stage1_last <= sequence_index == 3'd7 && !(complete && !complete_first);
-    case (sequence_index[1:0])
-      2'd0: begin
-        even_i <= even_a_i + even_b_i;
-        even_q <= even_a_q + even_b_q;
-        odd_i <= odd_a_i + odd_b_i;
-        odd_q <= odd_a_q + odd_b_q;
-      end
-      2'd1: begin
-        even_i <= even_a_i - even_b_q;
-        even_q <= even_a_q + even_b_i;
-        odd_i <= odd_a_i - odd_b_q;
-        odd_q <= odd_a_q + odd_b_i;
-      end
-      2'd2: begin
-        even_i <= even_a_i - even_b_i;
-        even_q <= even_a_q - even_b_q;
-        odd_i <= odd_a_i - odd_b_i;
-        odd_q <= odd_a_q - odd_b_q;
-      end
-      default: begin
-        even_i <= even_a_i + even_b_q;
-        even_q <= even_a_q - even_b_i;
-        odd_i <= odd_a_i + odd_b_q;
-        odd_q <= odd_a_q - odd_b_i;
-      end
-    endcase
+    even_i <= 18'(current_i[0]) + even_add_i + 18'(subtract_i);
+    even_q <= 18'(current_q[0]) + even_add_q + 18'(subtract_q);
+    odd_i <= 18'(current_i[1]) + odd_add_i + 18'(subtract_i);
+    odd_q <= 18'(current_q[1]) + odd_add_q + 18'(subtract_q);
   end
 
   // stage 2: odd outputs take w = (1 + j) / sqrt(2) on the odd half
@@ -308,6 +304,11 @@ module ifft8
     end
   end
 
+  // selects of even + j^(n/2) rotated, one register each as in stage 1
+  logic rotate_swap;
+  logic rotate_subtract_i;
+  logic rotate_subtract_q;
+
   always_ff @(posedge clk) begin
     stage4_index <= stage3_index;
     stage4_first <= stage3_first;
@@ -317,6 +318,9 @@ module ifft8
     stage4_even_q <= stage3_even_q;
     rotated_i <= 20'(product_i >>> 15);
     rotated_q <= 20'(product_q >>> 15);
+    rotate_swap <= stage3_index[1];
+    rotate_subtract_i <= stage3_index[1] ^ stage3_index[2];
+    rotate_subtract_q <= stage3_index[2];
   end
 
   // stage 5: X = even + j^(n/2) rotated
@@ -336,29 +340,19 @@ module ifft8
     end
   end
 
+  logic signed [20:0] rotated_add_i;
+  logic signed [20:0] rotated_add_q;
+
+  assign rotated_add_i = 21'(rotate_swap ? rotated_q : rotated_i) ^ {21{rotate_subtract_i}};
+  assign rotated_add_q = 21'(rotate_swap ? rotated_i : rotated_q) ^ {21{rotate_subtract_q}};
+
   always_ff @(posedge clk) begin
     stage5_index <= stage4_index;
     stage5_first <= stage4_first;
     stage5_last <= stage4_last;
     stage5_odd <= stage4_odd;
-    case (stage4_index[2:1])
-      2'd0: begin
-        total_i <= stage4_even_i + rotated_i;
-        total_q <= stage4_even_q + rotated_q;
-      end
-      2'd1: begin
-        total_i <= stage4_even_i - rotated_q;
-        total_q <= stage4_even_q + rotated_i;
-      end
-      2'd2: begin
-        total_i <= stage4_even_i - rotated_i;
-        total_q <= stage4_even_q - rotated_q;
-      end
-      default: begin
-        total_i <= stage4_even_i + rotated_q;
-        total_q <= stage4_even_q - rotated_i;
-      end
-    endcase
+    total_i <= 21'(stage4_even_i) + rotated_add_i + 21'(rotate_subtract_i);
+    total_q <= 21'(stage4_even_q) + rotated_add_q + 21'(rotate_subtract_q);
   end
 
   // stage 6: divide by 8, round and saturate

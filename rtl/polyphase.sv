@@ -21,19 +21,101 @@ module polyphase
 );
 
   localparam int DEPTH = TAPS / 4;
-  localparam int EXTRA = DEPTH > 8 ? DEPTH - 8 : 0;
-  localparam int FLOP_LANES = EXTRA > 0 ? EXTRA : 1;
-  localparam int ACCUMULATOR_BITS = 35;
-  localparam int SPLIT = COEFFICIENT_BITS / 2;
+  localparam int RECENT = DEPTH > 8 ? DEPTH - 8 : 0;
+  localparam int SUM_BITS = 33;
+  localparam int DIGITS = (COEFFICIENT_BITS + 1) / 2;
+  localparam int CONTROL_BITS = 3 * DIGITS;
+  localparam int END_STAGE = RECENT > 0 ? 9 : 8;
+  localparam int STAGES = END_STAGE + 1;
 
-  typedef logic signed [COEFFICIENT_BITS-1:0] coefficient_t;
-  typedef logic signed [ACCUMULATOR_BITS-1:0] accumulator_t;
+  typedef logic signed [SUM_BITS-1:0] sum_t;
+
+  // section k multiplies lags BASE(k) and BASE(k) + 1, one from each macro
+  function automatic int section_base(input int k);
+    return RECENT + 2 * (3 - k);
+  endfunction
+
+  function automatic int largest_coefficient(input int first_lag, input int lags);
+    int largest;
+    int value;
+    largest = 0;
+    for (int lag = first_lag; lag < first_lag + lags; lag++) begin
+      for (int d = 0; d < 4; d++) begin
+        value = int'(coefficient(TAPS, 4 * lag + d));
+        if (value < 0) begin
+          value = -value;
+        end
+        if (value > largest) begin
+          largest = value;
+        end
+      end
+    end
+    return largest;
+  endfunction
+
+  // radix-4 digits of the coefficients over a lane's lags
+  function automatic int digits_needed(input int largest);
+    int bits;
+    bits = 1;
+    while ((1 << bits) <= largest) begin
+      bits++;
+    end
+    return (bits + 2) / 2;
+  endfunction
+
+  // three rows into two per level
+  function automatic int rows_at_level(input int rows, input int level);
+    int count;
+    count = rows;
+    for (int l = 0; l < level; l++) begin
+      count = 2 * (count / 3) + count % 3;
+    end
+    return count;
+  endfunction
+
+  function automatic int level_count(input int rows);
+    int count;
+    int levels;
+    count = rows;
+    levels = 0;
+    while (count > 2) begin
+      count = 2 * (count / 3) + count % 3;
+      levels++;
+    end
+    return levels;
+  endfunction
+
+  // rows carry an inverted sign bit, and this constant takes the bias back
+  function automatic logic [63:0] row_offset(input int digits);
+    logic [63:0] offset;
+    offset = '0;
+    for (int j = 0; j < digits; j++) begin
+      offset = offset - (64'd1 << (17 + 2 * j));
+    end
+    return offset;
+  endfunction
+
+  // one, two and negate per radix-4 digit, digit j in bits [3j +: 3]
+  function automatic logic [CONTROL_BITS-1:0] booth_controls(input logic signed [COEFFICIENT_BITS-1:0] value);
+    logic [CONTROL_BITS-1:0] controls;
+    logic [COEFFICIENT_BITS:0] bits;
+    int digit;
+    bits = {value, 1'b0};
+    controls = '0;
+    for (int j = 0; j < DIGITS; j++) begin
+      digit = int'(bits[2 * j]) + int'(bits[2 * j + 1]) - 2 * int'(bits[2 * j + 2]);
+      controls[3 * j] = digit == 1 || digit == -1;
+      controls[3 * j + 1] = digit == 2 || digit == -2;
+      controls[3 * j + 2] = digit < 0;
+    end
+    return controls;
+  endfunction
 
   // pairs of IFFT outputs become state words
-  sample_t    lower_sample;
-  logic [4:0] write_frame;
-  logic       write_enable [2];
-  logic [5:0] write_address;
+  sample_t     lower_sample;
+  logic [4:0]  write_frame;
+  logic        write_enable [2];
+  logic [5:0]  write_address;
   logic [63:0] write_data;
 
   always_ff @(posedge clk) begin
@@ -61,144 +143,126 @@ module polyphase
     write_data <= {transform_sample, lower_sample};
   end
 
-  // frame count since the run start, so older state never contributes
-  logic [4:0] compute_frame;
-  logic       compute_odd;
-  logic       compute_first;
-  logic       compute_last;
-  logic [3:0] compute_count;
+  // frame schedule, started at output 3 of each IFFT frame, which the IFFT
+  // always completes. This leaves two cycles from a word's write to its first
+  // read, because the macro model makes a read within one period of the write
+  // unknown, and on a 1 ps grid the period alternates between 888 and 889 ps.
+  logic       trigger;
+  logic [3:0] frame_count;
+  logic [3:0] count_next;
 
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      compute_count <= 4'd0;
-    end else begin
-      if (transform_valid && transform_index == 3'd7) begin
-        if (transform_first) begin
-          compute_count <= 4'd1;
-        end else if (compute_count < 4'(DEPTH)) begin
-          compute_count <= compute_count + 4'd1;
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (transform_valid && transform_index == 3'd7) begin
-      compute_frame <= write_frame;
-      compute_odd <= transform_odd;
-      compute_first <= transform_first;
-      compute_last <= transform_last;
-    end
-  end
-
-  // schedule: step 0..3 serves outputs d = 0, 1, steps 4..7 serve d = 2, 3.
-  // The steps end as the next frame's last sample arrives, which is when
-  // compute_* move on.
-  logic       step_active;
-  logic [2:0] step;
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      step_active <= 1'b0;
-      step <= 3'd0;
-    end else if (transform_valid && transform_index == 3'd7) begin
-      step_active <= 1'b1;
-      step <= 3'd0;
-    end else if (step_active) begin
-      step <= step + 3'd1;
-      if (step == 3'd7) begin
-        step_active <= 1'b0;
-      end
-    end
-  end
-
-  // lane l at step k reads frame r - (EXTRA + 2 (k mod 4) + l)
-  logic [4:0] lane_frame [2];
-  logic       lane_valid [2];
-  logic       swap;
+  assign trigger = transform_valid && transform_index == 3'd3;
 
   always_comb begin
-    for (int l = 0; l < 2; l++) begin
-      lane_frame[l] = compute_frame - 5'(EXTRA + 2 * int'(step[1:0]) + l);
-      lane_valid[l] = step_active && (EXTRA + 2 * int'(step[1:0]) + l) < int'(compute_count);
+    if (transform_first) begin
+      count_next = 4'd1;
+    end else if (frame_count < 4'(DEPTH)) begin
+      count_next = frame_count + 4'd1;
+    end else begin
+      count_next = frame_count;
     end
   end
 
-  assign swap = lane_frame[0][0];
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      frame_count <= 4'd0;
+    end else if (trigger) begin
+      frame_count <= count_next;
+    end
+  end
 
-  logic       stage0_valid;
-  logic [2:0] stage0_step;
-  logic       stage0_first;
-  logic       stage0_last;
-  logic       stage0_swap;
-  logic [1:0] stage0_lane_valid;
+  // control travels with the data, one stage a cycle: stage s shows
+  // step g of a frame s cycles after stage 0 does
+  logic       control_active [STAGES];
+  logic [2:0] control_step [STAGES];
+  logic       control_first [STAGES];
+  logic       control_odd [STAGES];
+  logic       control_parity [STAGES];
+  logic [3:0] control_count [STAGES];
+  logic [4:0] schedule_frame;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      control_active[0] <= 1'b0;
+      control_step[0] <= 3'd0;
+    end else if (trigger) begin
+      control_active[0] <= 1'b1;
+      control_step[0] <= 3'd0;
+    end else if (control_active[0]) begin
+      control_step[0] <= control_step[0] + 3'd1;
+      if (control_step[0] == 3'd7) begin
+        control_active[0] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (trigger) begin
+      control_first[0] <= transform_first;
+      control_odd[0] <= transform_odd;
+      control_count[0] <= count_next;
+      control_parity[0] <= write_frame[0] ^ 1'(RECENT % 2);
+      schedule_frame <= write_frame;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      for (int s = 1; s < STAGES; s++) begin
+        control_active[s] <= 1'b0;
+      end
+    end else begin
+      for (int s = 1; s < STAGES; s++) begin
+        control_active[s] <= control_active[s - 1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 1; s < STAGES; s++) begin
+      control_step[s] <= control_step[s - 1];
+      control_first[s] <= control_first[s - 1];
+      control_odd[s] <= control_odd[s - 1];
+      control_parity[s] <= control_parity[s - 1];
+      control_count[s] <= control_count[s - 1];
+    end
+  end
+
+  // macro reads: at step g section g mod 4 reads half g / 4 of its frames.
+  // Macro m holds the frame of lag BASE + (parity ^ m).
+  logic [1:0] read_section;
+  logic [3:0] read_base;
+  logic [3:0] read_lag [2];
+  logic [4:0] read_frame [2];
   logic       read_enable [2];
   logic [5:0] read_address [2];
 
+  assign read_section = control_step[0][1:0];
+  assign read_base = 4'(RECENT) + 4'd6 - {1'b0, read_section, 1'b0};
+
+  always_comb begin
+    for (int m = 0; m < 2; m++) begin
+      read_lag[m] = read_base + {3'd0, control_parity[0] ^ 1'(m)};
+      read_frame[m] = schedule_frame - {1'b0, read_lag[m]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 2; m++) begin
+      read_address[m] <= {read_frame[m][4:1], control_odd[0], control_step[0][2]};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      stage0_valid <= 1'b0;
       read_enable[0] <= 1'b0;
       read_enable[1] <= 1'b0;
     end else begin
-      stage0_valid <= step_active;
-      read_enable[0] <= swap ? lane_valid[1] : lane_valid[0];
-      read_enable[1] <= swap ? lane_valid[0] : lane_valid[1];
+      for (int m = 0; m < 2; m++) begin
+        read_enable[m] <= control_active[0] && read_lag[m] < 4'(DEPTH) && read_lag[m] < control_count[0];
+      end
     end
   end
-
-  always_ff @(posedge clk) begin
-    stage0_step <= step;
-    stage0_first <= compute_first && step == 3'd0;
-    stage0_last <= compute_last && step == 3'd7;
-    stage0_swap <= swap;
-    stage0_lane_valid[0] <= lane_valid[0];
-    stage0_lane_valid[1] <= lane_valid[1];
-    read_address[0] <= {(swap ? lane_frame[1][4:1] : lane_frame[0][4:1]), compute_odd, step[2]};
-    read_address[1] <= {(swap ? lane_frame[0][4:1] : lane_frame[1][4:1]), compute_odd, step[2]};
-  end
-
-  // newest frames beyond the two macros' eight are held in flops, and flop
-  // lane e takes one component of its word a step
-  logic [FLOP_LANES-1:0]       stage0_flop_valid;
-  logic [FLOP_LANES-1:0][15:0] stage0_flop_data;
-
-  generate
-    if (EXTRA > 0) begin : g_recent
-      logic [31:0] incoming [8];
-      logic [31:0] recent [FLOP_LANES][8];
-      logic [2:0] flop_sample;
-
-      always_ff @(posedge clk) begin
-        if (transform_valid) begin
-          incoming[transform_index] <= transform_sample;
-        end
-        if (transform_valid && transform_index == 3'd7) begin
-          for (int s = 0; s < 7; s++) begin
-            recent[0][s] <= incoming[s];
-          end
-          recent[0][7] <= transform_sample;
-          for (int e = 1; e < FLOP_LANES; e++) begin
-            for (int s = 0; s < 8; s++) begin
-              recent[e][s] <= recent[e - 1][s];
-            end
-          end
-        end
-      end
-
-      assign flop_sample = {compute_odd, step[2], step[1]};
-
-      always_ff @(posedge clk) begin
-        for (int e = 0; e < FLOP_LANES; e++) begin
-          stage0_flop_valid[e] <= step_active && e < int'(compute_count);
-          stage0_flop_data[e] <= recent[e][flop_sample][16 * step[0] +: 16];
-        end
-      end
-    end else begin : g_no_recent
-      assign stage0_flop_valid = '0;
-      assign stage0_flop_data = '0;
-    end
-  endgenerate
 
   // state macros, frames of even number in u_state0
   logic [63:0] read_data [2];
@@ -223,223 +287,230 @@ module polyphase
     .read_data     (read_data[1])
   );
 
-  // stage 1: macro output arrives
-  logic       stage1_valid;
-  logic [2:0] stage1_step;
-  logic       stage1_first;
-  logic       stage1_last;
-  logic       stage1_swap;
-  logic [1:0] stage1_lane_valid;
-  logic [FLOP_LANES-1:0]       stage1_flop_valid;
-  logic [FLOP_LANES-1:0][15:0] stage1_flop_data;
+  // Above 32 taps the newest RECENT frames come from a delay line that moves
+  // every cycle without an enable. Frames of a run arrive back to back, and
+  // the frame count masks whatever older words the line still holds.
+  localparam int LINE = RECENT > 0 ? 8 * RECENT + 6 : 1;
 
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      stage1_valid <= 1'b0;
-    end else begin
-      stage1_valid <= stage0_valid;
-    end
-  end
+  logic [31:0] line [LINE];
 
-  always_ff @(posedge clk) begin
-    stage1_step <= stage0_step;
-    stage1_first <= stage0_first;
-    stage1_last <= stage0_last;
-    stage1_swap <= stage0_swap;
-    stage1_lane_valid <= stage0_lane_valid;
-    stage1_flop_valid <= stage0_flop_valid;
-    stage1_flop_data <= stage0_flop_data;
-  end
-
-  // stage 2: register the read, zero terms from before the run start
-  logic [63:0] lane_word [2];
-  logic signed [15:0] operand [2][4];
-  coefficient_t lane_coefficient [2][2];
-  coefficient_t flop_coefficient [FLOP_LANES];
-  logic signed [15:0] flop_operand [FLOP_LANES];
-
-  assign lane_word[0] = stage1_swap ? read_data[1] : read_data[0];
-  assign lane_word[1] = stage1_swap ? read_data[0] : read_data[1];
-
-  logic       stage2_valid;
-  logic [1:0] stage2_step;
-  logic       stage2_first;
-  logic       stage2_last;
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      stage2_valid <= 1'b0;
-    end else begin
-      stage2_valid <= stage1_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    stage2_step <= stage1_step[1:0];
-    stage2_first <= stage1_first;
-    stage2_last <= stage1_last;
-    for (int l = 0; l < 2; l++) begin
-      for (int c = 0; c < 4; c++) begin
-        operand[l][c] <= stage1_lane_valid[l] ? lane_word[l][16 * c +: 16] : 16'sd0;
-      end
-      for (int side = 0; side < 2; side++) begin
-        lane_coefficient[l][side] <= coefficient(TAPS, 4 * (EXTRA + 2 * int'(stage1_step[1:0]) + l) + 2 * int'(stage1_step[2]) + side);
+  generate
+    if (RECENT > 0) begin : g_line
+      always_ff @(posedge clk) begin
+        line[0] <= transform_sample;
+        for (int i = 1; i < LINE; i++) begin
+          line[i] <= line[i - 1];
+        end
       end
     end
-    for (int e = 0; e < FLOP_LANES; e++) begin
-      flop_operand[e] <= stage1_flop_valid[e] ? $signed(stage1_flop_data[e]) : 16'sd0;
-      flop_coefficient[e] <= EXTRA > 0 ? coefficient(TAPS, 4 * e + 2 * int'(stage1_step[2]) + int'(stage1_step[1])) : '0;
-    end
-  end
+  endgenerate
 
-  // stage 3: first half of each multiply, the coefficient split in halves
-  logic signed [15+COEFFICIENT_BITS-SPLIT:0] partial_high [2][4];
-  logic signed [16+SPLIT:0]                  partial_low [2][4];
-  logic signed [15+COEFFICIENT_BITS-SPLIT:0] flop_high [FLOP_LANES];
-  logic signed [16+SPLIT:0]                  flop_low [FLOP_LANES];
+  // Position k adds its products into a carry-save chain one cycle after
+  // position k - 1, with the rounding constant at the start. Positions 0 to 3
+  // take the macro words, position 4 the frames in flops.
+  sum_t chain_sum [6];
+  sum_t chain_carry [6];
 
-  logic       stage3_valid;
-  logic [1:0] stage3_step;
-  logic       stage3_first;
-  logic       stage3_last;
+  assign chain_sum[0] = sum_t'(1 <<< (COEFFICIENT_FRACTION - 1));
+  assign chain_carry[0] = '0;
 
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      stage3_valid <= 1'b0;
-    end else begin
-      stage3_valid <= stage2_valid;
-    end
-  end
+  generate
+    for (genvar k = 0; k < 5; k++) begin : g_position
+      localparam int BASE = k < 4 ? section_base(k) : 0;
+      localparam int LAGS = k == 4 ? RECENT : (DEPTH - BASE >= 2 ? 2 : (DEPTH > BASE ? DEPTH - BASE : 0));
 
-  always_ff @(posedge clk) begin
-    stage3_step <= stage2_step;
-    stage3_first <= stage2_first;
-    stage3_last <= stage2_last;
-    for (int l = 0; l < 2; l++) begin
-      for (int c = 0; c < 4; c++) begin
-        partial_high[l][c] <= operand[l][c] * $signed(lane_coefficient[l][c / 2][COEFFICIENT_BITS-1:SPLIT]);
-        partial_low[l][c] <= operand[l][c] * $signed({1'b0, lane_coefficient[l][c / 2][SPLIT-1:0]});
+      if (LAGS == 0) begin : g_absent
+        assign chain_sum[k + 1] = chain_sum[k];
+        assign chain_carry[k + 1] = chain_carry[k];
+      end else begin : g_present
+        localparam int LARGEST = largest_coefficient(BASE, LAGS);
+        localparam int USED_DIGITS = digits_needed(LARGEST);
+        localparam int ROWS = LAGS * (USED_DIGITS + 1) + 3;
+        localparam int LEVELS = level_count(ROWS);
+        localparam sum_t OFFSET = sum_t'(LAGS) * sum_t'(row_offset(USED_DIGITS));
+
+        sum_t tree [LEVELS + 1][ROWS];
+        sum_t partial_sum;
+        sum_t partial_carry;
+
+        assign tree[0][0] = chain_sum[k];
+        assign tree[0][1] = chain_carry[k];
+        assign tree[0][2] = OFFSET;
+
+        for (genvar m = 0; m < LAGS; m++) begin : g_lane
+          localparam int LANE_BASE = k == 4 ? m : BASE;
+
+          logic [CONTROL_BITS-1:0] table_entry [8];
+          logic                    other;
+          logic [3:0]              lag;
+          logic [15:0]             operand;
+          logic [CONTROL_BITS-1:0] controls;
+          logic [17:0]             row [USED_DIGITS];
+
+          // entry {o, d} holds the digits of h[4 (LANE_BASE + o) + d]
+          for (genvar e = 0; e < 8; e++) begin : g_entry
+            assign table_entry[e] = booth_controls(coefficient(TAPS, 4 * (LANE_BASE + e / 4) + e % 4));
+          end
+
+          // a word is read once and its four components taken one a cycle
+          if (k == 4) begin : g_flops
+            logic [15:0] candidate [18];
+            logic [3:0]  position;
+            logic [17:0] pick;
+
+            // column 4 a + u / 2 of lag m is line word 8 m + 9 + u - u / 2 - 4 a,
+            // and its half is picked one-hot a cycle ahead to spare the step its fanout
+            for (genvar j = 0; j < 9; j++) begin : g_candidate
+              assign candidate[2 * j] = line[8 * m + 5 + j][15:0];
+              assign candidate[2 * j + 1] = line[8 * m + 5 + j][31:16];
+            end
+
+            assign other = 1'b0;
+            assign position = 4'd4 + {1'b0, control_step[5]} - {2'd0, control_step[5][2:1]} - {control_odd[5], 2'd0};
+
+            always_ff @(posedge clk) begin
+              pick <= 18'd1 << {position, control_step[5][0]};
+            end
+
+            always_ff @(posedge clk) begin
+              logic [15:0] selected;
+              selected = '0;
+              for (int j = 0; j < 18; j++) begin
+                selected = selected | ({16{pick[j]}} & candidate[j]);
+              end
+              operand <= selected;
+            end
+          end else begin : g_macro
+            logic [63:0] source;
+            logic [47:0] hold;
+
+            // a lone lag is read from whichever macro holds its frame
+            if (LAGS == 2) begin : g_fixed
+              assign source = read_data[m];
+              assign other = control_parity[k + 2] ^ 1'(m);
+            end else begin : g_selected
+              assign source = control_parity[k + 2] ? read_data[1] : read_data[0];
+              assign other = 1'b0;
+            end
+
+            always_ff @(posedge clk) begin
+              if (control_step[k + 2][1:0] == 2'd0) begin
+                operand <= source[15:0];
+                hold <= source[63:16];
+              end else begin
+                operand <= hold[15:0];
+                hold <= {16'd0, hold[47:16]};
+              end
+            end
+          end
+
+          assign lag = 4'(LANE_BASE) + {3'd0, other};
+
+          always_ff @(posedge clk) begin
+            if (control_active[k + 2] && lag < control_count[k + 2]) begin
+              controls <= table_entry[{other, control_step[k + 2][2:1]}];
+            end else begin
+              controls <= '0;
+            end
+          end
+
+          // radix-4 rows with an inverted sign bit, and each negate bit placed
+          // in the free low bits of the next row
+          for (genvar j = 0; j < USED_DIGITS; j++) begin : g_row
+            logic [17:0] magnitude;
+
+            assign magnitude = ({18{controls[3 * j]}} & {{2{operand[15]}}, operand}) | ({18{controls[3 * j + 1]}} & {operand[15], operand, 1'b0});
+            assign row[j] = magnitude ^ {18{controls[3 * j + 2]}};
+
+            if (j == 0) begin : g_first
+              assign tree[0][3 + m * (USED_DIGITS + 1)] = sum_t'({~row[0][17], row[0][16:0]});
+            end else begin : g_next
+              assign tree[0][3 + m * (USED_DIGITS + 1) + j] = sum_t'({~row[j][17], row[j][16:0], 1'b0, controls[3 * j - 1]}) << (2 * j - 2);
+            end
+          end
+
+          assign tree[0][3 + m * (USED_DIGITS + 1) + USED_DIGITS] = sum_t'(controls[3 * USED_DIGITS - 1]) << (2 * USED_DIGITS - 2);
+        end
+
+        // full adders, three rows into two at each level
+        for (genvar l = 0; l < LEVELS; l++) begin : g_level
+          localparam int INPUTS = rows_at_level(ROWS, l);
+
+          for (genvar g = 0; g < INPUTS / 3; g++) begin : g_adder
+            sum_t a;
+            sum_t b;
+            sum_t c;
+
+            assign a = tree[l][3 * g];
+            assign b = tree[l][3 * g + 1];
+            assign c = tree[l][3 * g + 2];
+            assign tree[l + 1][2 * g] = a ^ b ^ c;
+            assign tree[l + 1][2 * g + 1] = ((a & b) | (a & c) | (b & c)) << 1;
+          end
+
+          for (genvar g = 0; g < INPUTS % 3; g++) begin : g_pass
+            assign tree[l + 1][2 * (INPUTS / 3) + g] = tree[l][3 * (INPUTS / 3) + g];
+          end
+        end
+
+        always_ff @(posedge clk) begin
+          partial_sum <= tree[LEVELS][0];
+          partial_carry <= tree[LEVELS][1];
+        end
+
+        assign chain_sum[k + 1] = partial_sum;
+        assign chain_carry[k + 1] = partial_carry;
       end
     end
-    for (int e = 0; e < FLOP_LANES; e++) begin
-      flop_high[e] <= flop_operand[e] * $signed(flop_coefficient[e][COEFFICIENT_BITS-1:SPLIT]);
-      flop_low[e] <= flop_operand[e] * $signed({1'b0, flop_coefficient[e][SPLIT-1:0]});
-    end
-  end
+  endgenerate
 
-  // stage 4: second half of each multiply, summed over the lanes
-  accumulator_t lane_sum [4];
-  accumulator_t flop_sum;
-
-  logic       stage4_valid;
-  logic [1:0] stage4_step;
-  logic       stage4_first;
-  logic       stage4_last;
+  // one carry-propagate add at the end of the chain
+  sum_t chain_end;
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      stage4_valid <= 1'b0;
-    end else begin
-      stage4_valid <= stage3_valid;
-    end
+    chain_end <= chain_sum[5] + chain_carry[5];
   end
 
-  accumulator_t lane_total [4];
-  accumulator_t flop_total;
+  // the chain holds the rounding constant, so only saturate to Q1.15
+  logic signed [15:0] limited;
 
   always_comb begin
-    for (int c = 0; c < 4; c++) begin
-      lane_total[c] = '0;
-      for (int l = 0; l < 2; l++) begin
-        lane_total[c] = lane_total[c] + (accumulator_t'(partial_high[l][c]) <<< SPLIT) + accumulator_t'(partial_low[l][c]);
-      end
-    end
-    flop_total = '0;
-    for (int e = 0; e < FLOP_LANES; e++) begin
-      flop_total = flop_total + (accumulator_t'(flop_high[e]) <<< SPLIT) + accumulator_t'(flop_low[e]);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    stage4_step <= stage3_step;
-    stage4_first <= stage3_first;
-    stage4_last <= stage3_last;
-    for (int c = 0; c < 4; c++) begin
-      lane_sum[c] <= lane_total[c];
-    end
-    flop_sum <= flop_total;
-  end
-
-  // stage 5: accumulate the four steps of an output pair
-  accumulator_t accumulator [4];
-  logic         pair_done;
-  logic         pair_first;
-  logic         pair_last;
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      pair_done <= 1'b0;
+    if (chain_end[SUM_BITS-1:28] != {(SUM_BITS - 28){chain_end[SUM_BITS-1]}}) begin
+      limited = chain_end[SUM_BITS-1] ? 16'sh8000 : 16'sh7fff;
     end else begin
-      pair_done <= stage4_valid && stage4_step == 2'd3;
+      limited = chain_end[28:13];
     end
   end
+
+  // I at even steps, Q at odd steps, so a sample leaves every two cycles
+  logic [15:0] held_i;
+  logic        frame_last;
+  logic        output_last;
 
   always_ff @(posedge clk) begin
-    if (stage4_valid) begin
-      for (int c = 0; c < 4; c++) begin
-        accumulator[c] <= (stage4_step == 2'd0 ? accumulator_t'(0) : accumulator[c]) + lane_sum[c] + (int'(stage4_step) == c ? flop_sum : accumulator_t'(0));
-      end
-      if (stage4_step == 2'd0) begin
-        pair_first <= stage4_first;
-      end
-      pair_last <= stage4_last;
+    if (transform_valid && transform_index == 3'd7) begin
+      frame_last <= transform_last;
+    end
+    if (control_active[END_STAGE] && control_step[END_STAGE] == 3'd0) begin
+      output_last <= frame_last;
     end
   end
-
-  // stage 6: round to Q1.15 and saturate, then send the odd output two cycles later
-  logic signed [15:0] rounded [4];
-
-  always_comb begin
-    for (int c = 0; c < 4; c++) begin
-      accumulator_t shifted;
-      shifted = (accumulator[c] + accumulator_t'(1 <<< (COEFFICIENT_FRACTION - 1))) >>> COEFFICIENT_FRACTION;
-      if (shifted > accumulator_t'(32767)) begin
-        rounded[c] = 16'sh7fff;
-      end else if (shifted < -accumulator_t'(32768)) begin
-        rounded[c] = 16'sh8000;
-      end else begin
-        rounded[c] = shifted[15:0];
-      end
-    end
-  end
-
-  sample_t    odd_sample;
-  logic       odd_last;
-  logic [1:0] odd_delay;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       wideband_valid <= 1'b0;
-      odd_delay <= 2'd0;
     end else begin
-      wideband_valid <= pair_done || odd_delay[1];
-      odd_delay <= {odd_delay[0], pair_done};
+      wideband_valid <= control_active[END_STAGE] && control_step[END_STAGE][0];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pair_done) begin
-      wideband_sample.i <= rounded[0];
-      wideband_sample.q <= rounded[1];
-      wideband_first <= pair_first;
-      wideband_last <= 1'b0;
-      odd_sample.i <= rounded[2];
-      odd_sample.q <= rounded[3];
-      odd_last <= pair_last;
-    end else if (odd_delay[1]) begin
-      wideband_sample <= odd_sample;
-      wideband_first <= 1'b0;
-      wideband_last <= odd_last;
+    if (control_step[END_STAGE][0]) begin
+      wideband_sample <= {limited, held_i};
+      wideband_first <= control_first[END_STAGE] && control_step[END_STAGE] == 3'd1;
+      wideband_last <= output_last && control_step[END_STAGE] == 3'd7;
+    end else begin
+      held_i <= limited;
     end
   end
 
