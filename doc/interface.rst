@@ -40,8 +40,8 @@ ring_out_frame   out        1      clk_ring      word is a frame header
 ring_out_valid   out        1      clk_ring      word valid
 test_mode        in         1      static        test mode, 0 in functional operation
 scan_en          in         1      clk_shift     scan shift
-scan_in          in         32     clk_shift     scan chain inputs, [31] is the clock-control chain
-scan_out         out        32     clk_shift     scan chain outputs, [31] is the clock-control chain
+scan_in          in         64     clk_shift     scan chain inputs, [63] is the clock-control chain
+scan_out         out        64     clk_shift     scan chain outputs, [63] is the clock-control chain
 ===============  =========  =====  ============  ====================================================
 
 The ring inputs are registered at the port and the ring outputs are driven from registers. ``ring_node_id`` must

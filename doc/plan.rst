@@ -218,5 +218,5 @@ Test
 
 All flops but the reset synchronizers' and the OCCs' own fast-clock flops are scan flops. Chains hold at most 400
 flops and never mix domains: there are separate chains for clk_core, clk_pkt and the ring domain, and the
-clock-control chain on ``scan_in[31]`` and ``scan_out[31]``. ASAP7's scan flop has only an inverted output, so
+clock-control chain on ``scan_in[63]`` and ``scan_out[63]``. ASAP7's scan flop has only an inverted output, so
 chains invert. The scan ports stand in the RTL, tied off, and the flow stitches the chains by location.

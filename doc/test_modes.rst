@@ -34,9 +34,9 @@ because no shift has ended.
 Clock-control chain
 -------------------
 
-The pulse counts are held in a 4-bit chain on ``clk_shift`` between ``scan_in[31]`` and ``scan_out[31]``. It shifts
+The pulse counts are held in a 4-bit chain on ``clk_shift`` between ``scan_in[63]`` and ``scan_out[63]``. It shifts
 on each rising edge of ``clk_shift`` while ``test_mode`` and ``scan_en`` are both 1 and holds otherwise, so the counts
-stand through capture. The chain does not invert, and ``scan_out[31]`` gives the previous content, bit 3 first. It
+stand through capture. The chain does not invert, and ``scan_out[63]`` gives the previous content, bit 3 first. It
 has no reset, so its content is unknown until the first load. The scan flow leaves these four flops as they are
 and does not scan the OCCs' own flops.
 
@@ -96,7 +96,7 @@ OCC simulation
 ``tests/occ/run.sh`` simulates both OCCs with the clock-control chain in Icarus Verilog, with the kit cells replaced
 by the behavioural models in ``tb/cells``. ``clk_core`` runs at 1.125 GHz, ``clk_pkt`` at 781.25 MHz and
 ``clk_shift`` at 100 MHz, each from its own phase. The bench starts in functional mode, enters test mode, and then
-runs 13 patterns, shifting the counts in through ``scan_in[31]`` and checking what ``scan_out[31]`` returns. In
+runs 13 patterns, shifting the counts in through ``scan_in[63]`` and checking what ``scan_out[63]`` returns. In
 each capture, ``scan_en`` falls at a random fast clock phase, and every other capture also pulses ``clk_shift``
 for the ring domain. The bench then leaves test mode and checks that both clocks resume.
 

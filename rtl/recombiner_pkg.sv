@@ -1,7 +1,7 @@
 package recombiner_pkg;
 
   localparam int CHANNELS = 8;
-  localparam int SCAN_CHAINS = 32;
+  localparam int SCAN_CHAINS = 64;
   localparam int INDEX_WIDTH = 40;
   localparam int SAMPLES_PER_SECOND = 140625000;
   localparam int WIDEBAND_PER_SECOND = 562500000;

@@ -33,8 +33,8 @@ module xprop_tb;
   logic          ring_out_valid;
   logic          test_mode;
   logic          scan_en;
-  logic [31:0]   scan_in;
-  logic [31:0]   scan_out;
+  logic [63:0]   scan_in;
+  logic [63:0]   scan_out;
 
   logic          check_core;
   logic          check_packet;
@@ -132,7 +132,7 @@ module xprop_tb;
     ring_node_id = 7'h15;
     test_mode = 1'b0;
     scan_en = 1'b0;
-    scan_in = 32'd0;
+    scan_in = 64'd0;
 
     // checking starts while every domain is still in reset, once the synchronous resets have acted
     #(60.0);
