@@ -1,8 +1,8 @@
 r01: first placement and trial clock tree
 =========================================
 
-The first synthesis of the complete RTL (the units as of 10:35 UTC, between commits ``a5c0250`` and ``c5a6d8e``)
-was taken through floorplan, global and detailed placement with repair, and a trial clock tree, at 4 threads.
+The first synthesis of the complete RTL (the working tree at commit ``f89868c``, with the correction units'
+Icarus rewrite of the next commit in progress, which Yosys proves equal) was taken through floorplan, global and detailed placement with repair, and a trial clock tree, at 4 threads.
 
 .. image:: r01_place.png
 

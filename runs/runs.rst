@@ -8,7 +8,7 @@ without taps, fill and decap.
 =====  ==========  ====================  ===========  ===========  ==========  ========  ===  =========  ================
 Run    Commit      Stage reached         WNS clk_core TNS clk_core WNS clk_pkt Hold      DRC  Overflow   Cells, area
 =====  ==========  ====================  ===========  ===========  ==========  ========  ===  =========  ================
-r01    a5c0250     placement, trial CTS  -392.9 ps    -169.9 ns    -111.0 ps   not run   --   not run    145,318, 20,351 um2
+r01    f89868c     placement, trial CTS  -392.9 ps    -169.9 ns    -111.0 ps   not run   --   not run    145,318, 20,351 um2
 =====  ==========  ====================  ===========  ===========  ==========  ========  ===  =========  ================
 
 Records: :doc:`r01_first_placement`.
