@@ -32,3 +32,82 @@ sdc = ["constraints/shift.sdc"]
 [[mode]]
 name = "capture"
 sdc = ["constraints/capture.sdc"]
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in[0]", "scan_in[7]", "scan_in[8]", "scan_in[9]", "scan_in[1*]", "scan_in[2*]", "scan_in[3*]", "scan_in[4*]", "scan_in[5*]", "scan_in[6]", "scan_in[60]", "scan_in[61]", "scan_in[62]",
+         "scan_out[0]", "scan_out[7]", "scan_out[8]", "scan_out[9]", "scan_out[1*]", "scan_out[2*]", "scan_out[3*]", "scan_out[4*]", "scan_out[5*]", "scan_out[6]", "scan_out[60]", "scan_out[61]", "scan_out[62]"]
+stage = "layout"
+reason = "the flow swaps flops for scan flops and stitches chains 0 to 62 after global placement, while chain 63 is the clock-control chain of the RTL"
+
+# activity for power
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_pkt_n", "rst_ring_n"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released by a two-stage reset synchronizer in every domain that it reaches"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_pkt_n", "rst_ring_n"]
+modes = ["shift", "capture"]
+reason = "in test modes the reset synchronizers run on the test clocks, and no reset bypasses them"
+
+# ring crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.core_config_crossing.request", "u_ring.core_config_crossing.seen", "u_ring.core_config_crossing.configuration_valid",
+        "u_ring.packet_config_crossing.request", "u_ring.packet_config_crossing.seen", "u_ring.packet_config_crossing.configuration_valid",
+        "u_ring.core_status_crossing.request", "u_ring.core_status_crossing.seen",
+        "u_ring.packet_status_crossing.request", "u_ring.packet_status_crossing.seen",
+        "u_ring.table_access.request", "u_ring.table_access.acknowledge",
+        "u_core_reset.reset_out_n", "u_packet_reset.reset_out_n"]
+reason = "toggle and four-phase handshakes, and the destination's reset state, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.registers.*"]
+to = ["u_ring.core_config_crossing.destination_config", "u_ring.packet_config_crossing.destination_config"]
+reason = "configuration is held in the register file while a transfer is in flight and loaded on the synchronized request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.core_status_crossing.sent_index", "u_ring.core_status_crossing.sent_word",
+        "u_ring.packet_status_crossing.sent_index", "u_ring.packet_status_crossing.sent_word"]
+to = ["u_ring.core_status_crossing.mirror", "u_ring.packet_status_crossing.mirror"]
+reason = "status words are held until acknowledged and copied into the ring mirror on the synchronized request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.table_access.held_address", "u_ring.table_access.held_data", "u_ring.table_access.held_write", "u_ring.table_access.answer"]
+to = ["u_ring.table_access.table_address", "u_ring.table_access.table_write_data", "u_ring.table_access.table_write",
+      "u_ring.table_access.read_data"]
+reason = "table accesses are held through a four-phase handshake and taken on its synchronized request or acknowledge"
+
+# alignment crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_align_read.position_gray", "u_align_read.position[39]", "u_align_read.message_ack", "u_align_read.timeline_epoch",
+        "u_align_read.timeline_waiting", "u_align_read.buffer_read", "u_align_read.start_margin",
+        "u_ingress.message_request", "u_ingress.start_request"]
+reason = "Gray-coded read position, request and acknowledge toggles, and timeline flags that change only while the timeline is stopped"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ingress.message_data", "u_ingress.start_data"]
+to = ["u_align_read.message", "u_align_read.start_message"]
+reason = "bundled index and segment messages are held until acknowledged and loaded on the synchronized request toggle"
+
+# clock control
+[[crossing]]
+scheme = "static"
+from = ["u_clock_chain.chain"]
+to = ["u_occ_core.remaining", "u_occ_packet.remaining"]
+reason = "pulse counts are shifted in with scan_en high and held through capture, and each OCC loads them only after its synchronizer has seen scan_en fall"

@@ -1,0 +1,38 @@
+source [file join [file dirname [info script]] clocks.tcl]
+
+# The flow times every mode at once, so test_mode and scan_en are left free and clk_shift reaches every flop
+# beside its functional clock. clk_ring and clk_shift meet only at the ring test mux, which passes one of them
+# at a time, so no path runs between them. clk_shift and the fast clocks stay bounded as crossings.
+set_clock_groups -logically_exclusive -group clk_shift -group clk_ring
+
+source [file join [file dirname [info script]] ports.tcl]
+source /opt/signoff/sdc.tcl
+
+# ingress
+set_input_delay {*}[at_mean_arrival clk_pkt] -max 560 $ingress_inputs
+set_input_delay {*}[at_mean_arrival clk_pkt] -min 0 $ingress_inputs
+set_output_delay {*}[at_mean_arrival clk_pkt] -max 560 $ingress_outputs
+set_output_delay {*}[at_mean_arrival clk_pkt] -min 0 $ingress_outputs
+
+# egress
+set_input_delay {*}[at_mean_arrival clk_core] -max 360 $egress_inputs
+set_input_delay {*}[at_mean_arrival clk_core] -min 0 $egress_inputs
+set_output_delay {*}[at_mean_arrival clk_core] -max 360 $egress_outputs
+set_output_delay {*}[at_mean_arrival clk_core] -min 0 $egress_outputs
+
+# ring
+set_input_delay {*}[at_mean_arrival clk_ring] -max 4500 $ring_inputs
+set_input_delay {*}[at_mean_arrival clk_ring] -min 0 $ring_inputs
+set_output_delay {*}[at_mean_arrival clk_ring] -max 4500 $ring_outputs
+set_output_delay {*}[at_mean_arrival clk_ring] -min 0 $ring_outputs
+
+# test and scan
+set_input_delay {*}[at_mean_arrival clk_shift] -max 4000 [concat $test_inputs $scan_inputs]
+set_input_delay {*}[at_mean_arrival clk_shift] -min 0 [concat $test_inputs $scan_inputs]
+set_output_delay {*}[at_mean_arrival clk_shift] -max 4000 $scan_outputs
+set_output_delay {*}[at_mean_arrival clk_shift] -min 0 $scan_outputs
+# test_mode and scan_en also reach each OCC's synchronizer and the scan enables of the fast-clock flops. They
+# change only between patterns, so those paths are bounded by one clk_shift period, input delay included.
+set_max_delay 10000 -ignore_clock_latency -from $test_inputs -to [get_clocks {clk_core clk_pkt}]
+
+source [file join [file dirname [info script]] crossings.tcl]
