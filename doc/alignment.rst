@@ -113,6 +113,13 @@ selects bank and half and keeps the vote, a register that selects the channel, a
 fill. The zero-fill decision runs in step in four registered stages (state, comparisons, decision, alignment), and
 its result then waits four cycles for the vote.
 
+The state stage takes the channel's segment state through an AND-OR select on a one-hot channel pick, which is
+decoded from the next slot one cycle early, so that no slot register drives the state of all eight channels. A
+hole is kept as its end (the first index after it) and its length, as the message carries them, so that no
+subtraction lies between the message register and the hole slot. R lies in the hole when R minus the end is
+between minus the length and -1, and R has passed the hole when that difference is at least 0 and below 2^39
+minus the length. This is exactly the outcome of the comparison with the hole's lowest index.
+
 ==================  =========  ========  ===============================================================
 Port                Direction  Width     Content
 ==================  =========  ========  ===============================================================

@@ -152,14 +152,50 @@ module align_read
   assign start_message_count = start_message[27:0];
   assign start_take = reset_n & start_valid & waiting & enable & (start_epoch == epoch);
 
-  // the frame end and the next position are prepared a cycle ahead
-  logic        frame_end;
+  // next slot, decoded into one select per channel a cycle ahead
+  logic       running_next;
+  logic [2:0] slot_next;
+  logic [7:0] pick;
+  logic       advance;
+
+  always_comb begin
+    running_next = running;
+    slot_next = slot;
+    if (running) begin
+      slot_next = slot + 3'd1;
+    end
+    if (armed && delay == '0) begin
+      running_next = 1'b1;
+      slot_next = '0;
+    end
+    if (!enable) begin
+      running_next = 1'b0;
+      slot_next = '0;
+    end
+    if (!reset_n) begin
+      running_next = 1'b0;
+      slot_next = '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    running <= running_next;
+    slot <= slot_next;
+    advance <= running_next & (slot_next == 3'd7);
+    for (int c = 0; c < CHANNELS; c++) begin
+      pick[c] <= slot_next == 3'(c);
+    end
+  end
+
+  // The increment works from the registered position, a cycle behind it.
+  // The position moves at most once a frame, and the first advance after a
+  // preset is at least eight cycles away.
   logic [39:0] position_plus;
   logic [39:0] position_next;
 
   always_comb begin
     position_next = position;
-    if (reset_n && running && frame_end) begin
+    if (reset_n && advance) begin
       position_next = position_plus;
     end
     if (start_take) begin
@@ -171,11 +207,8 @@ module align_read
     if (!reset_n) begin
       epoch <= 1'b0;
       waiting <= 1'b0;
-      running <= 1'b0;
       armed <= 1'b0;
       delay <= '0;
-      slot <= '0;
-      frame_end <= 1'b0;
       first_pending <= 1'b0;
       start_seconds <= '0;
       start_count <= '0;
@@ -184,9 +217,7 @@ module align_read
     end else begin
       enable_q <= enable;
       start_margin <= config_core.start_margin;
-      frame_end <= running & (slot == 3'd6);
       if (running) begin
-        slot <= slot + 3'd1;
         if (slot == 3'd7) begin
           first_pending <= 1'b0;
         end
@@ -194,8 +225,6 @@ module align_read
       if (armed) begin
         if (delay == '0) begin
           armed <= 1'b0;
-          running <= 1'b1;
-          slot <= '0;
           first_pending <= 1'b1;
         end else begin
           delay <= delay - 3'd1;
@@ -217,9 +246,7 @@ module align_read
       end
       if (!enable) begin
         waiting <= 1'b0;
-        running <= 1'b0;
         armed <= 1'b0;
-        slot <= '0;
         first_pending <= 1'b0;
       end
     end
@@ -229,7 +256,7 @@ module align_read
   // never sees a position of zero while it still sees the timeline running
   always_ff @(posedge clk) begin
     position <= position_next;
-    position_plus <= position_next + 40'd1;
+    position_plus <= position + 40'd1;
     position_gray <= position_next ^ (position_next >> 1);
   end
 
@@ -242,7 +269,7 @@ module align_read
   logic [7:0][39:0]                  seg_start;
   logic [7:0][39:0]                  newest;
   logic [7:0][HOLE_SLOTS-1:0]        hole_valid;
-  logic [7:0][HOLE_SLOTS-1:0][39:0]  hole_low;
+  logic [7:0][HOLE_SLOTS-1:0][39:0]  hole_end;
   logic [7:0][HOLE_SLOTS-1:0][8:0]   hole_length;
   logic [7:0]                        changed;
 
@@ -276,10 +303,6 @@ module align_read
     assign retire[c] = (f3_valid && f3_channel == 3'(c) && !changed[c]) ? f3_passed : '0;
   end
 
-  logic f1_take;
-
-  assign f1_take = running;
-
   for (genvar c = 0; c < CHANNELS; c++) begin : segments
     always_ff @(posedge clk) begin
       if (!reset_n) begin
@@ -287,12 +310,12 @@ module align_read
         seg_start[c] <= '0;
         newest[c] <= '0;
         hole_valid[c] <= '0;
-        hole_low[c] <= '0;
+        hole_end[c] <= '0;
         hole_length[c] <= '0;
         changed[c] <= 1'b0;
       end else begin
         hole_valid[c] <= hole_valid[c] & ~retire[c];
-        if (f1_take && slot == 3'(c)) begin
+        if (running && pick[c]) begin
           changed[c] <= 1'b0;
         end
         if (apply[c] && message_kind[c] == KIND_OPEN) begin
@@ -307,7 +330,7 @@ module align_read
             hole_valid[c] <= (hole_valid[c] & ~retire[c]) | allocate_slot[c];
             for (int k = 0; k < HOLE_SLOTS; k++) begin
               if (allocate_slot[c][k]) begin
-                hole_low[c][k] <= message_first[c] - 40'(message_length[c]);
+                hole_end[c][k] <= message_first[c];
                 hole_length[c][k] <= message_length[c];
               end
             end
@@ -340,44 +363,55 @@ module align_read
   logic [39:0] f1_start;
   logic [39:0] f1_newest;
   logic [HOLE_SLOTS-1:0]       f1_hole_valid;
-  logic [HOLE_SLOTS-1:0][39:0] f1_hole_low;
+  logic [HOLE_SLOTS-1:0][39:0] f1_hole_end;
   logic [HOLE_SLOTS-1:0][8:0]  f1_hole_length;
-  logic [7:0]                  channel_enable;
 
-  assign channel_enable = config_core.channel_enable;
+  // AND-OR select on the one-hot pick, so that each select drives only its
+  // own channel's state
+  localparam int STATE_WIDTH = 2 + 80 + HOLE_SLOTS * 50;
+
+  logic [STATE_WIDTH-1:0] channel_state [CHANNELS];
+  logic [STATE_WIDTH-1:0] picked_state [CHANNELS];
+  logic [STATE_WIDTH-1:0] state_next;
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : pick_states
+    assign channel_state[c] = {config_core.channel_enable[c], seg_open[c], seg_start[c], newest[c], hole_valid[c],
+                               hole_end[c], hole_length[c]};
+    assign picked_state[c] = pick[c] ? channel_state[c] : '0;
+  end
+
+  always_comb begin
+    state_next = '0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      state_next = state_next | picked_state[c];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       f1_valid <= 1'b0;
     end else begin
-      f1_valid <= f1_take;
+      f1_valid <= running;
     end
   end
 
+  // the stage loads every cycle, because nothing reads it while f1_valid is low
   always_ff @(posedge clk) begin
-    if (f1_take) begin
-      f1_channel <= slot;
-      f1_position <= position;
-      f1_first <= first_pending & (slot == 3'd0);
-      f1_enabled <= channel_enable[slot];
-      f1_open <= seg_open[slot];
-      f1_start <= seg_start[slot];
-      f1_newest <= newest[slot];
-      f1_hole_valid <= hole_valid[slot];
-      f1_hole_low <= hole_low[slot];
-      f1_hole_length <= hole_length[slot];
-    end
+    f1_channel <= slot;
+    f1_position <= position;
+    f1_first <= first_pending & pick[0];
+    {f1_enabled, f1_open, f1_start, f1_newest, f1_hole_valid, f1_hole_end, f1_hole_length} <= state_next;
   end
 
   logic [39:0] start_distance;
   logic [39:0] newest_distance;
-  logic [HOLE_SLOTS-1:0][39:0] hole_distance;
+  logic [HOLE_SLOTS-1:0][39:0] end_distance;
 
   always_comb begin
     start_distance = f1_position - f1_start;
     newest_distance = f1_newest - f1_position;
     for (int k = 0; k < HOLE_SLOTS; k++) begin
-      hole_distance[k] = f1_position - f1_hole_low[k];
+      end_distance[k] = f1_position - f1_hole_end[k];
     end
   end
 
@@ -391,8 +425,8 @@ module align_read
   logic        f2_newest_high;
   logic [8:0]  f2_newest_low;
   logic [HOLE_SLOTS-1:0]      f2_hole_valid;
-  logic [HOLE_SLOTS-1:0]      f2_hole_ahead;
-  logic [HOLE_SLOTS-1:0]      f2_hole_far;
+  logic [HOLE_SLOTS-1:0]      f2_hole_before;
+  logic [HOLE_SLOTS-1:0]      f2_hole_near;
   logic [HOLE_SLOTS-1:0][8:0] f2_hole_distance;
   logic [HOLE_SLOTS-1:0][8:0] f2_hole_length;
 
@@ -422,23 +456,31 @@ module align_read
   for (genvar k = 0; k < HOLE_SLOTS; k++) begin : hole_distances
     always_ff @(posedge clk) begin
       if (f1_valid) begin
-        f2_hole_ahead[k] <= hole_distance[k][39];
-        f2_hole_far[k] <= |hole_distance[k][38:9];
-        f2_hole_distance[k] <= hole_distance[k][8:0];
+        f2_hole_before[k] <= end_distance[k][39];
+        f2_hole_near[k] <= &end_distance[k][38:9];
+        f2_hole_distance[k] <= end_distance[k][8:0];
       end
     end
   end
 
+  // A hole covers the length indices below its end. R lies in it when R - end
+  // is in [-length, -1], and has passed it when R - end is in
+  // [0, 2^39 - length), which is the same outcome as comparing against the
+  // hole's lowest index, without a 40-bit subtract at the message.
   logic                  within_window;
   logic [HOLE_SLOTS-1:0] in_hole;
   logic [HOLE_SLOTS-1:0] passed;
 
-  always_comb begin
-    within_window = ~f2_before_newest | (~f2_newest_high & (f2_newest_low <= 9'(WINDOW_AHEAD)));
-    for (int k = 0; k < HOLE_SLOTS; k++) begin
-      in_hole[k] = f2_hole_valid[k] & ~f2_hole_ahead[k] & ~f2_hole_far[k] & (f2_hole_distance[k] < f2_hole_length[k]);
-      passed[k] = f2_hole_valid[k] & ~f2_hole_ahead[k] & (f2_hole_far[k] | (f2_hole_distance[k] >= f2_hole_length[k]));
-    end
+  assign within_window = ~f2_before_newest | (~f2_newest_high & (f2_newest_low <= 9'(WINDOW_AHEAD)));
+
+  for (genvar k = 0; k < HOLE_SLOTS; k++) begin : hole_checks
+    logic [9:0] reach;
+    logic       crossing;
+
+    assign reach = {1'b0, f2_hole_distance[k]} + {1'b0, f2_hole_length[k]};
+    assign crossing = f2_hole_near[k] & reach[9];
+    assign in_hole[k] = f2_hole_valid[k] & f2_hole_before[k] & crossing;
+    assign passed[k] = f2_hole_valid[k] & ~f2_hole_before[k] & ~crossing;
   end
 
   logic f3_readable;
@@ -468,6 +510,7 @@ module align_read
   logic       f4_filled;
   logic       f4_first;
   logic       f4_enabled;
+  logic [7:0] f4_pick;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -480,6 +523,9 @@ module align_read
   always_ff @(posedge clk) begin
     if (f3_valid) begin
       f4_channel <= f3_channel;
+      for (int c = 0; c < CHANNELS; c++) begin
+        f4_pick[c] <= f3_channel == 3'(c);
+      end
       f4_filled <= ~f3_readable;
       f4_first <= f3_first;
       f4_enabled <= f3_enabled;
@@ -489,6 +535,8 @@ module align_read
   // wait for the buffer's repeated reads
   logic [3:0]      vote_valid;
   logic [3:0][5:0] vote_flags;
+  logic [3:0][7:0] vote_pick;
+  logic [7:0]      out_pick;
   logic            out_valid;
   logic [2:0]      out_channel;
   logic            out_filled;
@@ -505,7 +553,10 @@ module align_read
 
   always_ff @(posedge clk) begin
     vote_flags <= {vote_flags[2:0], {f4_channel, f4_filled, f4_first, f4_enabled}};
+    vote_pick <= {vote_pick[2:0], f4_pick};
   end
+
+  assign out_pick = vote_pick[3];
 
   assign out_valid = vote_valid[3];
   assign {out_channel, out_filled, out_first, out_enabled} = vote_flags[3];
@@ -553,10 +604,10 @@ module align_read
       if (start_take && starts_count != '1) begin
         starts_count <= starts_count + 16'd1;
       end
-      if (out_valid && out_filled && out_enabled && filled_count[out_channel] != '1) begin
-        filled_count[out_channel] <= filled_count[out_channel] + 16'd1;
-      end
       for (int c = 0; c < CHANNELS; c++) begin
+        if (out_valid && out_filled && out_enabled && out_pick[c] && filled_count[c] != '1) begin
+          filled_count[c] <= filled_count[c] + 16'd1;
+        end
         if (allocate[c] && holes_count[c] != '1) begin
           holes_count[c] <= holes_count[c] + 16'd1;
         end

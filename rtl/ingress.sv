@@ -345,6 +345,7 @@ module ingress
   logic        s4_valid;
   logic        s4_header;
   logic [2:0]  s4_channel;
+  logic [7:0]  s4_pick;
   logic [39:0] s4_index;
   logic [31:0] s4_seconds;
   logic [31:0] s4_seconds_before;
@@ -370,6 +371,9 @@ module ingress
     if (s3_valid) begin
       s4_header <= s3_header;
       s4_channel <= s3_channel;
+      for (int c = 0; c < CHANNELS; c++) begin
+        s4_pick[c] <= s3_channel == 3'(c);
+      end
       s4_index <= beat_index;
       s4_seconds <= s3_seconds;
       s4_seconds_before <= s3_seconds - 32'd1;
@@ -393,6 +397,7 @@ module ingress
   logic             s6_header;
   logic [2:0]       s6_channel;
   logic [39:0]      s6_index;
+  logic [39:0]      s6_index_next;
   logic [63:0]      s6_data;
   logic             s6_two;
   logic             s6_drop;
@@ -419,7 +424,8 @@ module ingress
   logic        start;
 
   // the beat one stage ahead may belong to the same channel, so its result
-  // is forwarded
+  // is forwarded. The match and the channel selects are decoded a cycle
+  // early to keep the channel number's fanout off the window decisions.
   logic        forward;
   logic [39:0] channel_newest;
   logic        channel_needs;
@@ -442,10 +448,36 @@ module ingress
   logic [7:0]       floor_valid;
   logic [7:0][39:0] floor_index;
 
+  logic [39:0] newest_term [CHANNELS];
+  logic [39:0] floor_term [CHANNELS];
+  logic [39:0] picked_newest;
+  logic [39:0] picked_floor;
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : channel_picks
+    assign newest_term[c] = s4_pick[c] ? newest[c] : '0;
+    assign floor_term[c] = s4_pick[c] ? floor_index[c] : '0;
+  end
+
   always_comb begin
-    forward = s6_live & (s6_channel == s4_channel);
-    channel_newest = (forward && take_any) ? last_taken : newest[s4_channel];
-    channel_needs = forward ? (~take_any & s6_opening) : needs_open[s4_channel];
+    picked_newest = '0;
+    picked_floor = '0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      picked_newest = picked_newest | newest_term[c];
+      picked_floor = picked_floor | floor_term[c];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      forward <= 1'b0;
+    end else begin
+      forward <= s4_valid & ~epoch_change & ~link_down & ((s3_valid ? s3_channel : s4_channel) == s4_channel);
+    end
+  end
+
+  always_comb begin
+    channel_newest = (forward && take_any) ? last_taken : picked_newest;
+    channel_needs = forward ? (~take_any & s6_opening) : |(needs_open & s4_pick);
     behind = s4_index - channel_newest;
     opening = channel_needs;
     drop = packet_dropped;
@@ -463,8 +495,8 @@ module ingress
     end
     // a backward header lies more than 511 below its own floor, so its
     // comparison is known without the subtraction
-    floor_seen_valid = running_seen & (forward ? s6_floor_valid : floor_valid[s4_channel]);
-    floor_seen = forward ? s6_floor : floor_index[s4_channel];
+    floor_seen_valid = running_seen & (forward ? s6_floor_valid : |(floor_valid & s4_pick));
+    floor_seen = forward ? s6_floor : picked_floor;
     floor_distance = floor_seen - s4_index;
     below_floor0 = floor_seen_valid & ~floor_distance[39];
     below_floor1 = floor_seen_valid & ~floor_distance[39] & (floor_distance != '0);
@@ -499,17 +531,17 @@ module ingress
   for (genvar c = 0; c < CHANNELS; c++) begin : start_checks
     logic settled;
 
-    assign settled = (c == int'(s4_channel)) ? (header_count[c] != 2'd0) : (header_count[c] == 2'd2);
+    assign settled = s4_pick[c] ? (header_count[c] != 2'd0) : (header_count[c] == 2'd2);
     assign lag_difference[c] = s4_lag + LAG_SLACK - header_peak[c];
     assign slower[c] = lag_difference[c][23];
     assign lag_ready[c] = ~config_packet.channel_enable[c] | (settled & ~slower[c]);
     assign other_distance[c] = newest[c] - s4_index;
-    assign other_ready[c] = (c == int'(s4_channel)) | ~config_packet.channel_enable[c]
+    assign other_ready[c] = s4_pick[c] | ~config_packet.channel_enable[c]
                             | (~needs_open[c] & ~other_distance[c][39]);
   end
 
   assign margin_floor = (margin_held == '0) ? 4'd1 : margin_held;
-  assign margin_first = margin_floor - 4'(s4_channel != 3'd0);
+  assign margin_first = margin_floor - {3'd0, ~s4_pick[0]};
 
   always_comb begin
     preset = s4_index - 40'(margin_first);
@@ -538,6 +570,7 @@ module ingress
       s6_header <= s4_header;
       s6_channel <= s4_channel;
       s6_index <= s4_index;
+      s6_index_next <= s4_index + 40'd1;
       s6_data <= s4_data;
       s6_two <= s4_two;
       s6_drop <= drop;
@@ -586,8 +619,8 @@ module ingress
     take_any = take0 | take1;
     late_step = s6_drop ? 2'd0 : 2'(s6_late0) + 2'(s6_two & s6_late1);
     early_step = s6_drop ? 2'd0 : 2'(s6_early0) + 2'(s6_two & s6_early1);
-    first_taken = take0 ? s6_index : s6_index + 40'd1;
-    last_taken = take1 ? s6_index + 40'd1 : s6_index;
+    first_taken = take0 ? s6_index : s6_index_next;
+    last_taken = take1 ? s6_index_next : s6_index;
     event_valid = s6_live & take_any;
     event_length = take0 ? s6_gap_length[0] : s6_gap_length[1];
     if (s6_opening) begin
@@ -678,13 +711,13 @@ module ingress
     if (s6_index[0]) begin
       bank_take[1] = take0;
       bank_take[0] = take1;
-      bank_index[0] = s6_index + 40'd1;
+      bank_index[0] = s6_index_next;
       bank_sample[1] = s6_data[31:0];
       bank_sample[0] = s6_data[63:32];
     end else begin
       bank_take[0] = take0;
       bank_take[1] = take1;
-      bank_index[1] = s6_index + 40'd1;
+      bank_index[1] = s6_index_next;
       bank_sample[0] = s6_data[31:0];
       bank_sample[1] = s6_data[63:32];
     end
