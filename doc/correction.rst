@@ -64,10 +64,12 @@ Farrow
 
 Each channel keeps its six newest samples. Because the channels are interleaved, the history is one shift register
 of 42 stages behind the input register, and the taps of the sample in the selection stage lie 8 stages apart. The
-delay word D of a sample is the channel's DELAY_NOMINAL plus the top 16 bits of its delay accumulator. D is held to
-the range 1.0 to 65535/16384 samples. A value outside that range is replaced by the nearer end and sets the
-channel's bit in DELAY_SATURATED, which stays set until the core reset or the next rise of ENABLE. DELAY_READ holds
-the delay word of the channel's latest valid sample.
+centre tap is needed again by the last stage of the interpolator. It is then read a second time from the history,
+six stages further along and with the same window, instead of being carried through the pipeline. The delay word D
+of a sample is the channel's DELAY_NOMINAL plus the top 16 bits of its delay accumulator. D is held to the range 1.0
+to 65535/16384 samples. A value outside that range is replaced by the nearer end and sets the channel's bit in
+DELAY_SATURATED, which stays set until the core reset or the next rise of ENABLE. DELAY_READ holds the delay word of
+the channel's latest valid sample.
 
 The integer part of D chooses the window and the fraction is mu. With k = floor(D) - 1 (0, 1 or 2) the window is
 x[n-k] to x[n-k-3], called A, B, C and E from the newest, and the output is the cubic through them evaluated mu of a
@@ -136,8 +138,12 @@ Rotator
 -------
 
 With the sample (a, b) and the phasor (p, r), the rotator computes a p - b r and a r + b p, adds 2^15, shifts right
-by 16 and saturates each part to 16 bits. Its multipliers are the two-stage ``multiplier`` used throughout the unit,
-whose partial products are registered and summed in the next stage.
+by 16 and saturates each part to 16 bits. Like the two-stage ``multiplier`` used elsewhere in the unit, it splits
+each product into two partial products by the low 9 and the high 9 bits of the phasor and registers them. Each sum
+of four partial products is then cut at bit 16. The low halves and the rounding constant are added in the second
+stage and leave a carry of up to three bits, while the high halves and that carry are only reduced to a sum word
+and a carry word. Their carry-propagate add is made in the third stage, ahead of the saturation. The result is the
+same as that of the single sum.
 
 Edge detector
 -------------
@@ -241,15 +247,16 @@ NCO accumulate and add offset               2       accumulator (ring), rounded 
 Alignment to the channel's slot             3       index
 Table address, macro read, output register  3       address, macro, table word
 Quadrant mapping                            1       phasor
-Rotator                                     3       partial products, rounded sums, output
+Rotator                                     3       partial products, carry-save sums, output
 Total                                       24
 ==========================================  ======  =============================================================
 
 The three alignment stages are the spare of the budget. They make the path a whole number of frames, so that a step
 reaches its own channel's slot. The delay step takes one more stage for its saturating sum and then six spare stages
-in the loop filter for the same reason.
-The NCO and the Farrow each assert that every step they accept carries the channel of the slot it lands on, which
-holds only for these two path lengths.
+for the same reason, five in the loop filter and the last in the Farrow. The Farrow uses that last stage to add the
+step to the accumulator entry that is one place short of the end of the ring, and saturates the sum there, so that
+the ring update itself is only a select. The NCO and the Farrow each assert that every step they accept carries the
+channel of the slot it lands on, which holds only for these two path lengths.
 
 Timeline start and reset
 ------------------------
@@ -316,3 +323,35 @@ neighbour it follows. Channels 3 and 4, three and four edges from channel 0, wan
 jitter with the square root of the bandwidth and lengthen the settling in proportion. These figures hold for this
 test signal only. An upstream prototype with a narrower transition band lowers both detector gains, and the loop
 bandwidths with them.
+
+Size and timing
+---------------
+
+The figures below come from Yosys with the flow's Kogge-Stone adder map and the ABC speed script on the ASAP7 LVT
+slow-corner Liberty, with the table macro as a black box, before scan, buffering and hold repair. The slack is the
+worst register-to-register setup slack of each module synthesized alone, from OpenSTA at 0.8889 ns with 25 ps of
+uncertainty and ideal clocks. They are estimates for checking the pipeline, not results of the flow.
+
+=================  =======  =======  ==========  ==================================================
+Module             Cells    Flops    Slack (ps)  Worst stage
+=================  =======  =======  ==========  ==================================================
+farrow             17,028   2,982    -209        partial products of the Horner multiplies
+nco                2,103    630      +301        rounded table index
+rotator            7,908    332      +27         carry-propagate add and saturation
+edge_detector      14,632   1,813    -15         partial products of the error multipliers
+loop_filter        4,377    1,005    +96         saturating delay step
+correction         45,087   6,746    -275        all five modules flat, led by the Farrow
+=================  =======  =======  ==========  ==================================================
+
+ABC maps each module for the delay of its slowest cone and recovers area on every other path up to about that delay,
+so the slack of a module is set by its deepest stage. The result also moves by about 50 ps with the text of the same
+logic (the rotator gave +77 ps and +27 ps for two equivalent texts). In the Farrow the deepest stage is the first
+stage of each Horner multiply, a partial product of up to 22 by 9 bits. Synthesized alone with little fanout, a 22
+by 8 and a 22 by 9 bit product stage left +83 ps and +129 ps, while in the Farrow each bit of mu/6 drives 121 loads.
+The Farrow and the edge detector therefore need placement-based sizing or SLVT cells on these paths. A third
+multiplier stage in the Farrow would lengthen the read-to-corrected latency. In the edge detector it could take one
+of the NCO's spare alignment stages and one of the delay step's spare stages, which leaves both loop totals
+unchanged.
+
+Yosys merges registers that have the same input, so a high-fanout register cannot be split in the RTL. Such
+fanout is left to buffering in placement.

@@ -242,7 +242,17 @@ module edge_detector
   logic signed [27:0] real_sum [8];
   logic signed [27:0] imaginary_sum [8];
   logic signed [27:0] difference_sum [8];
+  logic signed [27:0] real_decayed;
+  logic signed [27:0] imaginary_decayed;
+  logic signed [27:0] difference_decayed;
   tag_t               correlator_tag;
+
+  // the leak is taken from the entry that moves into the last place, so the update itself is a single add
+  always_ff @(posedge clk) begin
+    real_decayed <= real_sum[6] - (real_sum[6] >>> 5);
+    imaginary_decayed <= imaginary_sum[6] - (imaginary_sum[6] >>> 5);
+    difference_decayed <= difference_sum[6] - (difference_sum[6] >>> 5);
+  end
 
   always_ff @(posedge clk) begin
     if (sum_tag.fresh) begin
@@ -250,9 +260,9 @@ module edge_detector
       imaginary_sum[0] <= '0;
       difference_sum[0] <= '0;
     end else if (sum_tag.steer) begin
-      real_sum[0] <= real_sum[7] - (real_sum[7] >>> 5) + (lag_real >>> 2);
-      imaginary_sum[0] <= imaginary_sum[7] - (imaginary_sum[7] >>> 5) + (lag_imaginary >>> 2);
-      difference_sum[0] <= difference_sum[7] - (difference_sum[7] >>> 5) + (early_late >>> 2);
+      real_sum[0] <= real_decayed + (lag_real >>> 2);
+      imaginary_sum[0] <= imaginary_decayed + (lag_imaginary >>> 2);
+      difference_sum[0] <= difference_decayed + (early_late >>> 2);
     end else begin
       real_sum[0] <= real_sum[7];
       imaginary_sum[0] <= imaginary_sum[7];
@@ -335,24 +345,75 @@ module edge_detector
   assign imaginary_normalized = imaginary_held <<< shift_held;
   assign difference_normalized = difference_held <<< shift_held;
 
+  // both signs of the reciprocal are tabled to keep a negation out of this stage
+  logic signed [16:0] reciprocal_negative;
+
   always_comb begin
     case (real_normalized[25:22])
-      4'd0: reciprocal = 16'd63550;
-      4'd1: reciprocal = 16'd59919;
-      4'd2: reciprocal = 16'd56680;
-      4'd3: reciprocal = 16'd53773;
-      4'd4: reciprocal = 16'd51150;
-      4'd5: reciprocal = 16'd48771;
-      4'd6: reciprocal = 16'd46603;
-      4'd7: reciprocal = 16'd44620;
-      4'd8: reciprocal = 16'd42799;
-      4'd9: reciprocal = 16'd41121;
-      4'd10: reciprocal = 16'd39569;
-      4'd11: reciprocal = 16'd38130;
-      4'd12: reciprocal = 16'd36792;
-      4'd13: reciprocal = 16'd35545;
-      4'd14: reciprocal = 16'd34380;
-      default: reciprocal = 16'd33288;
+      4'd0: begin
+        reciprocal = 16'd63550;
+        reciprocal_negative = -17'sd63550;
+      end
+      4'd1: begin
+        reciprocal = 16'd59919;
+        reciprocal_negative = -17'sd59919;
+      end
+      4'd2: begin
+        reciprocal = 16'd56680;
+        reciprocal_negative = -17'sd56680;
+      end
+      4'd3: begin
+        reciprocal = 16'd53773;
+        reciprocal_negative = -17'sd53773;
+      end
+      4'd4: begin
+        reciprocal = 16'd51150;
+        reciprocal_negative = -17'sd51150;
+      end
+      4'd5: begin
+        reciprocal = 16'd48771;
+        reciprocal_negative = -17'sd48771;
+      end
+      4'd6: begin
+        reciprocal = 16'd46603;
+        reciprocal_negative = -17'sd46603;
+      end
+      4'd7: begin
+        reciprocal = 16'd44620;
+        reciprocal_negative = -17'sd44620;
+      end
+      4'd8: begin
+        reciprocal = 16'd42799;
+        reciprocal_negative = -17'sd42799;
+      end
+      4'd9: begin
+        reciprocal = 16'd41121;
+        reciprocal_negative = -17'sd41121;
+      end
+      4'd10: begin
+        reciprocal = 16'd39569;
+        reciprocal_negative = -17'sd39569;
+      end
+      4'd11: begin
+        reciprocal = 16'd38130;
+        reciprocal_negative = -17'sd38130;
+      end
+      4'd12: begin
+        reciprocal = 16'd36792;
+        reciprocal_negative = -17'sd36792;
+      end
+      4'd13: begin
+        reciprocal = 16'd35545;
+        reciprocal_negative = -17'sd35545;
+      end
+      4'd14: begin
+        reciprocal = 16'd34380;
+        reciprocal_negative = -17'sd34380;
+      end
+      default: begin
+        reciprocal = 16'd33288;
+        reciprocal_negative = -17'sd33288;
+      end
     endcase
   end
 
@@ -373,8 +434,8 @@ module edge_detector
   always_ff @(posedge clk) begin
     phase_operand <= 17'(imaginary_normalized >>> 11);
     delay_operand <= 17'(difference_normalized >>> 11);
-    phase_scale <= range_tag.upper ? reciprocal_positive : -reciprocal_positive;
-    delay_scale <= range_tag.upper ? -reciprocal_positive : reciprocal_positive;
+    phase_scale <= range_tag.upper ? reciprocal_positive : reciprocal_negative;
+    delay_scale <= range_tag.upper ? reciprocal_negative : reciprocal_positive;
     phase_linear <= real_positive && phase_inside;
     delay_linear <= delay_inside;
     if (imaginary_positive == range_tag.upper && (imaginary_positive || imaginary_negative)) begin

@@ -127,31 +127,53 @@ module farrow
   // delay accumulator ring
   logic signed [31:0] delay_accumulator [8];
   logic signed [32:0] delay_sum;
+  logic signed [31:0] delay_candidate;
   logic signed [31:0] delay_next;
+  logic               step_valid;
+  logic [2:0]         step_channel;
+  logic               step_epoch;
   logic               step_accepted;
 
-  assign step_accepted = delay_step_valid && delay_step_epoch == tag_epoch[1];
-  assign delay_sum = delay_accumulator[7] + delay_step;
+  // the step arrives a cycle before its slot, so its saturating sum is taken from the entry about to reach the end
+  assign delay_sum = delay_accumulator[6] + delay_step;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      step_valid <= 1'b0;
+      step_channel <= '0;
+      step_epoch <= 1'b0;
+    end else begin
+      step_valid <= delay_step_valid;
+      step_channel <= delay_step_channel;
+      step_epoch <= delay_step_epoch;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (delay_sum > 33'sh0_7FFF_FFFF) begin
+      delay_candidate <= 32'sh7FFF_FFFF;
+    end else if (delay_sum < -33'sh0_8000_0000) begin
+      delay_candidate <= -32'sh8000_0000;
+    end else begin
+      delay_candidate <= delay_sum[31:0];
+    end
+  end
+
+  assign step_accepted = step_valid && step_epoch == tag_epoch[1];
 
   always_comb begin
     delay_next = delay_accumulator[7];
     if (tag_fresh[1] || !config_core.delay_loop) begin
       delay_next = '0;
     end else if (step_accepted) begin
-      if (delay_sum > 33'sh0_7FFF_FFFF) begin
-        delay_next = 32'sh7FFF_FFFF;
-      end else if (delay_sum < -33'sh0_8000_0000) begin
-        delay_next = -32'sh8000_0000;
-      end else begin
-        delay_next = delay_sum[31:0];
-      end
+      delay_next = delay_candidate;
     end
   end
 
   // a step lands on its own channel only if the delay loop is exactly four samples long
   always_ff @(posedge clk) begin
     if (reset_n && tag_valid[1] && step_accepted) begin
-      assert (delay_step_channel == tag_channel[1]);
+      assert (step_channel == tag_channel[1]);
     end
   end
 
@@ -168,15 +190,22 @@ module farrow
   assign slot_epoch = tag_epoch[2];
 
   // delay word, saturated to [1, 4) samples
+  logic [7:0][15:0]   delay_nominal;
+  logic [15:0]        nominal_selected;
   logic signed [17:0] nominal_wide;
   logic signed [17:0] delay_raw;
   logic [15:0]        delay_word;
   logic               delay_clipped;
-  logic [7:0][15:0]   delay_nominal;
 
   // copied out of the struct because Icarus refuses a variable index into a struct member
   assign delay_nominal = config_core.delay_nominal;
-  assign nominal_wide = {2'b00, delay_nominal[tag_channel[2]]};
+
+  // the nominal delay is selected a cycle ahead to keep the 8:1 mux out of the add and clamp
+  always_ff @(posedge clk) begin
+    nominal_selected <= delay_nominal[tag_channel[1]];
+  end
+
+  assign nominal_wide = {2'b00, nominal_selected};
   assign delay_raw = nominal_wide + (delay_accumulator[0] >>> 16);
 
   always_ff @(posedge clk) begin
@@ -238,6 +267,29 @@ module farrow
     end
   end
 
+  // the centre tap is read again from the history six stages later instead of being carried along
+  logic [1:0]  centre_base [4:9];
+  logic        centre_zero [4:9];
+  logic [31:0] centre_sample;
+
+  always_ff @(posedge clk) begin
+    centre_base[4] <= window_base;
+    centre_zero[4] <= window_base == 2'd3 || {1'b0, window_base} >= depth[3];
+    for (int n = 5; n <= 9; n++) begin
+      centre_base[n] <= centre_base[n-1];
+      centre_zero[n] <= centre_zero[n-1];
+    end
+  end
+
+  always_comb begin
+    centre_sample = '0;
+    for (int base = 0; base < 3; base++) begin
+      if (centre_base[9] == base[1:0] && !centre_zero[9]) begin
+        centre_sample = history[8 + 8 * (base + 1)][31:0];
+      end
+    end
+  end
+
   logic signed [10:0] mu [4:7];
   logic        window_filled [4:11];
 
@@ -275,18 +327,17 @@ module farrow
 
   for (genvar part = 0; part < 2; part++) begin : component
     logic signed [15:0] tap_a;
-    logic signed [15:0] tap_b [4:10];
+    logic signed [15:0] tap_b;
+    logic signed [15:0] tap_centre;
     logic signed [15:0] tap_c;
     logic signed [15:0] tap_e;
 
     always_ff @(posedge clk) begin
       tap_a <= window_sample[0][16*part +: 16];
-      tap_b[4] <= window_sample[1][16*part +: 16];
+      tap_b <= window_sample[1][16*part +: 16];
       tap_c <= window_sample[2][16*part +: 16];
       tap_e <= window_sample[3][16*part +: 16];
-      for (int n = 5; n <= 10; n++) begin
-        tap_b[n] <= tap_b[n-1];
-      end
+      tap_centre <= centre_sample[16*part +: 16];
     end
 
     logic signed [20:0] wide_a;
@@ -295,7 +346,7 @@ module farrow
     logic signed [20:0] wide_e;
 
     assign wide_a = tap_a;
-    assign wide_b = tap_b[4];
+    assign wide_b = tap_b;
     assign wide_c = tap_c;
     assign wide_e = tap_e;
 
@@ -352,7 +403,7 @@ module farrow
     logic signed [39:0] centre_scaled;
     logic signed [21:0] interpolated;
 
-    assign centre_scaled = {{7{tap_b[10][15]}}, tap_b[10], 17'd0};
+    assign centre_scaled = {{7{tap_centre[15]}}, tap_centre, 17'd0};
 
     multiplier #(.A_WIDTH(22), .B_WIDTH(16)) linear_multiplier (
       .clk     (clk),
