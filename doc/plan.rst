@@ -57,7 +57,7 @@ nco, rotator        clk_core   per-channel phase accumulator, quarter-wave table
 edge_detector       clk_core   correlation of the band edge that two adjacent channels share
 loop_filter         clk_core   second-order phase and delay filters for each channel
 ifft8               clk_core   streaming 8-point IFFT, one sample in and out a cycle
-polyphase           clk_core   synthesis filter of TAPS taps, state in two 64x64 macros
+polyphase           clk_core   synthesis filter of TAPS (24) taps, state in two 64x64 macros
 egress              clk_core   packing of two samples a beat, block timestamps, 16-beat skid FIFO
 occ, clk_mux,       mixed      OCC A on clk_core, OCC B on clk_pkt, ring clock test mux, clock gates
 clk_gate

@@ -69,7 +69,9 @@ TAPS   Gain at 35.2 MHz  Complement error  Stopband        Group delay (output s
 48     -6.02 dB          -83.9 dB          -90.8 dB        23.5
 =====  ================  ================  ==============  ===========================
 
-TAPS is a parameter of ``polyphase`` and takes the values 24 to 48 in steps of 4. ``rtl/polyphase_coefficients_pkg.sv``
+TAPS is a parameter of ``polyphase`` and takes the values 24 to 48 in steps of 4. The block uses 24 (``TAPS`` in
+``recombiner_pkg``). The first placement counted about 145,000 instances, so no accepted length brings the block near
+its estimate of 50,000, and the shortest one comes nearest. At 32 taps the filter would be about 2,000 cells larger. ``rtl/polyphase_coefficients_pkg.sv``
 holds the coefficients for all seven values and is written by ``python3 model/synthesis.py package
 rtl/polyphase_coefficients_pkg.sv``. It must not be edited by hand.
 
@@ -196,8 +198,8 @@ Above 32 taps every figure is one cycle later, because of the position for the f
 
 The timestamp of a run's first output is the time of its first frame. Output n of the run is stamped with the
 wideband count 4 x ``timeline_count`` + n, carried into the seconds at 562,500,000. The prototype's group delay of
-(TAPS - 1) / 2 wideband samples is not taken off, so a feature at channel time t leaves stamped t + 15.5 samples at
-32 taps.
+(TAPS - 1) / 2 wideband samples is not taken off, so a feature at channel time t leaves stamped t + 11.5 samples at
+24 taps.
 
 End of a run
 ------------

@@ -331,7 +331,9 @@ module recombiner
   logic    wideband_first;
   logic    wideband_last;
 
-  polyphase u_polyphase (
+  polyphase #(
+    .TAPS (TAPS)
+  ) u_polyphase (
     .clk              (core_clk),
     .reset_n          (core_reset_n),
     .transform_valid  (transform_valid),

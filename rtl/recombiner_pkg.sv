@@ -2,6 +2,9 @@ package recombiner_pkg;
 
   localparam int CHANNELS = 8;
   localparam int SCAN_CHAINS = 64;
+
+  // shortest accepted prototype, since no length brings the block near its size estimate
+  localparam int TAPS = 24;
   localparam int INDEX_WIDTH = 40;
   localparam int SAMPLES_PER_SECOND = 140625000;
   localparam int WIDEBAND_PER_SECOND = 562500000;
