@@ -34,5 +34,8 @@ set_output_delay {*}[at_mean_arrival clk_shift] -min 0 $scan_outputs
 # test_mode and scan_en also reach each OCC's synchronizer and the scan enables of the fast-clock flops. They
 # change only between patterns, so those paths are bounded by one clk_shift period, input delay included.
 set_max_delay 10000 -ignore_clock_latency -from $test_inputs -to [get_clocks {clk_core clk_pkt}]
+# scan_in reaches the scan inputs of fast-clock flops only through shift, where clk_shift clocks them, so the
+# merged view bounds it like the test inputs rather than by one fast period after 4 ns of input delay.
+set_max_delay 10000 -ignore_clock_latency -from $scan_inputs -to [get_clocks {clk_core clk_pkt}]
 
 source [file join [file dirname [info script]] crossings.tcl]

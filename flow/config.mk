@@ -1,0 +1,95 @@
+export DESIGN_NAME = recombiner
+export PLATFORM = asap7
+
+export PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))/..)
+export FLOW_SCRIPTS := $(PROJECT_DIR)/flow
+export FLOW_BUILD ?= $(PROJECT_DIR)/build/flow
+
+# sources
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export SDC_FILE = $(FLOW_BUILD)/flow.sdc
+export FLOW_SDC = $(PROJECT_DIR)/constraints/flow.sdc
+export SYNTH_HDL_FRONTEND = slang
+
+# libraries
+# RVT buffers are read only for the port driver that the constraints name.
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export MACRO_MASTERS = fakeregfile_128x64 fakeram7_256x32 fakeregfile_64x64
+export ADDITIONAL_LEFS = $(foreach m,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(MACRO_MASTERS),$(LIB_DIR)/$(m).lib) \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(foreach m,$(MACRO_MASTERS),$(LIB_DIR)/$(m).lib) \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz
+export GDS_ALLOW_EMPTY = fake.*
+
+# synthesis
+export SYNTH_SCRIPT = $(FLOW_SCRIPTS)/synth.tcl
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_AREA = 0
+export ABC_CLOCK_PERIOD_IN_PS = 889
+export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_L
+export CLOCK_GATE_MIN_FLOPS = 8
+
+# scan
+export SCAN_CLOCK = clk_shift
+export SCAN_DOMAINS = clk_core clk_pkt clk_ring
+export SCAN_FLOP_MAP = DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3
+export SCAN_MAX_LENGTH = 400
+export SCAN_CHAINS = 63
+export SCAN_MAP = $(FLOW_BUILD)/scan_chains.csv
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
+export TARGET_UTILIZATION = 0.53
+export TARGET_ASPECT = 1.5
+export CORE_MARGIN_UM = 2.16
+export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macro_place.tcl
+export INGRESS_INSTANCE = u_ingress.*
+export ALIGN_WEST_MIN_UM = 16
+export ALIGN_SOUTH_UM = 12
+export ALIGN_CHANNEL_UM = 10
+export TABLE_EAST_UM = 12
+export STATE_WEST_UM = 16
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+export POST_TAPCELL_TCL = $(FLOW_SCRIPTS)/occ_place.tcl
+# The floorplan's timing repair gives way to the removal of synthesis
+# buffers. Before placement the scan enable reaches every flop unbuffered,
+# so its slack says nothing.
+export REMOVE_ABC_BUFFERS = 1
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.62
+# Routability mode is left out. On this floorplan its four rounds of global
+# routing found the top 0.5% of tiles near 1.06 and reverted each time, and
+# global placement took 17 minutes with them and 13 without.
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/repair.tcl
+export PLACE_TNS_END_PERCENT = 10
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place.tcl
+export SLVT_LIMIT = 0.28
+
+# clock tree
+# The clock gates count as macro sinks, so the tree would delay the OCCs' own
+# flops by the whole gated tree's latency to balance them. Insertion delay
+# balancing is left out for that reason.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
+  -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_report.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+# the specification's limits for the fast clocks
+export INSERTION_LIMIT_PS = 350
+export SKEW_LIMIT_PS = 80
+
+# reports
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,116 @@
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_BUILD ?= $(CURDIR)/build/flow
+FLOW_CONFIG := $(CURDIR)/flow/config.mk
+FLOW_RESULTS := $(FLOW_BUILD)/results/asap7/recombiner/base
+FLOW_RTL = $(sort $(wildcard rtl/*.sv))
+
+# DFFHQx4 has no scan twin, and the platform overwrites DONT_USE_CELLS
+# unless it is given on the command line. RVT is read only for the port
+# driver that the constraints name.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R
+FLOW_CONSTRAINTS = constraints/flow.sdc $(sort $(wildcard constraints/*.tcl))
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_BUILD) FLOW_BUILD=$(FLOW_BUILD) \
+  NUM_CORES=4 $(FLOW_ARGS)
+
+# A stage is redone when the hash of its inputs changes, whatever the
+# timestamps say.
+define flow_hash
+	@mkdir -p $(FLOW_BUILD)
+	@cat $(filter-out FORCE,$^) $(1) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: synth floorplan global_place place cts FORCE
+.PHONY: check_global_place check_floorplan_gp check_floorplan flow_clean
+
+synth: $(FLOW_BUILD)/synth.stamp
+floorplan: $(FLOW_BUILD)/floorplan.stamp
+global_place: $(FLOW_BUILD)/global_place.stamp
+place: $(FLOW_BUILD)/place.stamp
+cts: $(FLOW_BUILD)/cts.stamp
+
+# The flow SDC sources its neighbours relative to itself, and the flow copies
+# the SDC it is given, so it is given a file that sources the original.
+$(FLOW_BUILD)/flow.sdc:
+	@mkdir -p $(FLOW_BUILD)
+	echo 'source $(CURDIR)/constraints/flow.sdc' > $@
+
+# Each stage hashes only the settings up to its own section of the config.
+FLOW_SETTINGS_END_synth := scan
+FLOW_SETTINGS_END_floorplan := placement
+FLOW_SETTINGS_END_place := clock tree
+
+$(FLOW_BUILD)/%_settings.mk: FORCE
+	@mkdir -p $(FLOW_BUILD)
+	@sed '/^# $(FLOW_SETTINGS_END_$*)$$/,$$d' $(FLOW_CONFIG) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# synthesis
+# The netlist depends on the sources and settings alone. The constraints
+# first enter when the netlist is read into the database.
+$(FLOW_BUILD)/netlist.hash: $(FLOW_BUILD)/synth_settings.mk FORCE
+	$(call flow_hash,$(FLOW_RTL) flow/synth.tcl)
+
+$(FLOW_BUILD)/netlist.stamp: $(FLOW_BUILD)/netlist.hash | $(FLOW_BUILD)/flow.sdc
+	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE) *_ASAP7_75t_SL' do-yosys-canonicalize do-yosys
+	cp $< $@
+
+$(FLOW_BUILD)/synth.hash: $(FLOW_BUILD)/netlist.stamp $(FLOW_BUILD)/flow.sdc FORCE
+	$(call flow_hash,$(FLOW_CONSTRAINTS))
+
+$(FLOW_BUILD)/synth.stamp: $(FLOW_BUILD)/synth.hash
+	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-1_synth
+	cp $< $@
+
+# floorplan: scan replacement, size, pins, macros, taps and power grid
+$(FLOW_BUILD)/floorplan.hash: $(FLOW_BUILD)/synth.stamp $(FLOW_BUILD)/floorplan_settings.mk FORCE
+	$(call flow_hash,$(FLOW_RESULTS)/1_2_yosys.v flow/floorplan.tcl flow/clock_gate_bypass.tcl flow/scan_replace.tcl flow/pins.tcl \
+	  flow/macro_place.tcl flow/occ_place.tcl flow/pdn.tcl)
+
+$(FLOW_BUILD)/floorplan.stamp: $(FLOW_BUILD)/floorplan.hash
+	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-floorplan
+	cp $< $@
+
+# global placement with scan stitching
+$(FLOW_BUILD)/global_place.hash: $(FLOW_BUILD)/floorplan.stamp $(FLOW_BUILD)/place_settings.mk FORCE
+	$(call flow_hash,flow/scan_stitch.tcl)
+
+$(FLOW_BUILD)/global_place.stamp: $(FLOW_BUILD)/global_place.hash
+	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	cp $< $@
+
+# checks on the global placement
+# They run on every call, so that a pass always belongs to the database as it
+# stands.
+check_global_place: $(FLOW_BUILD)/global_place.stamp
+	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl RUN_LOG_NAME_STEM=3_3_check
+
+check_floorplan_gp: $(FLOW_BUILD)/global_place.stamp
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.py RUN_LOG_NAME_STEM=3_3_check_floorplan \
+	  CHECK_DB=$(FLOW_RESULTS)/3_3_place_gp.odb
+
+# repair and detailed placement
+$(FLOW_BUILD)/place.hash: $(FLOW_BUILD)/global_place.stamp $(FLOW_BUILD)/place_settings.mk FORCE
+	$(call flow_hash,flow/repair.tcl flow/place.tcl)
+
+$(FLOW_BUILD)/place.stamp: $(FLOW_BUILD)/place.hash
+	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	cp $< $@
+
+# trial clock tree
+$(FLOW_BUILD)/cts.hash: $(FLOW_BUILD)/place.stamp FORCE
+	$(call flow_hash,$(FLOW_CONFIG) flow/cts.tcl flow/cts_report.tcl)
+
+$(FLOW_BUILD)/cts.stamp: $(FLOW_BUILD)/cts.hash
+	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-cts
+	cp $< $@
+
+check_floorplan: $(FLOW_BUILD)/place.stamp
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.py RUN_LOG_NAME_STEM=3_check_floorplan
+
+flow_clean:
+	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects $(FLOW_BUILD)/*.stamp $(FLOW_BUILD)/*.hash
+
+FORCE:

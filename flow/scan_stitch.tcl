@@ -1,0 +1,164 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# scan flops by domain
+set domains {}
+foreach inst [$block getInsts] {
+  set property [odb::dbStringProperty_find $inst scan_domain]
+  if { $property != "NULL" } {
+    dict lappend domains [$property getValue] $inst
+  }
+}
+
+# Domain of the flop or port that drives a net through buffers and inverters
+# alone: a flop's own domain, "other" for a flop outside the chains or a port,
+# and "logic" for anything else.
+proc driver_domain { net depth } {
+  foreach bterm [$net getBTerms] {
+    if { [$bterm getIoType] == "INPUT" } {
+      return other
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isOutputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set property [odb::dbStringProperty_find $inst scan_domain]
+    set master_name [[$inst getMaster] getName]
+    if { $property != "NULL" } {
+      return [$property getValue]
+    } elseif { [regexp {^(DFF|SDF|DHL|DLL)} $master_name] } {
+      return other
+    } elseif { [regexp {^(BUF|INV|HB)} $master_name] && $depth < 4 } {
+      set input [$inst findITerm A]
+      if { [$input getNet] != "NULL" } {
+        return [driver_domain [$input getNet] [expr { $depth + 1 }]]
+      }
+    }
+  }
+  return logic
+}
+
+# A flop whose data comes straight from another domain is the first stage of
+# a synchronizer or a bundled crossing, and no chain may end on it.
+proc is_crossing { inst domain } {
+  set net [[$inst findITerm D] getNet]
+  if { $net == "NULL" } {
+    return 0
+  }
+  set source [driver_domain $net 0]
+  expr { $source != "logic" && $source != $domain }
+}
+
+# chains per domain
+# Each domain gets chains of at most the maximum length. When the scan ports
+# run short, the ports are divided by flop count instead, the chains grow
+# past the maximum, and the flow's floorplan check reports it.
+set needed {}
+set total_flops 0
+foreach domain $::env(SCAN_DOMAINS) {
+  if { [dict exists $domains $domain] } {
+    set count [llength [dict get $domains $domain]]
+    dict set needed $domain [expr { ($count + $::env(SCAN_MAX_LENGTH) - 1) / $::env(SCAN_MAX_LENGTH) }]
+    incr total_flops $count
+  }
+}
+set chain_total [tcl::mathop::+ {*}[dict values $needed]]
+if { $chain_total > $::env(SCAN_CHAINS) } {
+  puts "scan: $total_flops flops need $chain_total chains, only $::env(SCAN_CHAINS) scan ports"
+  set spare [expr { $::env(SCAN_CHAINS) - [dict size $needed] }]
+  set left $spare
+  set remainders {}
+  dict for {domain count} $needed {
+    set share [expr { double([llength [dict get $domains $domain]]) / $total_flops * $spare }]
+    dict set needed $domain [expr { 1 + int($share) }]
+    incr left -[expr { int($share) }]
+    lappend remainders [list $domain [expr { $share - int($share) }]]
+  }
+  foreach item [lrange [lsort -real -decreasing -index 1 $remainders] 0 [expr { $left - 1 }]] {
+    dict incr needed [lindex $item 0]
+  }
+}
+
+# order by location
+# Flops are taken in rows 10 um tall, west to east and east to west in turn,
+# and each domain is cut into chains of equal length.
+set band [expr { 10.0 * $dbu }]
+set chains {}
+foreach domain $::env(SCAN_DOMAINS) {
+  if { ![dict exists $domains $domain] } {
+    continue
+  }
+  set keyed {}
+  foreach inst [dict get $domains $domain] {
+    lassign [$inst getLocation] x y
+    set row [expr { int($y / $band) }]
+    if { $row % 2 } {
+      set x [expr { -$x }]
+    }
+    lappend keyed [list $row $x $inst]
+  }
+  set ordered {}
+  foreach item [lsort -command { apply { { a b } {
+    if { [lindex $a 0] != [lindex $b 0] } {
+      return [expr { [lindex $a 0] - [lindex $b 0] }]
+    }
+    return [expr { [lindex $a 1] < [lindex $b 1] ? -1 : [lindex $a 1] > [lindex $b 1] }]
+  } } } $keyed] {
+    lappend ordered [lindex $item 2]
+  }
+
+  set count [llength $ordered]
+  set chain_count [dict get $needed $domain]
+  for { set n 0 } { $n < $chain_count } { incr n } {
+    set first [expr { $n * $count / $chain_count }]
+    set last [expr { ($n + 1) * $count / $chain_count - 1 }]
+    set chain [lrange $ordered $first $last]
+
+    if { [is_crossing [lindex $chain end] $domain] } {
+      for { set k [expr { [llength $chain] - 2 }] } { $k >= 0 } { incr k -1 } {
+        if { ![is_crossing [lindex $chain $k] $domain] } {
+          set chain [concat [lreplace $chain $k $k] [list [lindex $chain $k]]]
+          break
+        }
+      }
+    }
+    lappend chains [list $domain $chain]
+  }
+}
+
+# stitch
+# Each flop's QN feeds the next flop's SI, so the chain inverts at every
+# stage. The scan-out port moves from its tie-off to the last flop's output.
+set map [open $::env(SCAN_MAP) w]
+puts $map "chain,order,flop,domain,inversion"
+set index 0
+foreach entry $chains {
+  lassign $entry domain chain
+  set scan_in [$block findBTerm "scan_in\[$index\]"]
+  set net [$scan_in getNet]
+  if { $net == "NULL" } {
+    set net [odb::dbNet_create $block "scan_in\[$index\]"]
+    $scan_in connect $net
+  }
+  set order 0
+  foreach inst $chain {
+    set scan_input [$inst findITerm SI]
+    $scan_input connect $net
+    set net [[$inst findITerm QN] getNet]
+    puts $map "$index,$order,[string map {\\ {}} [$inst getName]],$domain,[expr { $order % 2 }]"
+    incr order
+  }
+  set scan_out [$block findBTerm "scan_out\[$index\]"]
+  set tie_net [$scan_out getNet]
+  $scan_out disconnect
+  $scan_out connect $net
+  if { $tie_net != "NULL" && [llength [$tie_net getBTerms]] == 0 && [llength [$tie_net getITerms]] == 1 } {
+    odb::dbInst_destroy [[lindex [$tie_net getITerms] 0] getInst]
+    odb::dbNet_destroy $tie_net
+  }
+  puts "scan: chain $index on $domain, [llength $chain] flops"
+  incr index
+}
+close $map

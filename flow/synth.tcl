@@ -1,0 +1,49 @@
+source $::env(SCRIPTS_DIR)/synth_preamble.tcl
+read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
+hierarchy -check -top $::env(DESIGN_NAME)
+
+# generic synthesis, flat
+set synth_args [list {*}$::env(SYNTH_ARGS) -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
+synth -flatten -run :fine {*}$synth_args
+json -o $::env(RESULTS_DIR)/mem.json
+exec -- $::env(PYTHON_EXE) $::env(SCRIPTS_DIR)/mem_dump.py \
+  --max-bits $::env(SYNTH_MEMORY_MAX_BITS) $::env(RESULTS_DIR)/mem.json
+synth -top $::env(DESIGN_NAME) -run fine: {*}$synth_args
+
+chformal -remove
+delete t:\$print
+renames -wire
+opt -purge
+
+# clock gates
+# Flops clocked straight from a clock port (the OCCs' own and the clock-control
+# chain) and the flops next to the alignment macros keep their enables as
+# muxes, so that no gate sits on the longest clock branches.
+select -set ungated i:clk_* %co1 t:fakeregfile_128x64 %ci2 %u t:fakeregfile_128x64 %co2 %u
+dffunmap -ce-only @ungated
+clockgate -pos $::env(CLOCK_GATE_CELL) ENA:CLK:GCLK -tie_lo SE \
+  -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
+tee -o $::env(REPORTS_DIR)/synth_clock_gates.txt select -list t:$::env(CLOCK_GATE_CELL)
+
+# flops and latches
+techmap -map $::env(LATCH_MAP_FILE)
+dfflibmap {*}$lib_args {*}$lib_dont_use_args
+opt
+setundef -zero
+
+# logic
+log_cmd abc {*}$abc_args
+splitnets
+opt_clean -purge
+hilomap -singleton \
+  -hicell {*}$::env(TIEHI_CELL_AND_PORT) \
+  -locell {*}$::env(TIELO_CELL_AND_PORT)
+insbuf -buf {*}$::env(MIN_BUF_CELL_AND_PORTS)
+
+# reports
+tee -o $::env(REPORTS_DIR)/synth_check.txt check
+tee -o $::env(REPORTS_DIR)/synth_stat.txt stat {*}$lib_args
+check -assert -mapped
+
+write_verilog -nohex -nodec $::env(RESULTS_DIR)/1_2_yosys.v
+exec cp $::env(SDC_FILE) $::env(RESULTS_DIR)/1_synth.sdc
