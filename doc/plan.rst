@@ -160,7 +160,9 @@ synchronizers and the scan ports. The read mux, Farrow, NCO with its table macro
 sit east of the array and above it. The IFFT and the polyphase filter with its two macros sit in the east, next to
 egress. The ring node lies along the north edge.
 
-The outline is sized from the synthesized area for a utilization of 53% (standard cells and macros over the core).
+The outline is sized from the area of the netlist with scan flops for a utilization of 53% (standard cells and
+macros over the core). The cells came out at about three times the planning estimate, so the core is larger than
+planned, and the array and the OCCs keep their places relative to the south edge.
 
 ==================================  ==================  ==================================================
 Item                                Value               Derivation
@@ -172,6 +174,7 @@ Macro area                          5,313 um2
 Alignment pair                      26.7 um wide        two macros and a 10 um channel
 Alignment array                     107 x 67 um         four pairs by two rows
 Core at the planning estimate       185 x 123 um        (6,700 + 5,313) um2 / 0.53 at 1.5:1
+Core as built (run r02)             258.6 x 172.3 um    (18,313 + 5,314) um2 / 0.53 at 1.5:1, scan cells in
 ==================================  ==================  ==================================================
 
 Signals are routed on M1 to M7. M8 and M9 carry the power grid and the block's supply pins, and macro grids join
@@ -217,6 +220,6 @@ Test
 ----
 
 All flops but the reset synchronizers' and the OCCs' own fast-clock flops are scan flops. Chains hold at most 400
-flops and never mix domains: there are separate chains for clk_core, clk_pkt and the ring domain, and the
-clock-control chain on ``scan_in[63]`` and ``scan_out[63]``. ASAP7's scan flop has only an inverted output, so
+flops and never mix domains: up to 63 chains are stitched for clk_core, clk_pkt and the ring domain, and the
+clock-control chain lies on ``scan_in[63]`` and ``scan_out[63]``. ASAP7's scan flop has only an inverted output, so
 chains invert. The scan ports stand in the RTL, tied off, and the flow stitches the chains by location.
