@@ -83,16 +83,20 @@ export SLVT_LIMIT = 0.28
 
 # clock tree
 # Each OCC mux drives one buffer fixed beside it, and the tree is built only
-# on the nets behind the muxes and the functional clock gates, so that each
-# clock port reaches its OCC's gate and flops unbuffered. Clock buffers are
-# SLVT, sized up from the stock list, with larger sink clusters, which took
-# two tree levels off the trial tree (records r02b and r03).
+# on the nets behind the muxes, so that each clock port reaches its OCC's
+# gate and flops unbuffered. The functional clock gates are split by location
+# and drive their flops without a tree of their own. Clock buffers are SLVT,
+# sized up from the stock list, with larger sink clusters, which took two
+# tree levels off the trial tree (records r02b and r03). The root buffer
+# stays out of the list, or the tree builder replaces it.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -root_buf BUFx16f_ASAP7_75t_SL -tree_buf BUFx16f_ASAP7_75t_SL \
   -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
-  -buf_list {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
-export CTS_ROOT_BUFFER = BUFx6f_ASAP7_75t_SL
+  -buf_list {BUFx16f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
+export CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_SL
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts.tcl
+export CLOCK_GATE_SPLIT_SIZE = 20
+export CLOCK_GATE_SPLIT_SPAN_UM = 30
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10

@@ -47,19 +47,15 @@ if { [llength $root_nets] != 2 } {
   error "cts: expected two root buffers, found [llength $root_nets]"
 }
 
+source $::env(FLOW_SCRIPTS)/clock_gate_split.tcl
+
 # nets to build
 # The clock ports are left out, so each port reaches its OCC's gate and
-# flops unbuffered. A net behind a functional clock gate is built only if it
-# is listed, so every gate's output is named here.
+# flops unbuffered. The split clock gates drive their flops directly, so
+# their outputs are left out too.
 set clock_nets $root_nets
 foreach inst [$block getInsts] {
-  set master_name [[$inst getMaster] getName]
-  if { [string match ICG* $master_name] && ![string match u_occ_* [$inst getName]] } {
-    set net [[$inst findITerm GCLK] getNet]
-    if { $net != "NULL" } {
-      lappend clock_nets [$net getName]
-    }
-  } elseif { [string match u_ring_clock_mux.* [$inst getName]] && [string match AO22* $master_name] } {
+  if { [string match u_ring_clock_mux.* [$inst getName]] && [string match AO22* [[$inst getMaster] getName]] } {
     lappend clock_nets [[[$inst findITerm Y] getNet] getName]
   }
 }

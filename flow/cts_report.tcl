@@ -1,10 +1,10 @@
 set block [ord::get_db_block]
 
 # macros onto the register tree
-# Each macro clock pin joins the nearest leaf net of the tree that was built
-# from its old net, so that it is clocked at the flops' depth.
-proc tree_leaves { root } {
-  set leaves {}
+# Every net of the tree below its root, with a flag for leaves, the nets that
+# drive flops or clock gates.
+proc tree_nets { root } {
+  set found {}
   set nets [list $root]
   while { [llength $nets] } {
     set net [lindex $nets 0]
@@ -21,60 +21,184 @@ proc tree_leaves { root } {
         if { $output != "NULL" } {
           lappend nets $output
         }
-      } elseif { [regexp {^(DFF|SDF)} $master_name] } {
+      } elseif { [regexp {^(DFF|SDF|ICG)} $master_name] } {
         set drives_flops 1
       }
     }
-    if { $drives_flops && $net != $root } {
-      lappend leaves $net
+    if { $net != $root } {
+      lappend found [list $net $drives_flops]
     }
   }
-  return $leaves
+  return $found
 }
 
-# A leaf that already carries a macro pin counts 20 um further away for the
-# next one, so that the macro array's pins spread over the leaves around it
-# instead of loading the nearest one with several long wires.
-set hung 0
-set leaf_macros [dict create]
+proc flop_arrivals { net } {
+  set arrivals {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]] } {
+      set arrival [pin_arrival $iterm]
+      if { $arrival != "" } {
+        lappend arrivals $arrival
+      }
+    }
+  }
+  return $arrivals
+}
+
+proc pin_arrival { iterm } {
+  set arrival [get_property [get_pins [$iterm getName /]] arrival_max_rise]
+  if { ![string is double -strict $arrival] || abs($arrival) > 1e6 } {
+    return ""
+  }
+  return $arrival
+}
+
+# Macro clock pins that face each other across an array channel share one
+# buffer placed between them. No leaf of the tree lies inside the array, so
+# the buffer is driven from the tree net near it whose arrival, with the
+# buffer and its wire, comes closest to 10 ps ahead of the mean of the flops
+# on the nearest leaf, but not ahead of the earliest flop of the tree's
+# leaves. The macros then clock no later than the registers that launch
+# their inputs, which leaves room for their 50 ps hold, and stay within the
+# flops' skew. The buffer
+# with four macro clock pins took 40 to 50 ps more than a bare buffer in the
+# first trial, so its estimate carries 62 ps.
+set dbu [$block getDbUnitsPerMicron]
+set group_reach [expr { 16 * $dbu }]
+set groups {}
 foreach entry $::macro_clock_pins {
   lassign $entry inst_name pin_name net_name
   set iterm [[$block findInst $inst_name] findITerm $pin_name]
   set pin_box [$iterm getBBox]
   set pin_x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
   set pin_y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
+  set joined 0
+  for { set index 0 } { $index < [llength $groups] } { incr index } {
+    lassign [lindex $groups $index] group_net group_x group_y members
+    if { $group_net == $net_name && abs($group_x - $pin_x) + abs($group_y - $pin_y) <= $group_reach } {
+      lappend members [list $iterm $pin_x $pin_y]
+      lset groups $index [list $group_net $group_x $group_y $members]
+      set joined 1
+      break
+    }
+  }
+  if { !$joined } {
+    lappend groups [list $net_name $pin_x $pin_y [list [list $iterm $pin_x $pin_y]]]
+  }
+}
+
+set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set search_reach [expr { 60 * $dbu }]
+set hung 0
+set index 0
+foreach group $groups {
+  lassign $group net_name group_x group_y members
   set root [$block findNet $net_name]
   if { $root == "NULL" } {
-    error "cts: net $net_name of $inst_name/$pin_name is gone after the tree"
+    error "cts: net $net_name of the macro clock pins is gone after the tree"
   }
-  if { ![info exists leaf_cache($net_name)] } {
-    set leaf_cache($net_name) [tree_leaves $root]
+  if { ![info exists tree_cache($net_name)] } {
+    set tree_cache($net_name) [tree_nets $root]
   }
-  set nearest $root
+  set x_sum 0
+  set y_sum 0
+  foreach member $members {
+    set x_sum [expr { $x_sum + [lindex $member 1] }]
+    set y_sum [expr { $y_sum + [lindex $member 2] }]
+  }
+  set center_x [expr { $x_sum / [llength $members] }]
+  set center_y [expr { $y_sum / [llength $members] }]
+
+  # the flops' arrival on the nearest leaf
+  set nearest_leaf ""
   set best 1e18
-  set best_distance 0
-  foreach leaf $leaf_cache($net_name) {
-    set driver [$leaf getFirstOutput]
+  foreach entry $tree_cache($net_name) {
+    lassign $entry net is_leaf
+    set driver [$net getFirstOutput]
+    if { !$is_leaf || $driver == "NULL" } {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] x y
+    set distance [expr { abs($x - $center_x) + abs($y - $center_y) }]
+    if { $distance < $best } {
+      set best $distance
+      set nearest_leaf $net
+    }
+  }
+  if { $nearest_leaf == "" } {
+    error "cts: no leaf of $net_name near its macro clock pins"
+  }
+  if { ![info exists floor_cache($net_name)] } {
+    set floor 1e9
+    foreach entry $tree_cache($net_name) {
+      lassign $entry net is_leaf
+      if { !$is_leaf } {
+        continue
+      }
+      foreach arrival [flop_arrivals $net] {
+        set floor [expr { min($floor, $arrival) }]
+      }
+    }
+    set floor_cache($net_name) $floor
+  }
+  set arrivals [flop_arrivals $nearest_leaf]
+  set total 0.0
+  foreach arrival $arrivals {
+    set total [expr { $total + $arrival }]
+  }
+  set mean [expr { $total / max(1, [llength $arrivals]) }]
+  set target [expr { max($floor_cache($net_name), $mean - 10.0) }]
+
+  # the source net
+  set source_net ""
+  set best 1e18
+  foreach entry $tree_cache($net_name) {
+    set net [lindex $entry 0]
+    set driver [$net getFirstOutput]
     if { $driver == "NULL" } {
       continue
     }
     lassign [[$driver getInst] getLocation] x y
-    set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
-    set used [expr { [dict exists $leaf_macros [$leaf getName]] ? [dict get $leaf_macros [$leaf getName]] : 0 }]
-    set cost [expr { $distance + $used * 20.0 * [$block getDbUnitsPerMicron] }]
+    set distance [expr { abs($x - $center_x) + abs($y - $center_y) }]
+    set arrival [pin_arrival $driver]
+    if { $distance > $search_reach || $arrival == "" } {
+      continue
+    }
+    set estimate [expr { $arrival + 62.0 + 0.4 * $distance / $dbu }]
+    set cost [expr { abs($estimate - $target) }]
     if { $cost < $best } {
       set best $cost
-      set best_distance $distance
-      set nearest $leaf
+      set source_net $net
+      set source_estimate $estimate
     }
   }
-  $iterm connect $nearest
-  dict incr leaf_macros [$nearest getName]
-  puts [format "cts: %s/%s on %s, %.1f um from its driver" $inst_name $pin_name [$nearest getName] \
-    [expr { double($best_distance) / [$block getDbUnitsPerMicron] }]]
-  incr hung
+  if { $source_net == "" } {
+    set source_net [[[[$nearest_leaf getFirstOutput] getInst] findITerm A] getNet]
+    set source_estimate 0
+  }
+
+  set buffer [odb::dbInst_create $block $buffer_master macro_clock_buffer_$index]
+  set net [odb::dbNet_create $block macro_clock_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $source_net
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation $center_x $center_y
+  $buffer setPlacementStatus PLACED
+  foreach member $members {
+    [lindex $member 0] connect $net
+    incr hung
+  }
+  puts [format "cts: %d pins of %s on macro_clock_buffer_%d from %s, %.1f ps estimated for %.1f ps" \
+    [llength $members] $net_name $index [$source_net getName] $source_estimate $target]
+  incr index
 }
-puts "cts: $hung macro clock pins hung on the register tree"
+unset_case_analysis [get_ports {test_mode scan_en}]
+detailed_placement
+global_connect
+puts "cts: $hung macro clock pins on $index buffers from the register tree"
 
 # functional mode
 # With test_mode and scan_en low each OCC mux passes its fast clock alone.

@@ -112,7 +112,7 @@ $(FLOW_BUILD)/place.stamp: $(FLOW_BUILD)/place.hash
 
 # clock tree and its timing repair
 $(FLOW_BUILD)/cts.hash: $(FLOW_BUILD)/place.stamp $(FLOW_BUILD)/cts_settings.mk FORCE
-	$(call flow_hash,flow/cts.tcl flow/cts_report.tcl flow/cts_repair.tcl flow/clock_trace.tcl)
+	$(call flow_hash,flow/cts.tcl flow/clock_gate_split.tcl flow/cts_report.tcl flow/cts_repair.tcl flow/clock_trace.tcl)
 
 $(FLOW_BUILD)/cts.stamp: $(FLOW_BUILD)/cts.hash
 	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-cts
