@@ -8,7 +8,7 @@ VIEWS_PARASITICS ?= rcx
 VIEWS_CORNERS := slow fast
 VIEWS_MODES := func shift capture
 
-VIEWS := $(addprefix $(VIEWS_DIR)/recombiner,.lef .v _pg.v .gds _scan_chains.csv \
+VIEWS := $(addprefix $(VIEWS_DIR)/recombiner,.lef .v _pg.v .gds .png _scan_chains.csv \
   $(foreach corner,$(VIEWS_CORNERS),_$(corner).lib _$(corner).spef) \
   $(foreach mode,$(VIEWS_MODES),_$(mode).sdc))
 
@@ -79,6 +79,12 @@ $(VIEWS_DIR)/recombiner_scan_chains.csv: $(VIEWS_SCAN_MAP) $(VIEWS_ODB) flow/che
 $(VIEWS_DIR)/recombiner.gds: $(VIEWS_GDS)
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
+
+# a small picture of the layout, for the README and the run records
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+$(VIEWS_DIR)/recombiner.png: $(VIEWS_DIR)/recombiner.gds flow/layout_picture.py
+	$(KLAYOUT_PYTHON) flow/layout_picture.py $< $@.new.png
+	mv $@.new.png $@
 
 views_clean:
 	rm -rf $(VIEWS_DIR)
