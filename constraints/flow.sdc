@@ -39,3 +39,18 @@ set_max_delay 10000 -ignore_clock_latency -from $test_inputs -to [get_clocks {cl
 set_max_delay 10000 -ignore_clock_latency -from $scan_inputs -to [get_clocks {clk_core clk_pkt}]
 
 source [file join [file dirname [info script]] crossings.tcl]
+
+# shift paths on functional inputs
+# clk_shift reaches the flops behind each OCC mux only with scan_en high, and scan_en drives the scan enable of
+# every one of those flops, so under clk_shift they load their scan inputs and never their D pins. The merged view
+# would otherwise repair hold on every crossing into the fast domains as if clk_shift captured it. The OCC
+# simulation shows that the mux passes no clk_shift edge in capture, and the flow's placement check fails on any
+# scan enable that is not driven from scan_en through buffers. Sign-off's shift mode drops these checks by case
+# analysis.
+set fast_data_pins {}
+foreach pin [get_pins -of_objects [all_registers -cells -clock {clk_core clk_pkt}]] {
+  if { [get_property $pin lib_pin_name] == "D" } {
+    lappend fast_data_pins $pin
+  }
+}
+set_false_path -hold -from [get_clocks clk_shift] -to $fast_data_pins

@@ -25,11 +25,42 @@ foreach line [split [read $report] "\n"] {
 }
 close $report
 
+# scan enables
+# The flow's constraints drop hold from clk_shift on the functional inputs of
+# the fast-domain flops, because scan_en selects their scan inputs whenever
+# clk_shift reaches them. Every scan enable must therefore come from scan_en
+# through buffers alone.
+set block [ord::get_db_block]
+set scan_enable_net [[$block findBTerm scan_en] getNet]
+set stray 0
+foreach inst [$block getInsts] {
+  if { ![string match SDF* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set net [[$inst findITerm SE] getNet]
+  while { $net != "NULL" && $net != $scan_enable_net } {
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+      set net "NULL"
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  if { $net == "NULL" } {
+    incr stray
+    if { $stray <= 5 } {
+      puts "check: scan enable of [$inst getName] is not driven from scan_en"
+    }
+  }
+}
+if { $stray } {
+  lappend failures "$stray scan enables not driven from scan_en through buffers"
+}
+
 # supplies
 # Buffers added by placement join the supply nets here, as they will in the
 # later stages.
 global_connect
-set block [ord::get_db_block]
 set floating 0
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
