@@ -46,6 +46,7 @@ foreach inst [$block getInsts] {
 if { [llength $root_nets] != 2 } {
   error "cts: expected two root buffers, found [llength $root_nets]"
 }
+set ::clock_root_nets $root_nets
 
 source $::env(FLOW_SCRIPTS)/clock_gate_split.tcl
 

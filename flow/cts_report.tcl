@@ -200,6 +200,65 @@ detailed_placement
 global_connect
 puts "cts: $hung macro clock pins on $index buffers from the register tree"
 
+# early split clock gates
+# TritonCTS balances the split gates' clock pins as sinks of a tree of their
+# own, and the flops behind the nearest gates came up to 50 ps ahead of the
+# ungated flops. A gate whose flops come earlier than the latest flop of its
+# clock less the skew limit, with 10 ps to spare, gets a delay buffer on its
+# clock pin for each 18 ps that it is early.
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
+set delayed 0
+foreach root_name $::clock_root_nets {
+  set root [$block findNet $root_name]
+  set latest 0.0
+  set gates {}
+  foreach entry [tree_nets $root] {
+    set net [lindex $entry 0]
+    set arrivals [flop_arrivals $net]
+    if { [llength $arrivals] } {
+      set latest [expr { max($latest, [tcl::mathfunc::max {*}$arrivals]) }]
+    }
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]] } {
+        lappend gates $iterm
+      }
+    }
+  }
+  set threshold [expr { $latest - $::env(SKEW_LIMIT_PS) + 10.0 }]
+  set buffers 0
+  foreach iterm $gates {
+    set gate [$iterm getInst]
+    set arrivals [flop_arrivals [[$gate findITerm GCLK] getNet]]
+    if { [llength $arrivals] == 0 } {
+      continue
+    }
+    set early [expr { $threshold - [tcl::mathfunc::min {*}$arrivals] }]
+    lassign [$gate getLocation] x y
+    while { $early > 0 } {
+      set source_net [$iterm getNet]
+      set buffer [odb::dbInst_create $block $delay_master clock_delay_buffer_$delayed]
+      set net [odb::dbNet_create $block clock_delay_$delayed]
+      $net setSigType CLOCK
+      $iterm disconnect
+      [$buffer findITerm A] connect $source_net
+      [$buffer findITerm Y] connect $net
+      $iterm connect $net
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set early [expr { $early - 18.0 }]
+      incr delayed
+      incr buffers
+    }
+  }
+  puts [format "cts: %d delay buffers before the clock gates of %s, for flops before %.1f ps" $buffers $root_name $threshold]
+}
+unset_case_analysis [get_ports {test_mode scan_en}]
+detailed_placement
+global_connect
+
 # functional mode
 # With test_mode and scan_en low each OCC mux passes its fast clock alone.
 # Capture mode takes the same gate, mux and tree, so one measurement serves
