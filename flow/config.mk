@@ -105,7 +105,11 @@ export INSERTION_LIMIT_PS = 350
 export SKEW_LIMIT_PS = 80
 
 # global route
-export SKIP_INCREMENTAL_REPAIR = 0
+# The repair after global routing is skipped. In runs r03 and r07 its hold
+# repair ran for over an hour on shift paths and left the worst of them
+# unchanged, so setup and hold that the tree's repair leaves are mended by
+# ECO on the routed database instead.
+export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt.tcl
 
 # detailed route

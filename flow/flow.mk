@@ -12,7 +12,7 @@ FLOW_CONSTRAINTS = constraints/flow.sdc $(sort $(wildcard constraints/*.tcl))
 
 # Thread counts are fixed, so that a stage repeats exactly.
 FLOW_CORES = 4
-ROUTE_CORES = 8
+ROUTE_CORES = 12
 ORFS_CALL = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_BUILD) FLOW_BUILD=$(FLOW_BUILD) $(FLOW_ARGS)
 ORFS = $(ORFS_CALL) NUM_CORES=$(FLOW_CORES)
