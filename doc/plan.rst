@@ -197,8 +197,11 @@ Insertion delay
   for the leaf, 16 ps of derate and 24 ps spare. No functional clock gate sits on the farthest branches.
 
 Skew
-  At most 80 ps within each domain. The macros hang on the register tree, with one balanced tree for each OCC
-  output.
+  At most 80 ps within each domain. One tree is built behind each OCC mux, for the flops alone. Each functional
+  clock gate is split by location into copies of at most 20 flops within 30 um, which drive their flops without a
+  tree of their own, and a copy whose flops come earlier than the domain's latest flop less the limit gets a delay
+  buffer on its clock pin. The macros facing each other across an alignment-array channel share one clock buffer
+  between them, fed from the tree net whose arrival matches the flops beside them.
 
 Hold at macro inputs
   Every macro input needs 50 ps of hold. Write data and mask nets are buffered once a net ahead of their fanout,
@@ -215,7 +218,8 @@ Alignment window
   rules, and the budget of the remaining margin, are derived in :doc:`alignment`.
 
 Threshold voltage
-  At most 28% of the cells are SLVT. Flops and clock buffers are LVT, and SLVT is used only where slack needs it.
+  At most 28% of the cells are SLVT. Flops are LVT, the clock tree's buffers and the split clock gates are SLVT, and
+  logic is SLVT only where slack needs it.
 
 Static IR drop
   At most 3% a rail with each SRAM taken at 2 mW. The M8 and M9 mesh feeds M5 and M6 straps.

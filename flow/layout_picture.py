@@ -2,8 +2,8 @@ import sys
 
 import klayout.lay as lay
 
-# M2 to M7 and the cell outlines, on the platform's layer map. M1 and the
-# power mesh on M8 and M9 would hide the rest.
+# M2 to M7, on the platform's layer map. M1, the cell outlines and the power
+# mesh on M8 and M9 would hide the rest.
 LAYERS = {
     (20, 0): 0x4070c0,
     (30, 0): 0x40a0a0,
@@ -11,7 +11,6 @@ LAYERS = {
     (50, 0): 0xc0a040,
     (60, 0): 0xc06040,
     (70, 0): 0xa04090,
-    (100, 0): 0x303030,
 }
 
 gds, png = sys.argv[1], sys.argv[2]
@@ -27,8 +26,8 @@ for (layer, datatype), colour in LAYERS.items():
     properties.source = f"{layer}/{datatype}@1"
     properties.fill_color = colour
     properties.frame_color = colour
-    properties.dither_pattern = 0 if layer == 100 else 1
-    properties.transparent = layer != 100
+    properties.dither_pattern = 0
+    properties.transparent = True
     view.insert_layer(view.end_layers(), properties)
 view.zoom_fit()
 view.save_image(png, 900, 600)

@@ -17,15 +17,20 @@ r02c    r02b place   five tree builds        not timed     not timed     not tim
 r03     449bc60,     global route, after     -127.1 ps     -21.6 ns      in the WNS    -63.7    not run  0         154,503 after the tree
         9a745c9      the tree's repair       (all groups)  (all groups)                ps
 r04     f439311      placement repair        +0.2 ps       0             in the WNS    not run  not run  not run   130,237, 20,591 um2 at
-                                             (all groups)                                                         global placement
+                                             (all groups)                                                          global placement
 r04     f439311      the tree's repair       -0.13 ps      -0.26 ps      in the WNS    -83.5    not run  not run   150,489 after the tree
                                              (all groups)  (all groups)                ps
 r05     f439311,     placement repair        +1.9 ps       0             in the WNS    not run  not run  not run   135,194, 21,216 um2 at
-        per-unit                             (all groups)                                                         global placement
+        per-unit                             (all groups)                                                          global placement
         ABC
 r06     0b61e52,     the tree's repair       -1.0 ps       -3.6 ps       in the WNS    -89.9    not run  not run   143,685 after the tree
         929cb0b                              (all groups)  (all groups)                ps
+r07     c6236c8      global route, stopped   -17.9 ps      -38.9 ps      in the WNS    -46.4    not run  0         141,087 after the tree
+                     in its hold repair      (all groups)  (all groups)                ps
+r08     487eee4      detailed route and      -0.68 ps      -0.73 ps      in the WNS    -33.6    0 (DRT)  0         138,699 after the tree
+                     GDS; tree figures here  (all groups)  (all groups)                ps
 ======  ===========  ======================  ============  ============  ============  =======  =======  ========  ======================
 
 Records: :doc:`r01_first_placement`, :doc:`r02_retimed_placement` (r02 and r02b), :doc:`r02c_clock_tree`,
-:doc:`r03_first_full_pass`, :doc:`r04_retimed_correction` (r04 and r05), :doc:`r06_chain_order`.
+:doc:`r03_first_full_pass`, :doc:`r04_retimed_correction` (r04 and r05), :doc:`r06_chain_order`,
+:doc:`r07_clock_gates`, :doc:`r08_first_route`.
