@@ -79,9 +79,15 @@ equiv       pass    6 of 6, compared with scan_en at 0
 structure   fail    4 of 6: 35 constant outputs and 32 unread inputs not listed under ``[[allow]]``
 crossings   pass    13 of 13
 lvs         pass    7 of 7
+gatesim     fail    0 of 22: every bench run fails on the synthesized netlist from the first random
+                    start and from all ones, and the workload on the final netlist from every start
 ==========  ======  ===============================================================================
 
-Not run or not finished when this was written: routing, drc, rtl, gatesim, power, ir and the timing group (corners, parasitics, slack, clocks,
+Not run or not finished when this was written: routing, drc, rtl, power, ir and the timing group (corners, parasitics, slack, clocks,
 electrical, sdc, constrained, exceptions), as well as ``check_targets`` and the views. Setup and hold with extracted parasitics are
 therefore not yet known for this run; the flow's last figures are the tree's (-0.68 ps and -33.6 ps).
+
+The gatesim failure is the most serious result. The same runs pass on the RTL, and they fail on the synthesized
+netlist before layout, so the cause lies in state that the RTL simulation starts at a known value and the gate
+netlist does not, such as a register without reset that the output depends on. It has not been diagnosed yet.
 

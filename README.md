@@ -20,8 +20,9 @@ The block is **not signed off**. The RTL is complete at full size with all 19 ma
 from a report, a review or a failing test. The flow of commit 487eee4 (run r08) misses setup by 0.68 ps after the clock
 tree's repair, meets the skew limit on both fast clocks there, misses the insertion limit on clk_core by 0.7 ps,
 and routes with no detailed-route violation; its GDS is written. Of `signoff`, started in groups on that run,
-placement, macros, grid, size, equiv, crossings and lvs pass and structure fails on unlisted constant outputs and
-unread inputs; drc, routing, timing, power, IR and gatesim had not finished when this was written.
+placement, macros, grid, size, equiv, crossings and lvs pass, structure fails on unlisted constant outputs and
+unread inputs, and gatesim fails: the bench fails on the synthesized and final netlists from random and all-ones
+starts, though it passes on the RTL. drc, routing, timing, power and IR had not finished when this was written.
 Layout figures below name their run (runs/runs.rst); the bench, coverage and mutant figures are from commit
 b3bdd79.
 
@@ -49,8 +50,9 @@ Open (each stands in `signoff/pending` with its figure):
 | Clock insertion delay | 350.7 ps on `clk_core` after the tree (r08), against 350 ps | 65 ps of port, OCC and mux, 46 ps of trunk, a buffer where the tree builder splits flops from clock gates, four H-tree levels and a 96 ps last level and leaf |
 | Hold after the tree | -33.6 ps after 6,175 hold buffers (r08) | shift paths into scan inputs that sizing cannot mend; the repair after global routing is skipped, and the ECO on the routed database that replaces it is not written yet |
 | Instance count | 138,699 after the tree (r08), against about 50,000 | 24,248 flops alone are half the estimate; TAPS is 24, the shortest accepted |
+| `signoff` gatesim | 0 of 22 runs pass on the netlists (r08) | undiagnosed; the same runs pass on the RTL, so state that the RTL starts at a known value is the likely cause |
 | `signoff` structure | 35 constant outputs and 32 unread inputs not listed (r08) | interface bits that the design never drives or reads (upper bits of the sample counts, `ing_tkeep`), still to be listed under `[[allow]]` with their reasons |
-| `signoff` timing in every mode, drc, routing, gatesim, power and IR drop; `check_targets` and the hand-off views on the routed database | not complete | run r08 is routed and its GDS written; these checks had not finished on it when this was written |
+| `signoff` timing in every mode, drc, routing, rtl, power and IR drop; `check_targets` and the hand-off views on the routed database | not complete | run r08 is routed and its GDS written; these checks had not finished on it when this was written |
 
 ## Targets and results
 
