@@ -34,7 +34,7 @@ Closed:
   control logic); both run in CI.
 - OCC simulation (both OCCs, pulse counts 0 to 3, no runt pulse) and the four-state run pass.
 - Clock skew after the tree: 71.4 ps on clk_core and 58.1 ps on clk_pkt, and clk_pkt's insertion delay of
-  331.7 ps (run r08, placement parasitics).
+  331.7 ps (run r08, placement parasitics; not yet measured on the routed database).
 - Constraints for func, shift and capture; the early `signoff` run passes sdc, constrained and exceptions in every
   mode on the placed database.
 - Flow through global placement in CI, with its checks of unconstrained endpoints, unmatched constraints, macro
