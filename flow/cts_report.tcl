@@ -53,6 +53,50 @@ proc pin_arrival { iterm } {
   return $arrival
 }
 
+# register tree's first buffer
+# The tree builder gives the registers and the split clock gates a tree each
+# below the root net, and starts the register tree with one more buffer that
+# drives only the first level's buffer beside it. On the tree of run r12 that
+# put the ungated flops' median 22 ps behind the gated ones' on clk_core and
+# made the latest flop 367 ps. The buffer is taken out, and the first level
+# buffer joins the net ahead of it.
+set dbu [$block getDbUnitsPerMicron]
+foreach root_name $::clock_root_nets {
+  foreach entry [tree_nets [$block findNet $root_name]] {
+    set net [lindex $entry 0]
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" || ![string match clkbuf_regs_* [[$driver getInst] getName]] } {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend loads $iterm
+      }
+    }
+    set twin [$driver getInst]
+    if { [llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]] } {
+      puts "cts: [$twin getName] kept, it drives [llength $loads] pins"
+      continue
+    }
+    set load [lindex $loads 0]
+    lassign [$twin getLocation] twin_x twin_y
+    lassign [[$load getInst] getLocation] load_x load_y
+    if { abs($twin_x - $load_x) + abs($twin_y - $load_y) > 10 * $dbu } {
+      puts "cts: [$twin getName] kept, its load is over 10 um away"
+      continue
+    }
+    set input_net [[$twin findITerm A] getNet]
+    $load disconnect
+    [$twin findITerm A] disconnect
+    odb::dbInst_destroy $twin
+    odb::dbNet_destroy $net
+    $load connect $input_net
+    puts "cts: [[$load getInst] getName] driven from [$input_net getName], its twin buffer removed"
+    break
+  }
+}
+
 # Macro clock pins that face each other across an array channel share one
 # buffer placed between them. No leaf of the tree lies inside the array, so
 # the buffer is driven from the tree net near it whose arrival, with the
@@ -94,6 +138,7 @@ estimate_parasitics -placement
 set search_reach [expr { 60 * $dbu }]
 set hung 0
 set index 0
+set hung_groups {}
 foreach group $groups {
   lassign $group net_name group_x group_y members
   set root [$block findNet $net_name]
@@ -193,6 +238,7 @@ foreach group $groups {
   }
   puts [format "cts: %d pins of %s on macro_clock_buffer_%d from %s, %.1f ps estimated for %.1f ps" \
     [llength $members] $net_name $index [$source_net getName] $source_estimate $target]
+  lappend hung_groups [list $buffer $target $net_name]
   incr index
 }
 unset_case_analysis [get_ports {test_mode scan_en}]
@@ -200,60 +246,158 @@ detailed_placement
 global_connect
 puts "cts: $hung macro clock pins on $index buffers from the register tree"
 
-# early split clock gates
+# measured correction
+# The fixed estimate misses where the source net is long and loaded: in run
+# r12 one buffer of four macros took 73 ps behind a net at 128 ps of slew,
+# and its macros were the latest sinks of clk_pkt by 19 ps. Each group is
+# measured, and a group more than 8 ps off its target moves to the tree net
+# whose arrival, with the wire delay per um measured on its present source,
+# best meets the arrival that its buffer input needs. Two rounds are run.
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+set correction_reach [expr { 100 * $dbu }]
+for { set round 1 } { $round <= 2 } { incr round } {
+  estimate_parasitics -placement
+  set moved 0
+  foreach entry $hung_groups {
+    lassign $entry buffer target net_name
+    set input [$buffer findITerm A]
+    set arrivals {}
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+      if { [$iterm isInputSignal] } {
+        set arrival [pin_arrival $iterm]
+        if { $arrival != "" } {
+          lappend arrivals $arrival
+        }
+      }
+    }
+    set input_arrival [pin_arrival $input]
+    set present_driver [[$input getNet] getFirstOutput]
+    if { [llength $arrivals] == 0 || $input_arrival == "" || $present_driver == "NULL" } {
+      continue
+    }
+    set total 0.0
+    foreach arrival $arrivals {
+      set total [expr { $total + $arrival }]
+    }
+    set mean [expr { $total / [llength $arrivals] }]
+    set error [expr { $mean - $target }]
+    if { abs($error) <= 8.0 } {
+      continue
+    }
+    lassign [$buffer getLocation] buffer_x buffer_y
+    lassign [[$present_driver getInst] getLocation] x y
+    set present_distance [expr { max(5.0 * $dbu, abs($x - $buffer_x) + abs($y - $buffer_y)) }]
+    set wire_rate [expr { min(1.0, max(0.1, ($input_arrival - [pin_arrival $present_driver]) * $dbu / $present_distance)) }]
+    set needed [expr { $input_arrival - $error }]
+    set best_net ""
+    set best 1e18
+    foreach tree_entry $tree_cache($net_name) {
+      set net [lindex $tree_entry 0]
+      set driver [$net getFirstOutput]
+      if { $driver == "NULL" } {
+        continue
+      }
+      lassign [[$driver getInst] getLocation] x y
+      set distance [expr { abs($x - $buffer_x) + abs($y - $buffer_y) }]
+      set arrival [pin_arrival $driver]
+      if { $distance > $correction_reach || $arrival == "" } {
+        continue
+      }
+      set cost [expr { abs($arrival + $wire_rate * $distance / $dbu - $needed) }]
+      if { $cost < $best } {
+        set best $cost
+        set best_net $net
+      }
+    }
+    if { $best_net == "" || $best_net == [$input getNet] } {
+      continue
+    }
+    $input disconnect
+    $input connect $best_net
+    incr moved
+    puts [format "cts: round %d, %s %.1f ps off its target of %.1f ps, moved to %s" \
+      $round [$buffer getName] $error $target [$best_net getName]]
+  }
+  if { $moved == 0 } {
+    break
+  }
+}
+unset_case_analysis [get_ports {test_mode scan_en}]
+
+# early split clock gates and flops
 # TritonCTS balances the split gates' clock pins as sinks of a tree of their
 # own, and the flops behind the nearest gates came up to 50 ps ahead of the
-# ungated flops. A gate whose flops come earlier than the latest flop of its
-# clock less the skew limit, with 10 ps to spare, gets a delay buffer on its
-# clock pin for each 18 ps that it is early.
+# ungated flops. It also hangs a few flops on nets above the leaves (a reset
+# synchronizer of clk_pkt 39 ps ahead of the leaves' first percent in run
+# r12). A gate whose flops, or a flop that, come earlier than the latest flop
+# of its clock less the skew limit, with 10 ps to spare, gets a delay buffer
+# on its clock pin for each 18 ps that it is early.
+proc delay_clock_pin { iterm early } {
+  set block [ord::get_db_block]
+  lassign [[$iterm getInst] getLocation] x y
+  set buffers 0
+  while { $early > 0 } {
+    set source_net [$iterm getNet]
+    set buffer [odb::dbInst_create $block $::delay_master clock_delay_buffer_$::delayed]
+    set net [odb::dbNet_create $block clock_delay_$::delayed]
+    $net setSigType CLOCK
+    $iterm disconnect
+    [$buffer findITerm A] connect $source_net
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set early [expr { $early - 18.0 }]
+    incr ::delayed
+    incr buffers
+  }
+  return $buffers
+}
+
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
-set delayed 0
+set ::delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
+set ::delayed 0
 foreach root_name $::clock_root_nets {
   set root [$block findNet $root_name]
   set latest 0.0
   set gates {}
+  set flops {}
   foreach entry [tree_nets $root] {
     set net [lindex $entry 0]
-    set arrivals [flop_arrivals $net]
-    if { [llength $arrivals] } {
-      set latest [expr { max($latest, [tcl::mathfunc::max {*}$arrivals]) }]
-    }
     foreach iterm [$net getITerms] {
-      if { [$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]] } {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set master_name [[[$iterm getInst] getMaster] getName]
+      if { [string match ICG* $master_name] } {
         lappend gates $iterm
+      } elseif { [regexp {^(DFF|SDF)} $master_name] } {
+        set arrival [pin_arrival $iterm]
+        if { $arrival != "" } {
+          lappend flops [list $iterm $arrival]
+          set latest [expr { max($latest, $arrival) }]
+        }
       }
     }
   }
   set threshold [expr { $latest - $::env(SKEW_LIMIT_PS) + 10.0 }]
-  set buffers 0
+  set gate_buffers 0
   foreach iterm $gates {
     set gate [$iterm getInst]
     set arrivals [flop_arrivals [[$gate findITerm GCLK] getNet]]
-    if { [llength $arrivals] == 0 } {
-      continue
-    }
-    set early [expr { $threshold - [tcl::mathfunc::min {*}$arrivals] }]
-    lassign [$gate getLocation] x y
-    while { $early > 0 } {
-      set source_net [$iterm getNet]
-      set buffer [odb::dbInst_create $block $delay_master clock_delay_buffer_$delayed]
-      set net [odb::dbNet_create $block clock_delay_$delayed]
-      $net setSigType CLOCK
-      $iterm disconnect
-      [$buffer findITerm A] connect $source_net
-      [$buffer findITerm Y] connect $net
-      $iterm connect $net
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      set early [expr { $early - 18.0 }]
-      incr delayed
-      incr buffers
+    if { [llength $arrivals] } {
+      incr gate_buffers [delay_clock_pin $iterm [expr { $threshold - [tcl::mathfunc::min {*}$arrivals] }]]
     }
   }
-  puts [format "cts: %d delay buffers before the clock gates of %s, for flops before %.1f ps" $buffers $root_name $threshold]
+  set flop_buffers 0
+  foreach entry $flops {
+    lassign $entry iterm arrival
+    incr flop_buffers [delay_clock_pin $iterm [expr { $threshold - $arrival }]]
+  }
+  puts [format "cts: %d delay buffers before the clock gates and %d before the flops of %s, for flops before %.1f ps" \
+    $gate_buffers $flop_buffers $root_name $threshold]
 }
 unset_case_analysis [get_ports {test_mode scan_en}]
 detailed_placement
