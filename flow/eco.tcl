@@ -43,6 +43,43 @@ repair_design_helper
 repair_timing_helper -setup -max_iterations $::env(REPAIR_MAX_ITERATIONS)
 repair_timing_helper -hold -max_iterations $::env(REPAIR_MAX_ITERATIONS)
 
+# hold endpoints that the repair leaves
+# repair_timing gives up on some hold endpoints (RSZ-0064). In run r12 it
+# left the first flop of scan chain 22 at -35.5 ps after two buffers, where
+# the flop's clock comes 93 ps after the scan port's reference behind a long
+# leaf wire. Each endpoint still inside the hold margin gets one delay cell at
+# its pin a round, as long as its setup slack stays above 100 ps.
+set hold_cell HB4xp67_ASAP7_75t_L
+set hold_cells 0
+for { set round 1 } { $round <= 8 } { incr round } {
+  # path ends go stale once the netlist changes, so the pins are read first
+  set pin_names {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max $::env(HOLD_SLACK_MARGIN) \
+    -group_path_count 1000 -endpoint_path_count 1] {
+    lappend pin_names [get_full_name [get_property $path_end endpoint]]
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set inserted 0
+  foreach pin_name [lsort -unique $pin_names] {
+    set pin [get_pins $pin_name]
+    set setup_slack [get_property $pin slack_max]
+    if { ![string is double -strict $setup_slack] || $setup_slack < 100.0 } {
+      continue
+    }
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+    insert_buffer -buffer_cell $hold_cell -load_pins [list $pin_name] \
+      -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
+      -buffer_name eco_hold_$hold_cells -net_name eco_hold_net_$hold_cells
+    incr hold_cells
+    incr inserted
+  }
+  puts "eco: round $round, $inserted delay cells at hold endpoints"
+  if { $inserted == 0 } {
+    break
+  }
+}
+report_worst_slack -min
+
 # legalize only what the repair added or resized
 set new_cells 0
 set resized 0
@@ -66,7 +103,51 @@ foreach inst $locked {
 check_placement -verbose
 
 # Wires of nets whose pins changed or moved are destroyed, so that the
-# router lays them again from the new guides.
+# router lays them again from the new guides. A new cell can also take the
+# only access point of a pin beside it: run r12's ECO stopped in detailed
+# routing with DRT-1231 on a scan enable pin of an untouched flop. The nets
+# of every cell in the rows of a changed cell, or the rows above and below,
+# within 1 um of it, are therefore routed again too.
+set dbu [$block getDbUnitsPerMicron]
+set bin_width [expr { 5 * $dbu }]
+set bins [dict create]
+foreach inst [$block getInsts] {
+  if { ![$inst isPlaced] } {
+    continue
+  }
+  set box [$inst getBBox]
+  for { set bin [expr { [$box xMin] / $bin_width }] } { $bin <= [$box xMax] / $bin_width } { incr bin } {
+    dict lappend bins [list [$box yMin] $bin] $inst
+  }
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set reach [expr { 1 * $dbu }]
+set neighbours [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $locations $name] && [dict get $locations $name] == [$inst getLocation]
+       && [dict get $masters $name] == [[$inst getMaster] getName] } {
+    continue
+  }
+  set box [$inst getBBox]
+  set x_min [expr { [$box xMin] - $reach }]
+  set x_max [expr { [$box xMax] + $reach }]
+  foreach y [list [expr { [$box yMin] - $row_height }] [$box yMin] [expr { [$box yMin] + $row_height }]] {
+    for { set bin [expr { $x_min / $bin_width }] } { $bin <= $x_max / $bin_width } { incr bin } {
+      if { ![dict exists $bins [list $y $bin]] } {
+        continue
+      }
+      foreach other [dict get $bins [list $y $bin]] {
+        set other_box [$other getBBox]
+        if { [$other_box xMax] >= $x_min && [$other_box xMin] <= $x_max } {
+          dict set neighbours [$other getName] 1
+        }
+      }
+    }
+  }
+}
+puts "eco: [dict size $neighbours] cells beside changed cells"
+
 set rewired 0
 foreach net [$block getNets] {
   if { [$net getSigType] == "POWER" || [$net getSigType] == "GROUND" } {
@@ -78,7 +159,8 @@ foreach net [$block getNets] {
     lappend pins [$iterm getName /]
     set inst [$iterm getInst]
     set name [$inst getName]
-    if { ![dict exists $locations $name] || [dict get $locations $name] != [$inst getLocation] } {
+    if { ![dict exists $locations $name] || [dict get $locations $name] != [$inst getLocation]
+         || [dict exists $neighbours $name] } {
       set moved 1
     }
   }
@@ -94,8 +176,20 @@ foreach net [$block getNets] {
 puts "eco: $rewired nets to route again"
 
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+# Should a pin still lack an access point, every signal wire is laid again
+# from the guides.
+if { [catch { detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 } message] } {
+  puts "eco: detailed route stopped ($message), every signal net is routed again"
+  foreach net [$block getNets] {
+    if { [$net getSigType] in {POWER GROUND} || [$net getWire] == "NULL" } {
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
+  }
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+}
 if { ![design_is_routed] } {
   error "eco: design has unrouted nets"
 }
