@@ -81,21 +81,33 @@ for { set round 1 } { $round <= 8 } { incr round } {
 report_worst_slack -min
 
 # legalize only what the repair added or resized
+# A new or resized cell that abuts an untouched one can take its pin's only
+# access point: r12's ECO stopped twice with DRT-1231 on the same scan enable
+# pin, once after its wires were laid again. Changed cells therefore keep one
+# site free on each side.
 set new_cells 0
 set resized 0
 set locked {}
+set padded {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { ![dict exists $masters $name] } {
     incr new_cells
+    lappend padded $name
   } elseif { [dict get $masters $name] != [[$inst getMaster] getName] } {
     incr resized
+    lappend padded $name
   } elseif { [$inst getPlacementStatus] == "PLACED" } {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
 puts "eco: $new_cells cells added, $resized resized"
+set padded_cells {}
+foreach name $padded {
+  lappend padded_cells [sta::find_instance $name]
+}
+set_placement_padding -instances $padded_cells -left 1 -right 1
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
