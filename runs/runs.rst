@@ -36,10 +36,15 @@ r10     6ea1955      detailed route; final   -50.0 ps      -0.24 ns      in the 
                      report stopped (root    (all groups)  (all groups)                ps
                      buffers' orientation);
                      tree figures here
+r12     be294cc      GDS and the whole       -50.0 ps      -0.24 ns      in the WNS    -39.1    0 (DRT)  0         135,659 after the tree
+                     sign-off command; ECO   (all groups)  (all groups)                ps
+                     stopped (DRT-1231)
+t1      6b9cbcb      global route; tree on   -54.2 ps      -0.27 ns      in the WNS    -35.6    not run  0         134,603 at global
+        (tree only)  r12's placement         (all groups)  (all groups)                ps                          route
 ======  ===========  ======================  ============  ============  ============  =======  =======  ========  ======================
 
 Records: :doc:`r01_first_placement`, :doc:`r02_retimed_placement` (r02 and r02b), :doc:`r02c_clock_tree`,
 :doc:`r03_first_full_pass`, :doc:`r04_retimed_correction` (r04 and r05), :doc:`r06_chain_order`,
 :doc:`r07_clock_gates`, :doc:`r08_first_route`, :doc:`r08_signoff` (the whole sign-off run on r08 and the clock
 trials g2 and c1), :doc:`r09_clock_layers` (r09 and trial r09b),
-:doc:`r10_farrow_stage`.
+:doc:`r10_farrow_stage`, :doc:`r12_signoff` (r12 and the tree trials t1 to t3).

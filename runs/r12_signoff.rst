@@ -1,0 +1,122 @@
+r12: the routed GDS through sign-off, and the tree trials t1 to t3
+=================================================================
+
+Run r12 took commit ``be294cc`` from an empty build folder on a new machine with ``make signoff
+FLOW_BUILD=... SIGNOFF_ARGS=--record``. Synthesis, placement, the tree and routing repeat run r10 exactly (the same
+netlist and the same thread counts), and the root buffers now stand in their row's orientation, so the final report
+passed its supply check and wrote the GDS.
+
+Flow
+----
+
+==========================================  ==============================  ========
+Item                                        r12                             Target
+==========================================  ==============================  ========
+Setup after placement repair                -35.7 ps (TNS -0.38 ns)
+Insertion and skew after the tree,          366.7, 78.9 ps                  350, 80
+clk_core (placement parasitics)
+Insertion and skew after the tree,          369.2, 109.6 ps                 350, 80
+clk_pkt (placement parasitics)
+Setup and hold after the tree's repair      -50.0 ps, -39.1 ps, 5,524
+                                            hold buffers
+Global route                                no overflow, 21.48%,
+                                            1,013,905 um
+Detailed route                              0 violations, 52 min at 12
+                                            threads, 46.7 GB peak
+Final report and GDS                        supplies connected, GDS written
+==========================================  ==============================  ========
+
+The ECO stage then stopped. Its repair took setup from -59.9 to -4.7 ps and hold from -68.1 to -35.5 ps in the
+flow's view, with 2,021 cells, but its detailed route ended after seven minutes on a pin that the ECO had not
+touched::
+
+  [ERROR DRT-1231] Pin u_ring.packet_status_crossing.mirror\[32\]$_SDFFE_PN0P_/SE does not have access point
+  Error: eco.tcl, 98 DRT-1231
+
+so ``make signoff`` stopped ahead of the sign-off command.
+
+Sign-off on the routed database
+-------------------------------
+
+``signoff run signoff/recombiner.toml -D flow_build=FOLDER -D variant=base -j 8 --record`` then ran on r12's final
+database from the same checkout, in every mode and corner, in 43 minutes::
+
+  SIGNOFF OPEN recombiner (not signed off): 24 passed; open: slack, clocks, electrical; not applicable: lock,
+  frozen, antenna, rebuilt, levels, faults, record
+
+Every check passes but three. The lock check compared nothing, because the checkout that ran it had no locked copy of
+the specification's limits beside it to compare with. drc, lvs, routing, grid, ir, power, gatesim, rtl, equiv, crossings, coverage, mutants
+and the constraint checks pass on the GDS of the current RTL for the first time.
+
+===========  ======  ==============================================================================================
+Check        Result  Items
+===========  ======  ==============================================================================================
+slack        open    setup -59.9 ps at SS in func and capture (32 endpoints, the egress seconds counter); hold
+                     -36.2 ps at FF in func and capture (659 endpoints, alignment read state into SI pins);
+                     hold -67.5 ps at FF in shift (286 endpoints, ``scan_in[22]``)
+clocks       open    7 of 24,264 clock pins at up to 61.9 ps of slew at TT against 60 ps
+electrical   open    345 pins over 320 ps of slew at SS, the worst 512.7 ps (``place15678/A``)
+ir           pass    1.92% on VDD and 1.76% on VSS with each SRAM at 2 mW, and the same over the alignment
+                     array (``tests/ir/array_drop.py``)
+power        pass    212.2 mW from the workload's activity
+===========  ======  ==============================================================================================
+
+Hold at the head of scan chain 22
+---------------------------------
+
+The worst shift path runs from ``scan_in[22]`` to the first flop of its chain. At FF its data reaches the flop at
+225.8 ps, while the flop's clock arrives at 274.9 ps, 93 ps after the reference flop of the scan port, behind a
+leaf buffer that takes 82.6 ps at the end of a long branch net. repair_timing put two buffers on the path and then
+gave up (RSZ-0064) with the endpoint at -35.5 ps, and its worst hold stayed there through 1,600 further iterations
+elsewhere.
+
+Commit ``877f55b`` adds a round to the ECO after the repair: each endpoint still inside the hold margin whose setup
+slack exceeds 100 ps gets one delay cell (``HB4xp67``) at its pin, until none is left. On r12's routed database with
+its extraction, in a session of its own without routing, the repair and two such rounds (198 hold buffers, 41
+delay cells) took the worst hold to +5.8 ps. The same commit routes again the nets of every cell within 1 um of a
+changed cell, because a new cell beside an untouched one can take its pin's only access point, and should
+DRT-1231 still occur, lays every signal wire again from the guides.
+
+Tree trials on r12's placement
+------------------------------
+
+Each trial copied r12's placed database into its own folder and ran the tree stage with changed tree scripts.
+
+The probe of r12's tree found three causes. The tree builder gives the registers and the split clock gates a tree
+each below the root net, and starts the register tree with a buffer that drives only the first level's buffer
+beside it, 26 ps for nothing, which left the ungated flops' median 22 ps behind the gated ones' on clk_core. The
+buffer of four macros of channels 3 and 7 hung from a loaded net reached at 128 ps of slew and came to 73 ps, not
+the 62 ps estimated, so those macros were the latest sinks of clk_pkt (369.2 ps). The packet domain's reset
+synchronizer hung on a net above the leaves and was its earliest sink, 39 ps ahead of the leaves' first percent.
+
+======  ===========================================================  ==============  ==============  ==============
+Trial   Change                                                       clk_core after  clk_pkt after   Global route
+                                                                     the tree        the tree        (clk_core,
+                                                                                                     clk_pkt)
+======  ===========================================================  ==============  ==============  ==============
+r12     none                                                         366.7, 78.9 ps  369.2, 109.6    not run (r10:
+                                                                                     ps              384.4, 107.1;
+                                                                                                     348.1, 98.4)
+t1      register tree's twin buffer removed; each macro buffer       349.8, 71.4 ps  336.0, 59.4 ps  357.7, 88.4 ps;
+        measured and moved twice; delay buffers on early flops                                       321.7, 53.0 ps
+t2      t1, and each leaf whose flops pass 330 ps moved to a         stopped         stopped         not run
+        nearer upper tree net
+t3      t1, and each branch buffer with four or more leaves whose    351.7, 68.3 ps  336.0, 59.4 ps  see below
+        flops pass 330 ps cloned, its leaves split by location
+======  ===========================================================  ==============  ==============  ==============
+
+t1 meets both limits on clk_pkt at global route and takes 27 ps of insertion and 19 ps of skew off clk_core, which
+still misses by 7.7 and 8.4 ps. After the tree's repair it reads setup -54.2 ps and hold -35.6 ps, against -50.0
+and -39.1 ps for r12. At global route the latest clk_core flops sit under seven leaf buffers of one branch net,
+reached 44 ps after its driver, and the earliest sinks are alignment macros at 269 ps, whose buffers were placed by
+placement parasitics. The flow took t1's change in commit ``6b9cbcb``.
+
+t2 moved 31 leaves in its first round. The upper nets that took them grew slower, and its second round found 200
+leaves late, up to 365.6 ps, so it was stopped and dropped.
+
+Not run
+-------
+
+The ECO of commit ``877f55b`` on r12, and a flow run of commit ``6b9cbcb``, were not finished when this was
+written. The scan shift simulation, the OCC and four-state runs of ``make signoff``, ``check_targets`` on the final
+database and the hand-off views did not run on r12.
