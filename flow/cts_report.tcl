@@ -97,6 +97,88 @@ foreach root_name $::clock_root_nets {
   }
 }
 
+# crowded branch nets
+# At global route of trial t1 the latest flops of clk_core sat under seven
+# leaf buffers of one branch net, which reached them 44 ps after its driver.
+# A branch buffer that drives four or more leaf buffers, one of whose flops
+# comes later than the insertion limit less 20 ps, is cloned. Its loads are
+# split in two by location, and each half gets its own copy at its centre.
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set late_goal [expr { $::env(INSERTION_LIMIT_PS) - 20.0 }]
+set clones 0
+foreach root_name $::clock_root_nets {
+  foreach entry [tree_nets [$block findNet $root_name]] {
+    set net [lindex $entry 0]
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]] } {
+      continue
+    }
+    set loads {}
+    set latest 0.0
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      if { ![regexp {^BUF} [[$inst getMaster] getName]] } {
+        set loads {}
+        break
+      }
+      lassign [$inst getLocation] x y
+      lappend loads [list $iterm $x $y]
+      set output [[$inst findITerm Y] getNet]
+      if { $output == "NULL" } {
+        continue
+      }
+      set arrivals [flop_arrivals $output]
+      if { [llength $arrivals] } {
+        set latest [expr { max($latest, [tcl::mathfunc::max {*}$arrivals]) }]
+      }
+    }
+    if { [llength $loads] < 4 || $latest <= $late_goal } {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach load $loads {
+      lappend xs [lindex $load 1]
+      lappend ys [lindex $load 2]
+    }
+    set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+    set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+    set sorted [lsort -integer -index [expr { $width >= $height ? 1 : 2 }] $loads]
+    set half [expr { [llength $sorted] / 2 }]
+    set driver_inst [$driver getInst]
+    set clone [odb::dbInst_create $block [$driver_inst getMaster] clock_branch_clone_$clones]
+    set clone_net [odb::dbNet_create $block clock_branch_$clones]
+    $clone_net setSigType CLOCK
+    [$clone findITerm A] connect [[$driver_inst findITerm A] getNet]
+    [$clone findITerm Y] connect $clone_net
+    foreach {part target_inst} [list [lrange $sorted 0 [expr { $half - 1 }]] $driver_inst [lrange $sorted $half end] $clone] {
+      set x_sum 0
+      set y_sum 0
+      foreach load $part {
+        set x_sum [expr { $x_sum + [lindex $load 1] }]
+        set y_sum [expr { $y_sum + [lindex $load 2] }]
+      }
+      $target_inst setLocation [expr { $x_sum / [llength $part] }] [expr { $y_sum / [llength $part] }]
+      $target_inst setPlacementStatus PLACED
+    }
+    foreach load [lrange $sorted $half end] {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $clone_net
+    }
+    puts [format "cts: %s cloned, %d of its %d leaf buffers moved, flops to %.1f ps" \
+      [$driver_inst getName] [expr { [llength $sorted] - $half }] [llength $sorted] $latest]
+    incr clones
+  }
+}
+unset_case_analysis [get_ports {test_mode scan_en}]
+puts "cts: $clones branch buffers cloned"
+
 # Macro clock pins that face each other across an array channel share one
 # buffer placed between them. No leaf of the tree lies inside the array, so
 # the buffer is driven from the tree net near it whose arrival, with the
