@@ -101,8 +101,8 @@ t1      register tree's twin buffer removed; each macro buffer       349.8, 71.4
         measured and moved twice; delay buffers on early flops                                       321.7, 53.0 ps
 t2      t1, and each leaf whose flops pass 330 ps moved to a         stopped         stopped         not run
         nearer upper tree net
-t3      t1, and each branch buffer with four or more leaves whose    351.7, 68.3 ps  336.0, 59.4 ps  see below
-        flops pass 330 ps cloned, its leaves split by location
+t3      t1, and each branch buffer with four or more leaves whose    351.7, 68.3 ps  336.0, 59.4 ps  332.2, 59.7 ps;
+        flops pass 330 ps cloned, its leaves split by location                                       320.3, 51.5 ps
 ======  ===========================================================  ==============  ==============  ==============
 
 t1 meets both limits on clk_pkt at global route and takes 27 ps of insertion and 19 ps of skew off clk_core, which
@@ -111,12 +111,18 @@ and -39.1 ps for r12. At global route the latest clk_core flops sit under seven 
 reached 44 ps after its driver, and the earliest sinks are alignment macros at 269 ps, whose buffers were placed by
 placement parasitics. The flow took t1's change in commit ``6b9cbcb``.
 
+t3 cloned six branch buffers, which drove 13 to 24 leaf buffers each. After the tree its latest clk_core flop is
+1.9 ps later than t1's, but at global route
+both clocks meet both limits with 18 and 30 ps of insertion to spare: clk_core 332.2 ps and 59.7 ps of skew,
+clk_pkt 320.3 and 51.5 ps. After the tree's repair it reads setup -49.4 ps (TNS -0.25 ns) and hold -33.0 ps. The
+flow took t3's change in commit ``d801c9f``. Global route in t1 and t3 ran at four and six threads, not the flow's
+twelve.
+
 t2 moved 31 leaves in its first round. The upper nets that took them grew slower, and its second round found 200
 leaves late, up to 365.6 ps, so it was stopped and dropped.
 
 Not run
 -------
 
-The ECO of commit ``877f55b`` on r12, and a flow run of commit ``6b9cbcb``, were not finished when this was
-written. The scan shift simulation, the OCC and four-state runs of ``make signoff``, ``check_targets`` on the final
+A flow run of commit ``d801c9f`` past global route was not started. The scan shift simulation, the OCC and four-state runs of ``make signoff``, ``check_targets`` on the final
 database and the hand-off views did not run on r12.

@@ -41,6 +41,8 @@ r12     be294cc      GDS and the whole       -50.0 ps      -0.24 ns      in the 
                      stopped (DRT-1231)
 t1      6b9cbcb      global route; tree on   -54.2 ps      -0.27 ns      in the WNS    -35.6    not run  0         134,603 at global
         (tree only)  r12's placement         (all groups)  (all groups)                ps                          route
+t3      d801c9f      global route; tree on   -49.4 ps      -0.25 ns      in the WNS    -33.0    not run  0         134,179 at global
+        (tree only)  r12's placement         (all groups)  (all groups)                ps                          route
 ======  ===========  ======================  ============  ============  ============  =======  =======  ========  ======================
 
 Records: :doc:`r01_first_placement`, :doc:`r02_retimed_placement` (r02 and r02b), :doc:`r02c_clock_tree`,

@@ -27,9 +27,9 @@ Run r12 took commit be294cc from an empty build folder to a routed GDS with no r
 slack, clocks and electrical open (runs/r12_signoff.rst, runs/signoff.csv). drc, lvs, routing, grid, static IR
 drop, power, gatesim, rtl, equiv, crossings, coverage, mutants and the constraint checks pass on it. The ECO stage,
 which `make signoff` runs ahead of the command, stopped in r12 with DRT-1231 on an untouched pin; commits 877f55b and
-9929398 change it, and it has not yet been judged by `signoff`. Commit 6b9cbcb changes the clock tree scripts; on
-r12's placement it meets insertion and skew on `clk_pkt` at global route and misses them on `clk_core` by 7.7 and
-8.4 ps (trial t1), and it has not yet been routed. Layout figures below name their run (runs/runs.rst).
+9929398 change it, and it has not yet been judged by `signoff`. Commits 6b9cbcb and d801c9f change the clock tree scripts; on
+r12's placement both fast clocks then meet insertion and skew at global route (trial t3: `clk_core` 332.2 and 59.7
+ps, `clk_pkt` 320.3 and 51.5 ps), and they have not yet been routed. Layout figures below name their run (runs/runs.rst).
 
 Closed:
 
@@ -54,8 +54,8 @@ Open (each stands in `signoff/pending` with its figure):
 
 | Item | Figure | Cause |
 |---|---|---|
-| Clock insertion delay | 366.7 ps `clk_core`, 369.2 ps `clk_pkt` after the tree (r12); 357.7 and 321.7 ps at global route with commit 6b9cbcb (trial t1), against 350 ps | seven leaf buffers on one branch net of `clk_core`; t1 is not yet routed |
-| Clock skew | 78.9 ps `clk_core`, 109.6 ps `clk_pkt` after the tree (r12); 88.4 and 53.0 ps at global route (t1), against 80 ps | alignment macros of `clk_core` placed early by placement parasitics |
+| Clock insertion delay | 366.7 ps `clk_core`, 369.2 ps `clk_pkt` after the tree (r12), against 350 ps; 332.2 and 320.3 ps at global route with commit d801c9f (trial t3) | r12's tree: a twin top buffer, macro buffers placed by estimate and crowded branch nets; the fix of t3 is not yet routed |
+| Clock skew | 78.9 ps `clk_core`, 109.6 ps `clk_pkt` after the tree (r12), against 80 ps; 59.7 and 51.5 ps at global route (t3) | as above |
 | `signoff` slack | setup -59.9 ps (32 endpoints), hold -36.2 ps at FF in func (659 endpoints), -67.5 ps at FF in shift, routed before the ECO (r12) | the egress seconds counter binds setup; repair_timing gives up on the head of scan chain 22; the ECO is not yet judged |
 | `signoff` clocks | 7 clock pins at up to 61.9 ps of slew against 60 ps (r12) | leaf nets at the ends of sparse clusters |
 | `signoff` electrical | 345 pins over 320 ps of slew at SS (r12) | shared enables of the split clock gates; the ECO's repair_design is not yet judged |
@@ -72,8 +72,8 @@ Open (each stands in `signoff/pending` with its figure):
 | Wideband samples out | 500 per 1000 core cycles | 500 | bench workload (r12 `signoff`) |
 | Skew absorbed by the alignment buffer | 3.6 us (506.25 samples) | 506.40 samples in the worst channel order (budget); bench run `skew_3p6us` passes | alignment document |
 | Phase path of the loop | at most 24 cycles | 24 cycles | correction document |
-| Insertion delay, fast clocks | at most 350 ps | 366.7 ps `clk_core`, 369.2 ps `clk_pkt` after the tree (r12); 357.7, 321.7 ps at global route (t1) | runs r12, t1 |
-| Skew per domain | at most 80 ps | 78.9 ps, 109.6 ps after the tree (r12); 88.4 ps, 53.0 ps at global route (t1) | runs r12, t1 |
+| Insertion delay, fast clocks | at most 350 ps | 366.7 ps `clk_core`, 369.2 ps `clk_pkt` after the tree (r12); 332.2, 320.3 ps at global route (t3) | runs r12, t3 |
+| Skew per domain | at most 80 ps | 78.9 ps, 109.6 ps after the tree (r12); 59.7 ps, 51.5 ps at global route (t3) | runs r12, t3 |
 | SLVT share | at most 28% | 2.8% | run r12 |
 | Utilization | 53% at start | 52.8% after global placement, 56.6% routed | run r08 |
 | Scan chains | at most 400 flops, no mixed domains | 62 chains of 376 to 399 flops, one domain each, and the clock-control chain | run r08 |
