@@ -81,33 +81,21 @@ for { set round 1 } { $round <= 8 } { incr round } {
 report_worst_slack -min
 
 # legalize only what the repair added or resized
-# A new or resized cell that abuts an untouched one can take its pin's only
-# access point: r12's ECO stopped twice with DRT-1231 on the same scan enable
-# pin, once after its wires were laid again. Changed cells therefore keep one
-# site free on each side.
 set new_cells 0
 set resized 0
 set locked {}
-set padded {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { ![dict exists $masters $name] } {
     incr new_cells
-    lappend padded $name
   } elseif { [dict get $masters $name] != [[$inst getMaster] getName] } {
     incr resized
-    lappend padded $name
   } elseif { [$inst getPlacementStatus] == "PLACED" } {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
 puts "eco: $new_cells cells added, $resized resized"
-set padded_cells {}
-foreach name $padded {
-  lappend padded_cells [sta::find_instance $name]
-}
-set_placement_padding -instances $padded_cells -left 1 -right 1
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -115,50 +103,7 @@ foreach inst $locked {
 check_placement -verbose
 
 # Wires of nets whose pins changed or moved are destroyed, so that the
-# router lays them again from the new guides. A new cell can also take the
-# only access point of a pin beside it: run r12's ECO stopped in detailed
-# routing with DRT-1231 on a scan enable pin of an untouched flop. The nets
-# of every cell in the rows of a changed cell, or the rows above and below,
-# within 1 um of it, are therefore routed again too.
-set dbu [$block getDbUnitsPerMicron]
-set bin_width [expr { 5 * $dbu }]
-set bins [dict create]
-foreach inst [$block getInsts] {
-  if { ![$inst isPlaced] } {
-    continue
-  }
-  set box [$inst getBBox]
-  for { set bin [expr { [$box xMin] / $bin_width }] } { $bin <= [$box xMax] / $bin_width } { incr bin } {
-    dict lappend bins [list [$box yMin] $bin] $inst
-  }
-}
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set reach [expr { 1 * $dbu }]
-set neighbours [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $locations $name] && [dict get $locations $name] == [$inst getLocation]
-       && [dict get $masters $name] == [[$inst getMaster] getName] } {
-    continue
-  }
-  set box [$inst getBBox]
-  set x_min [expr { [$box xMin] - $reach }]
-  set x_max [expr { [$box xMax] + $reach }]
-  foreach y [list [expr { [$box yMin] - $row_height }] [$box yMin] [expr { [$box yMin] + $row_height }]] {
-    for { set bin [expr { $x_min / $bin_width }] } { $bin <= $x_max / $bin_width } { incr bin } {
-      if { ![dict exists $bins [list $y $bin]] } {
-        continue
-      }
-      foreach other [dict get $bins [list $y $bin]] {
-        set other_box [$other getBBox]
-        if { [$other_box xMax] >= $x_min && [$other_box xMin] <= $x_max } {
-          dict set neighbours [$other getName] 1
-        }
-      }
-    }
-  }
-}
-puts "eco: [dict size $neighbours] cells beside changed cells"
+# router lays them again from the new guides.
 
 set rewired 0
 foreach net [$block getNets] {
@@ -171,8 +116,7 @@ foreach net [$block getNets] {
     lappend pins [$iterm getName /]
     set inst [$iterm getInst]
     set name [$inst getName]
-    if { ![dict exists $locations $name] || [dict get $locations $name] != [$inst getLocation]
-         || [dict exists $neighbours $name] } {
+    if { ![dict exists $locations $name] || [dict get $locations $name] != [$inst getLocation] } {
       set moved 1
     }
   }
@@ -188,8 +132,10 @@ foreach net [$block getNets] {
 puts "eco: $rewired nets to route again"
 
 global_route -end_incremental
-# Should a pin still lack an access point, every signal wire is laid again
-# from the guides.
+# In run r12 the incremental route stopped three times with DRT-1231 on the
+# scan enable pin of a flop whose net and neighbours within 4 um the ECO had
+# not changed, while a route of every signal wire from the guides got past
+# its first iteration without it. That is the fallback here.
 if { [catch { detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 } message] } {
   puts "eco: detailed route stopped ($message), every signal net is routed again"
