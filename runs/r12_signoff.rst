@@ -73,9 +73,19 @@ elsewhere.
 Commit ``877f55b`` adds a round to the ECO after the repair: each endpoint still inside the hold margin whose setup
 slack exceeds 100 ps gets one delay cell (``HB4xp67``) at its pin, until none is left. On r12's routed database with
 its extraction, in a session of its own without routing, the repair and two such rounds (198 hold buffers, 41
-delay cells) took the worst hold to +5.8 ps. The same commit routes again the nets of every cell within 1 um of a
-changed cell, because a new cell beside an untouched one can take its pin's only access point, and should
-DRT-1231 still occur, lays every signal wire again from the guides.
+delay cells) took the worst hold to +5.8 ps.
+
+The ECO's detailed route
+------------------------
+
+The incremental route of the ECO stopped three times on the same pin: with the ECO of commit ``be294cc``; with
+commit ``877f55b``, which also routed again the nets of every cell within 1 um of a changed cell (22,572 nets
+against 1,959); and with commit ``9929398``, which legalized changed cells with a free site on each side. A trial
+session of the ECO up to legalization then found no new, moved or resized cell within 4 um and two rows of that
+flop, and its scan enable net unchanged, so neither change addressed the cause, which is not known. The fallback of
+commit ``877f55b``, a route of every signal wire from the guides, got past its first iteration without the error
+(63,440 violations after it, as in a first route). Commit ``6556040`` keeps that fallback and the delay cells, and
+drops the padding and the neighbour rerouting.
 
 Tree trials on r12's placement
 ------------------------------
@@ -124,5 +134,7 @@ leaves late, up to 365.6 ps, so it was stopped and dropped.
 Not run
 -------
 
-A flow run of commit ``d801c9f`` past global route was not started. The scan shift simulation, the OCC and four-state runs of ``make signoff``, ``check_targets`` on the final
-database and the hand-off views did not run on r12.
+The ECO of commit ``9929398`` on r12 was in its route of every signal wire when this was written, so no ECO
+database has been judged by ``signoff``. A flow run of commit ``d801c9f`` past global route was not started. The
+scan shift simulation, the OCC and four-state runs of ``make signoff``, ``check_targets`` on the final database and
+the hand-off views did not run on r12.

@@ -26,8 +26,8 @@ Run r12 took commit be294cc from an empty build folder to a routed GDS with no r
 `signoff` command then ran on that database in every mode and corner: **SIGNOFF OPEN**, with 24 checks passed and
 slack, clocks and electrical open (runs/r12_signoff.rst, runs/signoff.csv). drc, lvs, routing, grid, static IR
 drop, power, gatesim, rtl, equiv, crossings, coverage, mutants and the constraint checks pass on it. The ECO stage,
-which `make signoff` runs ahead of the command, stopped in r12 with DRT-1231 on an untouched pin; commits 877f55b and
-9929398 change it, and it has not yet been judged by `signoff`. Commits 6b9cbcb and d801c9f change the clock tree scripts; on
+which `make signoff` runs ahead of the command, stopped in r12 with DRT-1231 on an untouched pin; commit 6556040 falls back to
+routing every signal wire from the guides, and no ECO database has yet been judged by `signoff`. Commits 6b9cbcb and d801c9f change the clock tree scripts; on
 r12's placement both fast clocks then meet insertion and skew at global route (trial t3: `clk_core` 332.2 and 59.7
 ps, `clk_pkt` 320.3 and 51.5 ps), and they have not yet been routed. Layout figures below name their run (runs/runs.rst).
 
