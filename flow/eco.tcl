@@ -134,8 +134,9 @@ puts "eco: $rewired nets to route again"
 global_route -end_incremental
 # In run r12 the incremental route stopped three times with DRT-1231 on the
 # scan enable pin of a flop whose net and neighbours within 4 um the ECO had
-# not changed, while a route of every signal wire from the guides got past
-# its first iteration without it. That is the fallback here.
+# not changed. A route of every signal wire from the guides got past it but
+# stalled at 17,555 violations, so this fallback only lets the stage end and
+# sign-off judge the result.
 if { [catch { detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 } message] } {
   puts "eco: detailed route stopped ($message), every signal net is routed again"
