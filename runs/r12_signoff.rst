@@ -23,6 +23,8 @@ Global route                                no overflow, 21.48%,
                                             1,013,905 um
 Detailed route                              0 violations, 52 min at 12
                                             threads, 46.7 GB peak
+Routed, flow extraction: clk_core           369.3, 110.6 ps                 350, 80
+Routed, flow extraction: clk_pkt            333.2, 97.8 ps                  350, 80
 Final report and GDS                        supplies connected, GDS written
 ==========================================  ==============================  ========
 
@@ -83,9 +85,11 @@ commit ``877f55b``, which also routed again the nets of every cell within 1 um o
 against 1,959); and with commit ``9929398``, which legalized changed cells with a free site on each side. A trial
 session of the ECO up to legalization then found no new, moved or resized cell within 4 um and two rows of that
 flop, and its scan enable net unchanged, so neither change addressed the cause, which is not known. The fallback of
-commit ``877f55b``, a route of every signal wire from the guides, got past its first iteration without the error
-(63,440 violations after it, as in a first route). Commit ``6556040`` keeps that fallback and the delay cells, and
-drops the padding and the neighbour rerouting.
+commit ``877f55b``, a route of every signal wire from the guides, got past the error but stalled: 63,440 violations
+after its first iteration, 17,555 from its fifth to its 64th (7,722 shorts, 7,168 end-of-line keep-outs, 1,381
+metal spacing, 807 end-of-line spacing, 306 cut spacing and 171 cut shorts). The ECO's database of r12 is
+therefore not routed clean. Commit ``6556040`` keeps the fallback, so that the stage ends and ``signoff`` judges
+the result, and the delay cells, and drops the padding and the neighbour rerouting. The ECO route stays open.
 
 Tree trials on r12's placement
 ------------------------------
@@ -134,7 +138,6 @@ leaves late, up to 365.6 ps, so it was stopped and dropped.
 Not run
 -------
 
-The ECO of commit ``9929398`` on r12 was in its route of every signal wire when this was written, so no ECO
-database has been judged by ``signoff``. A flow run of commit ``d801c9f`` past global route was not started. The
-scan shift simulation, the OCC and four-state runs of ``make signoff``, ``check_targets`` on the final database and
-the hand-off views did not run on r12.
+A flow run of commit ``d801c9f`` past global route was not started. ``check_targets`` ran on r12's final database
+(the routed figures above, every cell in its row's orientation, SLVT 2.8%, 135,659 instances). The scan shift
+simulation and the hand-off views did not run on r12.

@@ -54,8 +54,8 @@ Open (each stands in `signoff/pending` with its figure):
 
 | Item | Figure | Cause |
 |---|---|---|
-| Clock insertion delay | 366.7 ps `clk_core`, 369.2 ps `clk_pkt` after the tree (r12), against 350 ps; 332.2 and 320.3 ps at global route with commit d801c9f (trial t3) | r12's tree: a twin top buffer, macro buffers placed by estimate and crowded branch nets; the fix of t3 is not yet routed |
-| Clock skew | 78.9 ps `clk_core`, 109.6 ps `clk_pkt` after the tree (r12), against 80 ps; 59.7 and 51.5 ps at global route (t3) | as above |
+| Clock insertion delay | 369.3 ps `clk_core`, 333.2 ps `clk_pkt` routed with the flow's extraction (r12), against 350 ps; 332.2 and 320.3 ps at global route with commit d801c9f (trial t3) | r12's tree: a twin top buffer, macro buffers placed by estimate and crowded branch nets; the fix of t3 is not yet routed |
+| Clock skew | 110.6 ps `clk_core`, 97.8 ps `clk_pkt` routed (r12), against 80 ps; 59.7 and 51.5 ps at global route (t3) | as above |
 | `signoff` slack | setup -59.9 ps (32 endpoints), hold -36.2 ps at FF in func (659 endpoints), -67.5 ps at FF in shift, routed before the ECO (r12) | the egress seconds counter binds setup; repair_timing gives up on the head of scan chain 22; the ECO is not yet judged |
 | `signoff` clocks | 7 clock pins at up to 61.9 ps of slew against 60 ps (r12) | leaf nets at the ends of sparse clusters |
 | `signoff` electrical | 345 pins over 320 ps of slew at SS (r12) | shared enables of the split clock gates; the ECO's repair_design is not yet judged |
@@ -72,10 +72,10 @@ Open (each stands in `signoff/pending` with its figure):
 | Wideband samples out | 500 per 1000 core cycles | 500 | bench workload (r12 `signoff`) |
 | Skew absorbed by the alignment buffer | 3.6 us (506.25 samples) | 506.40 samples in the worst channel order (budget); bench run `skew_3p6us` passes | alignment document |
 | Phase path of the loop | at most 24 cycles | 24 cycles | correction document |
-| Insertion delay, fast clocks | at most 350 ps | 366.7 ps `clk_core`, 369.2 ps `clk_pkt` after the tree (r12); 332.2, 320.3 ps at global route (t3) | runs r12, t3 |
-| Skew per domain | at most 80 ps | 78.9 ps, 109.6 ps after the tree (r12); 59.7 ps, 51.5 ps at global route (t3) | runs r12, t3 |
+| Insertion delay, fast clocks | at most 350 ps | 369.3 ps `clk_core`, 333.2 ps `clk_pkt` routed, flow extraction (r12); 332.2, 320.3 ps at global route (t3) | runs r12, t3 |
+| Skew per domain | at most 80 ps | 110.6 ps, 97.8 ps routed, flow extraction (r12); 59.7 ps, 51.5 ps at global route (t3) | runs r12, t3 |
 | SLVT share | at most 28% | 2.8% | run r12 |
-| Utilization | 53% at start | 52.8% after global placement, 56.6% routed | run r08 |
+| Utilization | 53% at start | 52.8% after global placement (r08), 56.6% routed (r12) | runs r08, r12 |
 | Scan chains | at most 400 flops, no mixed domains | 62 chains of 376 to 399 flops, one domain each, and the clock-control chain | run r08 |
 | Instances | about 50,000 | 135,659 | run r12 |
 | Routing | no overflow, no violation | global route: no overflow, 21.48% of tracks; detailed route: 0 violations; `signoff` routing and drc pass | run r12 |
