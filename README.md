@@ -60,6 +60,7 @@ Open (each stands in `signoff/pending` with its figure):
 | `signoff` clocks | 7 clock pins at up to 61.9 ps of slew against 60 ps (r12) | leaf nets at the ends of sparse clusters |
 | `signoff` electrical | 345 pins over 320 ps of slew at SS (r12) | shared enables of the split clock gates; the ECO's repair_design is not yet judged |
 | Instance count | 135,659 after the tree (r12), against about 50,000 | 24,248 flops alone are half the estimate; TAPS is 24, the shortest accepted |
+| ECO route | the incremental route stops on DRT-1231; the full reroute fallback stalls at 17,555 violations (r12) | the pin's net and neighbours are unchanged; cause not found |
 | Hand-off views of the current RTL | not built | the views of r08 stand; they are built from the ECO's database |
 
 ## Targets and results
