@@ -159,6 +159,7 @@ $(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/eco.hash
 	  RUN_LOG_NAME_STEM=6_0_eco ECO_SOURCE_ODB=$(FLOW_RESULTS)/6_final.odb \
 	  ECO_SOURCE_SDC=$(FLOW_RESULTS)/6_final.sdc ECO_SOURCE_SPEF=$(FLOW_RESULTS)/6_final.spef
 	$(ORFS_ROUTE) FLOW_VARIANT=eco DONT_USE_CELLS='$(FLOW_DONT_USE)' do-6_report do-gds
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	cp $< $@
 
 check_floorplan: $(FLOW_BUILD)/place.stamp
