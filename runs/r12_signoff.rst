@@ -87,9 +87,39 @@ session of the ECO up to legalization then found no new, moved or resized cell w
 flop, and its scan enable net unchanged, so neither change addressed the cause, which is not known. The fallback of
 commit ``877f55b``, a route of every signal wire from the guides, got past the error but stalled: 63,440 violations
 after its first iteration, 17,555 from its fifth to its 64th (7,722 shorts, 7,168 end-of-line keep-outs, 1,381
-metal spacing, 807 end-of-line spacing, 306 cut spacing and 171 cut shorts). The ECO's database of r12 is
-therefore not routed clean. Commit ``6556040`` keeps the fallback, so that the stage ends and ``signoff`` judges
+metal spacing, 807 end-of-line spacing, 306 cut spacing and 171 cut shorts). Yet on the database it wrote,
+``signoff`` routing reads 0 violations and 0 shorts, and drc passes; the difference from the router's report is
+not explained. Commit ``6556040`` keeps the fallback, so that the stage ends and ``signoff`` judges
 the result, and the delay cells, and drops the padding and the neighbour rerouting. The ECO route stays open.
+
+Sign-off on the ECO's database
+------------------------------
+
+``make signoff`` then ran the whole command on the ECO's database of r12 (the ECO of commit ``9929398``: repair,
+198 hold buffers and 73 delay cells, 2,094 cells in all, and the stalled full reroute), from the same checkout:
+
+==========================  ===============================================  ===============================================
+Item                        Before the ECO (base)                            After the ECO
+==========================  ===============================================  ===============================================
+Setup at SS                 -59.9 ps, 32 endpoints                           -62.6 ps, 13 endpoints (egress seconds counter)
+Hold at FF, func            -36.2 ps, 659 endpoints                          met
+Hold at FF, shift           -67.5 ps, 286 endpoints                          met
+Hold at FF, capture         -36.2 ps, 659 endpoints                          -4.9 ps, 2 endpoints (``ring_in_data[8]``)
+Slew over 320 ps at SS      345 pins, worst 512.7 ps                         26 pins, worst 523.6 ps (``_147026_/A2``)
+Clock pins over 60 ps       7, worst 61.9 ps                                 7, worst 62.1 ps
+==========================  ===============================================  ===============================================
+
+The verdict was ``SIGNOFF OPEN recombiner (not signed off): 24 passed; open: slack, clocks, electrical``, with
+routing, drc, lvs and the rest passing as before. The project's own steps of ``make signoff`` followed: the OCC
+simulation (both OCCs, three seeds each) and the four-state run (2,749 core cycles) pass; the scan shift
+simulation passes through all 63 chains of the ECO's netlist (24,240 flops, 926 shift cycles); the drop over the
+alignment array is 1.92% on VDD and 1.69% on VSS; and ``check_targets`` stopped because the ECO variant had no
+``6_final.sdc``. Commit ``5c3819b`` copies it in the ECO's make recipe, and ``check_targets`` run by hand on the
+ECO's database with that copy reads insertion 368.1 and 333.2 ps and skew 109.0 and 98.1 ps (the tree of r12),
+SLVT 2.8% and 137,753 instances, and fails on the tree and the count.
+
+The delay cells closed the shift hold at the head of scan chain 22. The setup figure that ``signoff`` reads on the
+egress seconds counter is 58 ps worse than the -4.7 ps that the ECO's own repair reported.
 
 Tree trials on r12's placement
 ------------------------------
@@ -139,5 +169,5 @@ Not run
 -------
 
 A flow run of commit ``d801c9f`` past global route was not started. ``check_targets`` ran on r12's final database
-(the routed figures above, every cell in its row's orientation, SLVT 2.8%, 135,659 instances). The scan shift
-simulation and the hand-off views did not run on r12.
+(the routed figures above, every cell in its row's orientation, SLVT 2.8%, 135,659 instances). The hand-off views
+were not built from r12.
