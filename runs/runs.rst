@@ -36,9 +36,9 @@ r10     6ea1955      detailed route; final   -50.0 ps      -0.24 ns      in the 
                      report stopped (root    (all groups)  (all groups)                ps
                      buffers' orientation);
                      tree figures here
-r12     be294cc      GDS and the whole       -50.0 ps      -0.24 ns      in the WNS    -39.1    0 (DRT)  0         135,659 after the tree
-                     sign-off command; ECO   (all groups)  (all groups)                ps
-                     stopped (DRT-1231)
+r12     be294cc      GDS, ECO (9929398) and  -50.0 ps      -0.24 ns      in the WNS    -39.1    0 (DRT)  0         135,659 after the tree,
+                     make signoff: SIGNOFF   (all groups)  (all groups)                ps                          137,753 after the ECO
+                     OPEN; tree figures here
 t1      6b9cbcb      global route; tree on   -54.2 ps      -0.27 ns      in the WNS    -35.6    not run  0         134,603 at global
         (tree only)  r12's placement         (all groups)  (all groups)                ps                          route
 t3      d801c9f      global route; tree on   -49.4 ps      -0.25 ns      in the WNS    -33.0    not run  0         134,179 at global
