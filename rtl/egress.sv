@@ -130,18 +130,46 @@ module egress
   end
 
   // the count wraps at one second of wideband samples
+  // The step to the next beat's time is taken in the cycle after each beat,
+  // because the wrap compare and the seconds increment do not fit in one
+  // cycle behind the first-beat select. A beat needs a held lower sample, so
+  // two beats are never in consecutive cycles and the next beat always sees
+  // the stepped time.
+  logic        step_pending;
+  logic [31:0] step_seconds;
+  logic [29:0] step_count;
+  logic        step_wraps;
+
+  always_ff @(posedge clk) begin
+    if (beat_valid) begin
+      step_seconds <= stamp_seconds;
+      step_count <= stamp_count;
+      step_wraps <= stamp_count >= COUNT_WRAP - 30'd2;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
+      step_pending <= 1'b0;
       running_seconds <= 32'd0;
       running_count <= 30'd0;
-    end else if (beat_valid) begin
-      if (stamp_count >= COUNT_WRAP - 30'd2) begin
-        running_seconds <= stamp_seconds + 32'd1;
-        running_count <= stamp_count + 30'd2 - COUNT_WRAP;
-      end else begin
-        running_seconds <= stamp_seconds;
-        running_count <= stamp_count + 30'd2;
+    end else begin
+      step_pending <= beat_valid;
+      if (step_pending) begin
+        if (step_wraps) begin
+          running_seconds <= step_seconds + 32'd1;
+          running_count <= step_count + 30'd2 - COUNT_WRAP;
+        end else begin
+          running_seconds <= step_seconds;
+          running_count <= step_count + 30'd2;
+        end
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n && step_pending) begin
+      assert (!beat_valid);
     end
   end
 
