@@ -25,6 +25,15 @@ set_input_delay {*}[at_mean_arrival clk_ring] -max 4500 $ring_inputs
 set_input_delay {*}[at_mean_arrival clk_ring] -min 0 $ring_inputs
 set_output_delay {*}[at_mean_arrival clk_ring] -max 4500 $ring_outputs
 set_output_delay {*}[at_mean_arrival clk_ring] -min 0 $ring_outputs
+# In capture mode clk_shift clocks the ring domain through the test mux and the ring ports are timed against it.
+# The merged view would place clk_shift's mean arrival among all flops, so the ring registers' reference pin is
+# taken instead, which lets hold repair see the capture mode's port paths.
+set ring_arrival [at_mean_arrival clk_ring]
+set ring_reference [lrange $ring_arrival 2 end]
+foreach limit {max min} delay {4500 0} {
+  set_input_delay -clock clk_shift {*}$ring_reference -$limit $delay -add_delay $ring_inputs
+  set_output_delay -clock clk_shift {*}$ring_reference -$limit $delay -add_delay $ring_outputs
+}
 
 # test and scan
 set_input_delay {*}[at_mean_arrival clk_shift] -max 4000 [concat $test_inputs $scan_inputs]
