@@ -132,29 +132,4 @@ foreach net [$block getNets] {
 puts "eco: $rewired nets to route again"
 
 global_route -end_incremental
-# In run r12 the incremental route stopped three times with DRT-1231 on the
-# scan enable pin of a flop whose net and neighbours within 4 um the ECO had
-# not changed. A route of every signal wire from the guides got past it but
-# stalled at 17,555 violations, so this fallback only lets the stage end and
-# sign-off judge the result.
-if { [catch { detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 } message] } {
-  puts "eco: detailed route stopped ($message), every signal net is routed again"
-  foreach net [$block getNets] {
-    if { [$net getSigType] in {POWER GROUND} || [$net getWire] == "NULL" } {
-      continue
-    }
-    odb::dbWire_destroy [$net getWire]
-  }
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
-}
-if { ![design_is_routed] } {
-  error "eco: design has unrouted nets"
-}
-
-# fill and supplies
-filler_placement $::env(FILL_CELLS)
-global_connect
-
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_db $::env(RESULTS_DIR)/6_0_eco_grt.odb

@@ -147,10 +147,12 @@ $(FLOW_BUILD)/finish.stamp: $(FLOW_BUILD)/finish.hash
 # is the final stage of the variant eco beside base, with its own report,
 # extraction and GDS.
 ECO_RESULTS := $(FLOW_BUILD)/results/asap7/recombiner/eco
+ECO_LOGS := $(FLOW_BUILD)/logs/asap7/recombiner/eco
+ECO_CLEAR_PINS := $(ECO_RESULTS)/eco_clear_pins.txt
 eco: $(FLOW_BUILD)/eco.stamp
 
 $(FLOW_BUILD)/eco.hash: $(FLOW_BUILD)/finish.stamp $(FLOW_CONFIG) FORCE
-	$(call flow_hash,flow/eco.tcl)
+	$(call flow_hash,flow/eco.tcl flow/eco_route.tcl)
 
 $(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/eco.hash
 	mkdir -p $(ECO_RESULTS)
@@ -158,6 +160,14 @@ $(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/eco.hash
 	$(ORFS_ROUTE) FLOW_VARIANT=eco DONT_USE_CELLS='$(FLOW_DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
 	  RUN_LOG_NAME_STEM=6_0_eco ECO_SOURCE_ODB=$(FLOW_RESULTS)/6_final.odb \
 	  ECO_SOURCE_SDC=$(FLOW_RESULTS)/6_final.sdc ECO_SOURCE_SPEF=$(FLOW_RESULTS)/6_final.spef
+	rm -f $(ECO_CLEAR_PINS)
+	for attempt in 1 2 3 4; do \
+	  if $(ORFS_ROUTE) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl \
+	    RUN_LOG_NAME_STEM=6_0_eco_route_$$attempt ECO_CLEAR_PINS_FILE=$(ECO_CLEAR_PINS); then break; fi; \
+	  log=$(ECO_LOGS)/6_0_eco_route_$$attempt.log; \
+	  if [ $$attempt = 4 ] || ! grep -q 'DRT-1231' $$log; then exit 1; fi; \
+	  grep -o 'DRT-1231. Pin [^ ]*' $$log | cut -d' ' -f3 >> $(ECO_CLEAR_PINS); \
+	done
 	$(ORFS_ROUTE) FLOW_VARIANT=eco DONT_USE_CELLS='$(FLOW_DONT_USE)' do-6_report do-gds
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	cp $< $@
