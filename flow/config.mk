@@ -96,10 +96,11 @@ export SLVT_LIMIT = 0.28
 # stays out of the list, or the tree builder replaces it. Where flops are
 # sparse, beside the macros, a cluster's diameter binds before its size: at
 # 60 um, 36 flops of run r08 saw up to 79.5 ps of clock slew at TT at the
-# ends of leaf nets on M2 and M3, so clusters are held to 45 um.
+# ends of leaf nets on M2 and M3, so clusters were held to 45 um. Run r12
+# still saw 62.1 ps at 7 pins of 30-flop leaf nets, so they are held to 40.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -root_buf BUFx16f_ASAP7_75t_SL -tree_buf BUFx16f_ASAP7_75t_SL \
-  -sink_clustering_size 30 -sink_clustering_max_diameter 45 \
+  -sink_clustering_size 30 -sink_clustering_max_diameter 40 \
   -buf_list {BUFx16f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
 export CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_SL
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts.tcl
