@@ -37,6 +37,21 @@ if { [file exists $pins_file] } {
 }
 puts "eco route: $cleared nets cleared for pins named by earlier attempts"
 
+# The last attempt lays every signal net again from its guides, since in run
+# r13 each attempt met DRT-1231 on one or two further pins that it had ripped
+# up, while the nets cleared before it routed.
+if { $::env(ECO_CLEAR_ALL) } {
+  set cleared 0
+  foreach net [$block getNets] {
+    if { [$net getSigType] in {POWER GROUND} || [$net getWire] == "NULL" } {
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+  puts "eco route: every signal net cleared ($cleared)"
+}
+
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 if { ![design_is_routed] } {

@@ -163,7 +163,8 @@ $(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/eco.hash
 	rm -f $(ECO_CLEAR_PINS)
 	for attempt in 1 2 3 4; do \
 	  if $(ORFS_ROUTE) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl \
-	    RUN_LOG_NAME_STEM=6_0_eco_route_$$attempt ECO_CLEAR_PINS_FILE=$(ECO_CLEAR_PINS); then break; fi; \
+	    RUN_LOG_NAME_STEM=6_0_eco_route_$$attempt ECO_CLEAR_PINS_FILE=$(ECO_CLEAR_PINS) \
+	    ECO_CLEAR_ALL=$$([ $$attempt = 4 ] && echo 1 || echo 0); then break; fi; \
 	  log=$(ECO_LOGS)/6_0_eco_route_$$attempt.log; \
 	  if [ $$attempt = 4 ] || ! grep -q 'DRT-1231' $$log; then exit 1; fi; \
 	  grep -o 'DRT-1231. Pin [^ ]*' $$log | cut -d' ' -f3 >> $(ECO_CLEAR_PINS); \
