@@ -3,16 +3,22 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
 # routed database of the base run
 read_db $::env(ECO_SOURCE_ODB)
-read_sdc $::env(ECO_SOURCE_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
-set_propagated_clock [all_clocks]
 
 # Both corners read the extraction of the routed database, so that the
 # repair starts from the slack that sign-off sees rather than from estimates.
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_SOURCE_SPEF)
 }
+
+# The port delays are referenced to the mean clock arrival of the routed
+# tree, as in sign-off, so the project's SDC is read here. The base run's
+# written SDC holds the reference pins chosen before routing, and in run r13
+# the ECO then read hold met at the ingress ports where sign-off read -19.2 ps.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 puts "eco: before repair"
 report_worst_slack -max
 report_worst_slack -min
