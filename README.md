@@ -7,7 +7,7 @@ Channel samples arrive on a 64-bit AXI4-Stream bus on `clk_pkt`, are aligned in 
 channel, corrected for fractional delay and phase by a phase-continuity loop, and recombined by an 8-point IFFT and
 a polyphase filter into 562.5 MS/s complex samples on `clk_core`. A register ring on `clk_ring` configures it.
 
-![routed layout of commit be294cc, run r12: M2 to M7](runs/r12_layout.png)
+![routed layout of commit 7317d54, run r13 after the ECO: M2 to M7](runs/r13_layout.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), with the ports and registers in
 [doc/interface.rst](doc/interface.rst), the design review in [doc/design_review.rst](doc/design_review.rst) and the
@@ -16,77 +16,78 @@ hand-off views in [doc/integration.rst](doc/integration.rst).
 ## Status
 
 The block is **not signed off**. The RTL is complete at full size with all 19 macros and every bench run passes.
-**RTL freeze** is declared at commit b3bdd79. Two RTL changes have followed, each with its reason. Commit
+**RTL freeze** is declared at commit b3bdd79. Three RTL changes have followed, each with its reason. Commit
 cbfccac gates `ing_tready`, `egr_tvalid` and `ring_out_valid` with their domains' synchronized resets, because
 gate-level simulation from a random start found them high for the first edges after power-up. Commit 6ea1955
 registers the Farrow's last product sum ahead of its saturation, because run r09 missed setup there by 110.9 ps
-(correction latency 15 to 16 cycles, loop lengths unchanged).
+(correction latency 15 to 16 cycles, loop lengths unchanged). Commit 4f08b9f steps the egress block time in the
+cycle after each beat, because run r12 missed setup by 62.6 ps on the egress seconds counter (27 stages behind the
+first-beat select); the egress output is unchanged.
 
-Run r12 took commit be294cc from an empty build folder to a routed GDS with no routing violation, and `make
-signoff` then ran to its verdict on the ECO's database in every mode and corner: **SIGNOFF OPEN**, with 24 checks
-passed and slack, clocks and electrical open, and the project's OCC, four-state, scan shift and IR-drop scripts
-passing (runs/r12_signoff.rst, runs/signoff.csv). The ECO there was that of commit 9929398 on flow commit be294cc.
-It took hold from -67.5 ps to met in func and shift, leaving -4.9 ps at two capture endpoints, and setup stays at
--62.6 ps on the egress seconds counter. Its incremental route stopped on DRT-1231, and its fallback, a route of
-every signal wire, ended with 17,555 violations in the router's own report, while `signoff` routing and drc pass
-on the result. Commits 6b9cbcb and d801c9f change the clock tree scripts; on r12's placement both fast clocks then
-meet insertion and skew at global route (trial t3: `clk_core` 332.2 and 59.7 ps, `clk_pkt` 320.3 and 51.5 ps), and
-they have not yet been routed. Layout figures below name their run (runs/runs.rst).
+Run r13 took commit 7317d54 from an empty build folder to a routed GDS with no routing violation, and `make
+signoff` ran to its verdict on the ECO's database in every mode and corner: **SIGNOFF OPEN**, with 24 checks passed
+and slack, clocks and electrical open, and the project's OCC, four-state, scan shift and IR-drop scripts passing
+(runs/r13_signoff.rst, runs/signoff.csv). The ECO's route now runs in attempts of their own and routed clean on the
+third, after two stops on DRT-1231. Setup misses by 94.6 ps at the Farrow, and hold by up to 19.3 ps at the ingress
+ports, where the ECO read reference pins chosen before routing; commit b22ba1a changes that and has not reached
+sign-off. Run r12 (commit be294cc, runs/r12_signoff.rst) had better slack and electrical figures (setup -62.6 ps,
+hold -4.9 ps, 26 slew pins) on the RTL before commit 4f08b9f. The hand-off views of `make views` are built from
+r13's ECO database. Layout figures below name their run (runs/runs.rst).
 
 Closed:
 
 - Every unit of the plan in RTL, with the project's own models of the three macros.
 - Bench: 17 of 17 items pass on the RTL, bit-exact against the model, and the workload meets both throughput goals.
 - Coverage and mutants pass, and both run in CI.
-- Gate-level simulation (`signoff` gatesim) and the rtl check pass on run r12's final netlists, before and after
-  the ECO.
+- Gate-level simulation (`signoff` gatesim), the rtl check and equivalence pass on run r13's final netlists after
+  the ECO (and on r12's).
 - OCC simulation (both OCCs, pulse counts 0 to 3, no runt pulse) and the four-state run pass.
-- Constraints for func, shift and capture: sdc, constrained and exceptions pass in every mode (r12).
+- Constraints for func, shift and capture: sdc, constrained and exceptions pass in every mode (r12, r13).
 - Flow through global placement in CI, with its checks of unconstrained endpoints, unmatched constraints, macro
   legality, supplies, scan enables, floorplan, pin sides, macro orientation, regions and scan chains.
-- Routing: no overflow at global route, no violation at detailed route, and `signoff` routing, drc and lvs pass
-  (r12, before and after the ECO).
-- Static IR drop: 1.92% on VDD and 1.76% on VSS with each SRAM at 2 mW (r12); over the alignment array after the
-  ECO, 1.92% and 1.69%.
-- From `signoff` on r12 besides: design, size, structure, placement, macros, grid, power, parasitics, corners and
-  goals.
-- Scan shift simulation through all 63 chains of the ECO's routed netlist (r12).
-- Hand-off views of r08 from `make views`: GDS, LEF, netlists, SPEF and Liberty per corner, SDC per mode, scan
-  chain map.
+- Routing: no overflow at global route, no violation at detailed route before and after the ECO, and `signoff`
+  routing, drc and lvs pass (r13, and r12).
+- ECO route: the ECO's detailed route runs in attempts of their own, and the nets of pins named by DRT-1231 are
+  cleared for the next one (r13: clean on the third attempt).
+- Static IR drop: 2.24% on VDD and 1.64% on VSS with each SRAM at 2 mW, the same over the alignment array (r13).
+- From `signoff` on r13 besides: design, bench, coverage, mutants, size, structure, crossings, placement, macros,
+  grid, power, parasitics, corners and goals.
+- Scan shift simulation through all 63 chains (24,304 flops) of the ECO's routed netlist (r13).
+- Hand-off views of r13's ECO database from `make views`: GDS, LEF, netlists, SPEF and Liberty per corner (one
+  session a corner), SDC per mode, scan chain map.
 
 Open (each stands in `signoff/pending` with its figure):
 
 | Item | Figure | Cause |
 |---|---|---|
-| Clock insertion delay | 369.3 ps `clk_core`, 333.2 ps `clk_pkt` routed with the flow's extraction (r12), against 350 ps; 332.2 and 320.3 ps at global route with commit d801c9f (trial t3) | r12's tree: a twin top buffer, macro buffers placed by estimate and crowded branch nets; the fix of t3 is not yet routed |
-| Clock skew | 110.6 ps `clk_core`, 97.8 ps `clk_pkt` routed (r12), against 80 ps; 59.7 and 51.5 ps at global route (t3) | as above |
-| `signoff` slack | setup -62.6 ps (13 endpoints), hold -4.9 ps at FF in capture (2 endpoints), after the ECO (r12) | the egress seconds counter binds setup, 58 ps worse than the ECO's own repair reads it |
-| `signoff` clocks | 7 clock pins at up to 62.1 ps of slew against 60 ps (r12, after the ECO) | leaf nets at the ends of sparse clusters |
-| `signoff` electrical | 26 pins over 320 ps of slew at SS after the ECO, 345 before (r12) | shared enables of the split clock gates |
-| Instance count | 137,753 after the ECO (r12), against about 50,000 | 24,248 flops alone are half the estimate; TAPS is 24, the shortest accepted |
-| ECO route | the incremental route stops on DRT-1231; the full reroute fallback ends with 17,555 violations in the router's report, while `signoff` routing and drc pass (r12) | the pin's net and neighbours are unchanged; cause not found |
-| Hand-off views of the current RTL | not built | the views of r08 stand; they are built from the ECO's database |
+| Clock insertion delay | 363.9 ps `clk_core` and 348.3 ps `clk_pkt` after the ECO with the flow's extraction (r13), against 350 ps | `clk_core` misses by 13.9 ps; trial t3's 332.2 ps at global route was on r12's placement and was not reached on r13's |
+| Clock skew | 96.0 ps `clk_core`, 117.5 ps `clk_pkt` after the ECO (r13), against 80 ps; 77.5 and 78.9 ps after the tree | routing adds 18 to 39 ps; not yet traced |
+| `signoff` slack | setup -94.6 ps (69 endpoints, the Farrow), hold -19.3 ps in func and capture and -15.9 ps in shift (ingress ports), after the ECO (r13) | the ECO reads setup 41 ps better than sign-off; port reference pins chosen before routing (fixed in commit b22ba1a, not yet signed off) |
+| `signoff` clocks | 1 clock pin at 66.2 ps of slew against 60 ps (r13, after the ECO) | a leaf net at the edge of a sparse cluster |
+| `signoff` electrical | 287 pins over 320 ps of slew at SS after the ECO, the worst 2.105 ns (r13) | long nets never sized with parasitics: split clock gates' enables, and the ECO's own repeaters |
+| Scan chain length | chain 3 of r13 holds 401 flops, against at most 400 | the stitch appended a flop to a chain of crossings' first stages; fixed in the stitch script after r13, not yet through the whole flow |
+| Instance count | 136,723 after the ECO (r13), against about 50,000 | 24,248 flops alone are half the estimate; TAPS is 24, the shortest accepted |
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup, `clk_core` and `clk_pkt` | 1.125 GHz and 781.25 MHz, SS 0.63 V 100 C, 5% OCV, 25 and 35 ps | WNS -62.6 ps, 13 endpoints (`signoff`, after the ECO) | run r12 |
-| Hold | met, at SS and FF | met in func and shift; -4.9 ps at FF in capture, 2 endpoints (`signoff`, after the ECO) | run r12 |
-| Channel samples into the core | 1000 per 1000 core cycles | 1000 | bench workload (r12 `signoff`) |
-| Wideband samples out | 500 per 1000 core cycles | 500 | bench workload (r12 `signoff`) |
+| Setup, `clk_core` and `clk_pkt` | 1.125 GHz and 781.25 MHz, SS 0.63 V 100 C, 5% OCV, 25 and 35 ps | WNS -94.6 ps, 69 endpoints (`signoff`, after the ECO) | run r13 |
+| Hold | met, at SS and FF | -19.3 ps in func and capture, -15.9 ps in shift, at up to 175 ingress port endpoints (`signoff`, after the ECO) | run r13 |
+| Channel samples into the core | 1000 per 1000 core cycles | 1000 | bench workload (r13 `signoff`) |
+| Wideband samples out | 500 per 1000 core cycles | 500 | bench workload (r13 `signoff`) |
 | Skew absorbed by the alignment buffer | 3.6 us (506.25 samples) | 506.40 samples in the worst channel order (budget); bench run `skew_3p6us` passes | alignment document |
 | Phase path of the loop | at most 24 cycles | 24 cycles | correction document |
-| Insertion delay, fast clocks | at most 350 ps | 369.3 ps `clk_core`, 333.2 ps `clk_pkt` routed, flow extraction (r12); 332.2, 320.3 ps at global route (t3) | runs r12, t3 |
-| Skew per domain | at most 80 ps | 110.6 ps, 97.8 ps routed, flow extraction (r12); 59.7 ps, 51.5 ps at global route (t3) | runs r12, t3 |
-| SLVT share | at most 28% | 2.8% | run r12 |
-| Utilization | 53% at start | 52.8% after global placement (r08), 56.6% routed (r12) | runs r08, r12 |
-| Scan chains | at most 400 flops, no mixed domains | 62 chains of 376 to 399 flops, one domain each, and the clock-control chain; the shift simulation passes through all 63 | runs r08, r12 |
-| Instances | about 50,000 | 137,753 after the ECO | run r12 |
-| Routing | no overflow, no violation | global route: no overflow, 21.48% of tracks; detailed route: 0 violations; `signoff` routing and drc pass | run r12 |
-| Static IR drop | at most 3% a rail, SRAMs at 2 mW | 1.92% VDD, 1.76% VSS (`signoff` ir), the same over the alignment array | run r12 |
-| Power | | 212.2 mW from the workload's activity (`signoff` power) | run r12 |
-| LVS | `signoff` | pass | run r12 |
+| Insertion delay, fast clocks | at most 350 ps | 363.9 ps `clk_core`, 348.3 ps `clk_pkt` after the ECO, flow extraction | run r13 |
+| Skew per domain | at most 80 ps | 96.0 ps, 117.5 ps after the ECO, flow extraction | run r13 |
+| SLVT share | at most 28% | 2.9% | run r13 |
+| Utilization | 53% at start | 52.8% after global placement (r08), 56.9% after the ECO (r13) | runs r08, r13 |
+| Scan chains | at most 400 flops, no mixed domains | 62 chains of 376 to 400 flops but one of 401, one domain each, and the clock-control chain; the shift simulation passes through all 63 | run r13 |
+| Instances | about 50,000 | 136,723 after the ECO | run r13 |
+| Routing | no overflow, no violation | global route: no overflow, 24.09% of tracks; detailed route: 0 violations, and 0 after the ECO; `signoff` routing and drc pass | run r13 |
+| Static IR drop | at most 3% a rail, SRAMs at 2 mW | 2.24% VDD, 1.64% VSS (`signoff` ir), the same over the alignment array | run r13 |
+| Power | | 213.1 mW from the workload's activity (`signoff` power) | run r13 |
+| LVS | `signoff` | pass | run r13 |
 
 ## Tools
 
