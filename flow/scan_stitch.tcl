@@ -143,8 +143,9 @@ foreach domain $::env(SCAN_DOMAINS) {
   puts "scan: $domain in [dict size $groups] clock groups"
 
   # A chain whose flops are all first stages of crossings, as a clock group
-  # of bundled message registers can fill, takes its last flop from the
-  # flops still to come, so that no chain ends on a crossing.
+  # of bundled message registers can fill, trades its last flop for the next
+  # flop to come that is not one, so that no chain ends on a crossing and
+  # none grows past its length.
   set count [llength $ordered]
   set chain_count [dict get $needed $domain]
   set remaining $ordered
@@ -164,8 +165,9 @@ foreach domain $::env(SCAN_DOMAINS) {
       }
       for { set k 0 } { !$moved && $k < [llength $remaining] } { incr k } {
         if { ![is_crossing [lindex $remaining $k] $domain] } {
-          lappend chain [lindex $remaining $k]
-          set remaining [lreplace $remaining $k $k]
+          set taken [lindex $remaining $k]
+          set remaining [concat [list [lindex $chain end]] [lreplace $remaining $k $k]]
+          set chain [lreplace $chain end end $taken]
           set moved 1
         }
       }
