@@ -65,7 +65,7 @@ Open (each stands in `signoff/pending` with its figure):
 | `signoff` slack | setup -94.6 ps (69 endpoints, the Farrow), hold -19.3 ps in func and capture and -15.9 ps in shift (ingress ports), after the ECO (r13) | the ECO reads setup 41 ps better than sign-off; port reference pins chosen before routing (fixed in commit b22ba1a, not yet signed off) |
 | `signoff` clocks | 1 clock pin at 66.2 ps of slew against 60 ps (r13, after the ECO) | a leaf net at the edge of a sparse cluster |
 | `signoff` electrical | 287 pins over 320 ps of slew at SS after the ECO, the worst 2.105 ns (r13) | long nets never sized with parasitics: split clock gates' enables, and the ECO's own repeaters |
-| Scan chain length | chain 3 of r13 holds 401 flops, against at most 400 | the stitch appended a flop to a chain of crossings' first stages; fixed in the stitch script after r13, not yet through the whole flow |
+| Scan chain length | chain 3 of r13 holds 401 flops, against at most 400 | the stitch appended a flop to a chain of crossings' first stages; fixed by commit 09a1146, which holds every chain to 400 flops at global placement on r13's netlist; not yet through the whole flow |
 | Instance count | 136,723 after the ECO (r13), against about 50,000 | 24,248 flops alone are half the estimate; TAPS is 24, the shortest accepted |
 
 ## Targets and results
