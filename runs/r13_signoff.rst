@@ -124,6 +124,15 @@ it chose a repeater at the far end. The other misses sit on long nets of the sam
 gates' enables. Neither fix (a repair_design after the split in the tree stage, and estimated parasitics for the
 ECO's new nets) has been run.
 
+Scan chain length
+-----------------
+
+The egress change added 64 flops on ``clk_core``, and chain 3 came out with 401 flops, against at most 400. The
+floorplan and scan check fails on it at global placement; ``make signoff`` does not run that check, so r13 went on.
+The chain's 400 flops were all first stages of crossings, and the stitch had appended the next flop that was not.
+Commit ``09a1146`` trades the chain's last flop for it instead. On r13's netlist at global placement every chain
+then holds at most 400 flops and the check passes.
+
 Not run or not checked
 ----------------------
 
