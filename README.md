@@ -66,7 +66,7 @@ Open (each stands in `signoff/pending` with its figure):
 | `signoff` clocks | 1 clock pin at 66.2 ps of slew against 60 ps (r13, after the ECO) | a leaf net at the edge of a sparse cluster |
 | `signoff` electrical | 287 pins over 320 ps of slew at SS after the ECO, the worst 2.105 ns (r13) | long nets never sized with parasitics: split clock gates' enables, and the ECO's own repeaters |
 | Scan chain length | chain 3 of r13 holds 401 flops, against at most 400 | the stitch appended a flop to a chain of crossings' first stages; fixed by commit 09a1146, which holds every chain to 400 flops at global placement on r13's netlist; not yet through the whole flow |
-| Instance count | 136,723 after the ECO (r13), against about 50,000 | 24,248 flops alone are half the estimate; TAPS is 24, the shortest accepted |
+| Instance count | 136,723 after the ECO (r13), against about 50,000 | 24,304 scan flops (r13) alone are half the estimate; TAPS is 24, the shortest accepted |
 
 ## Targets and results
 
