@@ -115,6 +115,6 @@ puts "cts: [llength $gates] clock gates split into $split_count"
 # before the tree, and the copies legalized among the flops they drive.
 estimate_parasitics -placement
 set_dont_use $::env(DONT_USE_CELLS)
-repair_design
+repair_design -slew_margin $::env(SPLIT_SLEW_MARGIN) -cap_margin $::env(SPLIT_CAP_MARGIN)
 detailed_placement
 global_connect

@@ -106,6 +106,13 @@ export CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_SL
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts.tcl
 export CLOCK_GATE_SPLIT_SIZE = 20
 export CLOCK_GATE_SPLIT_SPAN_UM = 30
+# The split stretches each gate's enable net to copies up to 100 um from its
+# driver, and the repair after it met the slew limit on placement estimates
+# with under 10% to spare (291 ps against 320 on the split gates' enables of
+# run r14). Those nets were the first electrical misses of run r13 once
+# routed, so this repair keeps a margin.
+export SPLIT_SLEW_MARGIN = 30
+export SPLIT_CAP_MARGIN = 20
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
@@ -131,3 +138,8 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final.tcl
 export SKIP_REPORT_METRICS = 1
 # the customer's estimate of the block's instances
 export INSTANCE_ESTIMATE = 50000
+
+# eco
+# slew and capacitance repair on the extracted nets
+export ECO_SLEW_MARGIN = 10
+export ECO_CAP_MARGIN = 10

@@ -464,6 +464,14 @@ foreach root_name $::clock_root_nets {
       }
     }
   }
+  # The latest flop is often a gated one, which sits a clock gate's delay
+  # below the leaves: in run r14 clk_pkt's latest gated flop came 32 ps after
+  # its latest ungated one.
+  foreach iterm $gates {
+    foreach arrival [flop_arrivals [[[$iterm getInst] findITerm GCLK] getNet]] {
+      set latest [expr { max($latest, $arrival) }]
+    }
+  }
   set threshold [expr { $latest - $::env(SKEW_LIMIT_PS) + 10.0 }]
   set gate_buffers 0
   foreach iterm $gates {

@@ -45,7 +45,27 @@ foreach net [$block getNets] {
 # repair
 remove_fillers
 global_route -start_incremental
-repair_design_helper
+
+# Nets that the repair makes or changes have no extraction. Left alone they
+# would be timed with no wire at all (EST-0027), and in run r13 a repeater
+# was then placed 100 um from its driver, which sign-off read at 2.1 ns of
+# slew. With placement as the source, the changed nets are estimated from
+# their Steiner trees while every other net keeps the extraction. The
+# placer's grid is built first with every cell locked, because inserting a
+# buffer under an estimating source legalizes it at once.
+est::set_parasitics_src placement
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] == "PLACED" } {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] == "LOCKED" } {
+    $inst setPlacementStatus PLACED
+  }
+}
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
 repair_timing_helper -setup -max_iterations $::env(REPAIR_MAX_ITERATIONS)
 repair_timing_helper -hold -max_iterations $::env(REPAIR_MAX_ITERATIONS)
 
