@@ -45,6 +45,9 @@ r13     7317d54      GDS, ECO and make       -59.1 ps      -0.38 ns      in the 
 r13e    b22ba1a      ECO's repair on r13's   -513.6 ps at  -15.6 ns at   in the WNS    -65.0    not run  not run   2,272 cells added by
         (ECO only)   database; route killed  the start     the start                   ps at                       the ECO
                      for memory                                                        the start
+r14     ecab574      GDS, ECO and make       -29.9 ps      -0.25 ns      in the WNS    -45.2    0 (DRT)  0         134,665 routed,
+                     signoff: SIGNOFF OPEN;  (all groups)  (all groups)                ps                          136,486 after the ECO
+                     tree figures here
 t1      6b9cbcb      global route; tree on   -54.2 ps      -0.27 ns      in the WNS    -35.6    not run  0         134,603 at global
         (tree only)  r12's placement         (all groups)  (all groups)                ps                          route
 t3      d801c9f      global route; tree on   -49.4 ps      -0.25 ns      in the WNS    -33.0    not run  0         134,179 at global
@@ -55,4 +58,4 @@ Records: :doc:`r01_first_placement`, :doc:`r02_retimed_placement` (r02 and r02b)
 :doc:`r03_first_full_pass`, :doc:`r04_retimed_correction` (r04 and r05), :doc:`r06_chain_order`,
 :doc:`r07_clock_gates`, :doc:`r08_first_route`, :doc:`r08_signoff` (the whole sign-off run on r08 and the clock
 trials g2 and c1), :doc:`r09_clock_layers` (r09 and trial r09b),
-:doc:`r10_farrow_stage`, :doc:`r12_signoff` (r12 and the tree trials t1 to t3), :doc:`r13_signoff`.
+:doc:`r10_farrow_stage`, :doc:`r12_signoff` (r12 and the tree trials t1 to t3), :doc:`r13_signoff`, :doc:`r14_signoff`.
