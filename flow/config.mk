@@ -143,3 +143,12 @@ export INSTANCE_ESTIMATE = 50000
 # slew and capacitance repair on the extracted nets
 export ECO_SLEW_MARGIN = 10
 export ECO_CAP_MARGIN = 10
+# Clock sinks are held below 60 ps at TT. The leaf wires that missed in run
+# r14 read 2% less there than at SS, so the target at SS leaves 5 ps for
+# rerouting.
+export ECO_CLOCK_SLEW_PS = 55
+# the slew that a net's wire must add for a buffer among its sinks
+export ECO_CLOCK_WIRE_SLEW_PS = 20
+export ECO_CLOCK_BUFFER = BUFx8_ASAP7_75t_SL
+export ECO_REPEATER = BUFx6f_ASAP7_75t_SL
+export ECO_REPEATER_SPAN_UM = 50

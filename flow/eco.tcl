@@ -65,8 +65,117 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
   }
 }
+# Names of added cells carry the round's variant, so that a later round does
+# not repeat them.
+set prefix $::env(FLOW_VARIANT)
+set dbu [$block getDbUnitsPerMicron]
+
+# clock sinks over the slew target
+# In run r14 the worst sinks sat 25 to 30 um from their leaf buffer, in
+# groups at the far end of a cluster, and read up to 149 ps at TT against
+# 60. A split clock gate that drives such sinks is sized up one step.
+# Behind any other driver, where the wire adds most of the slew, the sinks
+# that miss get a buffer among them, which shortens their wire to a few um.
+# Other nets are left alone, since a buffer behind a gate delays the gated
+# flops, which are the latest sinks of the tree.
+set clock_sinks [dict create]
+foreach pin [all_registers -clock_pins] {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if { [[$inst getMaster] isBlock] } {
+    continue
+  }
+  set slew [get_property $pin slew_max]
+  if { [string is double -strict $slew] && $slew > $::env(ECO_CLOCK_SLEW_PS) } {
+    dict lappend clock_sinks [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
+  }
+}
+set gate_sizes {ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL}
+set clock_buffers 0
+set clock_gates 0
+dict for {net_name pin_names} $clock_sinks {
+  set driver [lindex [get_pins -of_objects [get_nets $net_name] -filter "direction == output"] 0]
+  if { $driver == "" } {
+    continue
+  }
+  set driver_cell [get_cells -of_objects $driver]
+  set master [get_property $driver_cell ref_name]
+  if { [dict exists $gate_sizes $master] } {
+    replace_cell $driver_cell [dict get $gate_sizes $master]
+    puts "eco: clock gate [get_full_name $driver_cell] sized up for [llength $pin_names] sinks"
+    incr clock_gates
+    continue
+  }
+  set worst 0
+  foreach pin_name $pin_names {
+    set worst [expr { max($worst, [get_property [get_pins $pin_name] slew_max]) }]
+  }
+  if { $worst - [get_property $driver slew_max] < $::env(ECO_CLOCK_WIRE_SLEW_PS) } {
+    puts "eco: [llength $pin_names] sinks of $net_name miss behind $master, which is left"
+    continue
+  }
+  set x_sum 0
+  set y_sum 0
+  foreach pin_name $pin_names {
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin_name]]] getLocation] x y
+    set x_sum [expr { $x_sum + $x }]
+    set y_sum [expr { $y_sum + $y }]
+  }
+  set count [llength $pin_names]
+  insert_buffer -buffer_cell $::env(ECO_CLOCK_BUFFER) -load_pins $pin_names \
+    -location [list [expr { double($x_sum) / $count / $dbu }] [expr { double($y_sum) / $count / $dbu }]] \
+    -buffer_name ${prefix}_clock_$clock_buffers -net_name ${prefix}_clock_net_$clock_buffers
+  # insert_buffer appends a number to the net's name, so the net is found from a sink
+  set sink [get_pins [lindex $pin_names 0]]
+  set sink_inst [sta::sta_to_db_inst [get_cells -of_objects $sink]]
+  [[$sink_inst findITerm [get_property $sink lib_pin_name]] getNet] setSigType CLOCK
+  puts "eco: clock buffer ${prefix}_clock_$clock_buffers for $count sinks of $net_name"
+  incr clock_buffers
+}
+puts "eco: [dict size $clock_sinks] clock nets over $::env(ECO_CLOCK_SLEW_PS) ps, $clock_gates gates sized up, $clock_buffers buffers"
+
+# long wires into failing registers
+# The placement's repair leaves its last buffer beside the logic while the
+# register sits among its loads. In run r14 such a wire carried 76 ps and a
+# slew of 229 ps into each of the worst setup endpoints, which the timing
+# repair did not split. A repeater goes midway along each of them.
+set endpoints {}
+foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+  lappend endpoints [get_full_name [get_property $path_end endpoint]]
+}
+set repeaters 0
+foreach endpoint_name [lsort -unique $endpoints] {
+  set endpoint [get_pins -quiet $endpoint_name]
+  if { $endpoint == "" } {
+    continue
+  }
+  set net [get_nets -quiet -of_objects $endpoint]
+  if { $net == "" || [llength [get_pins -of_objects $net -filter "direction == input"]] != 1 } {
+    continue
+  }
+  set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+  if { $driver == "" } {
+    continue
+  }
+  set points {}
+  foreach pin [list $driver $endpoint] {
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    lappend points [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  }
+  lassign $points x0 y0 x1 y1
+  if { abs($x1 - $x0) + abs($y1 - $y0) < $::env(ECO_REPEATER_SPAN_UM) * $dbu } {
+    continue
+  }
+  insert_buffer -buffer_cell $::env(ECO_REPEATER) -load_pins [list $endpoint_name] \
+    -location [list [expr { ($x0 + $x1) / 2.0 / $dbu }] [expr { ($y0 + $y1) / 2.0 / $dbu }]] \
+    -buffer_name ${prefix}_repeater_$repeaters -net_name ${prefix}_repeater_net_$repeaters
+  incr repeaters
+}
+puts "eco: $repeaters repeaters on long wires into setup endpoints"
+
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
-repair_timing_helper -setup -max_iterations $::env(REPAIR_MAX_ITERATIONS)
+# Buffer removal merges the routes of two nets, which on a database that an
+# earlier round repaired stopped with GRT-0703 (run r14, second round).
+repair_timing_helper -setup -max_iterations $::env(REPAIR_MAX_ITERATIONS) -skip_buffer_removal
 repair_timing_helper -hold -max_iterations $::env(REPAIR_MAX_ITERATIONS)
 
 # hold endpoints that the repair leaves
@@ -84,7 +193,6 @@ for { set round 1 } { $round <= 8 } { incr round } {
     -group_path_count 1000 -endpoint_path_count 1] {
     lappend pin_names [get_full_name [get_property $path_end endpoint]]
   }
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set inserted 0
   foreach pin_name [lsort -unique $pin_names] {
     set pin [get_pins $pin_name]
@@ -95,7 +203,7 @@ for { set round 1 } { $round <= 8 } { incr round } {
     lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
     insert_buffer -buffer_cell $hold_cell -load_pins [list $pin_name] \
       -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
-      -buffer_name eco_hold_$hold_cells -net_name eco_hold_net_$hold_cells
+      -buffer_name ${prefix}_hold_$hold_cells -net_name ${prefix}_hold_net_$hold_cells
     incr hold_cells
     incr inserted
   }

@@ -143,35 +143,41 @@ $(FLOW_BUILD)/finish.stamp: $(FLOW_BUILD)/finish.hash
 	cp $< $@
 
 # ECO on the routed database
-# The repair reads the routed database with its extraction, and the result
-# is the final stage of the variant eco beside base, with its own report,
-# extraction and GDS.
-ECO_RESULTS := $(FLOW_BUILD)/results/asap7/recombiner/eco
-ECO_LOGS := $(FLOW_BUILD)/logs/asap7/recombiner/eco
-ECO_CLEAR_PINS := $(ECO_RESULTS)/eco_clear_pins.txt
-eco: $(FLOW_BUILD)/eco.stamp
+# Each round repairs the routed database before it, read with its extraction,
+# and is the final stage of a variant of its own (eco, then eco2) with its own
+# report, extraction and GDS. The first round's new nets are timed on
+# estimates, so the second one mends what routing made of them.
+ECO_RESULTS := $(FLOW_BUILD)/results/asap7/recombiner/eco2
+eco: $(FLOW_BUILD)/eco2.stamp
 
-$(FLOW_BUILD)/eco.hash: $(FLOW_BUILD)/finish.stamp $(FLOW_CONFIG) FORCE
-	$(call flow_hash,flow/eco.tcl flow/eco_route.tcl)
+# variant, source results, previous stage
+define eco_round
+$(FLOW_BUILD)/$(1).hash: $(FLOW_BUILD)/$(3).stamp $(FLOW_CONFIG) FORCE
+	$$(call flow_hash,flow/eco.tcl flow/eco_route.tcl)
 
-$(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/eco.hash
-	mkdir -p $(ECO_RESULTS)
-	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	$(ORFS_ROUTE) FLOW_VARIANT=eco DONT_USE_CELLS='$(FLOW_DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
-	  RUN_LOG_NAME_STEM=6_0_eco ECO_SOURCE_ODB=$(FLOW_RESULTS)/6_final.odb \
-	  ECO_SOURCE_SDC=$(FLOW_RESULTS)/6_final.sdc ECO_SOURCE_SPEF=$(FLOW_RESULTS)/6_final.spef
-	rm -f $(ECO_CLEAR_PINS)
+$(FLOW_BUILD)/$(1).stamp: $(FLOW_BUILD)/$(1).hash
+	mkdir -p $(FLOW_BUILD)/results/asap7/recombiner/$(1)
+	cp $(2)/6_final.sdc $(FLOW_BUILD)/results/asap7/recombiner/$(1)/6_1_fill.sdc
+	$$(ORFS_ROUTE) FLOW_VARIANT=$(1) DONT_USE_CELLS='$$(FLOW_DONT_USE)' run RUN_SCRIPT=$$(CURDIR)/flow/eco.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco ECO_SOURCE_ODB=$(2)/6_final.odb \
+	  ECO_SOURCE_SDC=$(2)/6_final.sdc ECO_SOURCE_SPEF=$(2)/6_final.spef
+	rm -f $(FLOW_BUILD)/results/asap7/recombiner/$(1)/eco_clear_pins.txt
 	for attempt in 1 2 3 4; do \
-	  if $(ORFS_ROUTE) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl \
-	    RUN_LOG_NAME_STEM=6_0_eco_route_$$attempt ECO_CLEAR_PINS_FILE=$(ECO_CLEAR_PINS) \
-	    ECO_CLEAR_ALL=$$([ $$attempt = 4 ] && echo 1 || echo 0); then break; fi; \
-	  log=$(ECO_LOGS)/6_0_eco_route_$$attempt.log; \
-	  if [ $$attempt = 4 ] || ! grep -q 'DRT-1231' $$log; then exit 1; fi; \
-	  grep -o 'DRT-1231. Pin [^ ]*' $$log | cut -d' ' -f3 >> $(ECO_CLEAR_PINS); \
+	  if $$(ORFS_ROUTE) FLOW_VARIANT=$(1) run RUN_SCRIPT=$$(CURDIR)/flow/eco_route.tcl \
+	    RUN_LOG_NAME_STEM=6_0_eco_route_$$$$attempt \
+	    ECO_CLEAR_PINS_FILE=$(FLOW_BUILD)/results/asap7/recombiner/$(1)/eco_clear_pins.txt \
+	    ECO_CLEAR_ALL=$$$$([ $$$$attempt = 4 ] && echo 1 || echo 0); then break; fi; \
+	  log=$(FLOW_BUILD)/logs/asap7/recombiner/$(1)/6_0_eco_route_$$$$attempt.log; \
+	  if [ $$$$attempt = 4 ] || ! grep -q 'DRT-1231' $$$$log; then exit 1; fi; \
+	  grep -o 'DRT-1231. Pin [^ ]*' $$$$log | cut -d' ' -f3 >> $(FLOW_BUILD)/results/asap7/recombiner/$(1)/eco_clear_pins.txt; \
 	done
-	$(ORFS_ROUTE) FLOW_VARIANT=eco DONT_USE_CELLS='$(FLOW_DONT_USE)' do-6_report do-gds
-	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
-	cp $< $@
+	$$(ORFS_ROUTE) FLOW_VARIANT=$(1) DONT_USE_CELLS='$$(FLOW_DONT_USE)' do-6_report do-gds
+	cp $(FLOW_BUILD)/results/asap7/recombiner/$(1)/6_1_fill.sdc $(FLOW_BUILD)/results/asap7/recombiner/$(1)/6_final.sdc
+	cp $$< $$@
+endef
+
+$(eval $(call eco_round,eco,$(FLOW_RESULTS),finish))
+$(eval $(call eco_round,eco2,$(FLOW_BUILD)/results/asap7/recombiner/eco,eco))
 
 check_floorplan: $(FLOW_BUILD)/place.stamp
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.py RUN_LOG_NAME_STEM=3_check_floorplan

@@ -104,9 +104,9 @@ Verilator 5, Icarus Verilog 13, KLayout and Python 3 with numpy.
 | `make model` | the tone check of the synthesis filter and the loop analysis |
 | `make occ`, `make xprop` | the OCC simulation and the four-state run |
 | `make synth floorplan global_place place cts grt route finish` | the flow by stage, each stage's database under `build/flow/` |
-| `make check_targets` | insertion delay, skew, SLVT share, utilization and instance count of a final database (`CHECK_VARIANT=eco` for the ECO's, or any `CHECK_DB` of the variant) |
+| `make check_targets` | insertion delay, skew, SLVT share, utilization and instance count of a final database (`CHECK_VARIANT=eco2` for the last ECO round's, or any `CHECK_DB` of the variant) |
 | `make signoff` | the flow to GDS, `signoff` in every mode and corner, and the project's own checks (OCC, four-state, scan shift, IR drop over the alignment array, targets) |
-| `make eco` | the ECO stage on the final database: timing and slew repair with the routed extraction, incremental routing, fill, and the variant `eco` with its own report and GDS |
+| `make eco` | two ECO rounds on the routed database, each with clock-sink slew, long-wire, slew and timing repair on the routed extraction, incremental routing and fill, as the variants `eco` and `eco2` with their own report and GDS |
 | `make views` | the hand-off views of the ECO's final database: LEF, Liberty per corner, netlists, SPEF, SDC per mode, scan chain map, GDS, and a small PNG of the layout |
 | `python3 tests/scan/run.py NETLIST MAP` | the scan shift simulation through every chain of a gate netlist |
 | `python3 tests/gen_cases.py` | regenerates the bench's cases in `tests/cases/` from the model |
