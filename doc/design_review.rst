@@ -84,14 +84,14 @@ shown by its failing case, and each has the test or run that covers it.
      - One gate and one mux in LVT or SLVT, the trunk on M7, no functional gate on the farthest branches, 5% OCV
        in the budget.
      - Trial clock trees (runs r02b, r02c) and ``make check_targets`` (insertion in func and capture) on every
-       tree and routed run. Routed, run r08 missed the limit (398.1 ps on clk_core), and run r14 misses it by
-       11.4 ps on clk_core (361.4 ps, and 336.5 ps on clk_pkt, after the ECO).
+       tree and routed run. Routed, run r08 missed the limit (398.1 ps on clk_core), and run r15 meets it after
+       the ECO rounds (341.0 ps on clk_core and 336.1 ps on clk_pkt).
    * - R11
      - The 16 alignment macros draw 4.5 W/mm2, which scaled from observed drops gives 3.6% to 7.5% over the array.
      - medium
      - M8 and M9 straps at most 10 um apart over the array, and static IR at 2 mW a macro.
      - ``signoff`` ir at the first full pass, with the drop over the array read from its voltage map
-       (``tests/ir/array_drop.py``): 1.60% on VDD and 1.91% on VSS in run r08, 2.03% and 1.74% in run r14.
+       (``tests/ir/array_drop.py``): 1.60% on VDD and 1.91% on VSS in run r08, 2.04% and 1.75% in run r15.
    * - R12
      - The array could not both sit west-centre and be centred on mid-south. Centred, it left an east strip that had
        to hold 133% of its area.
@@ -106,7 +106,7 @@ shown by its failing case, and each has the test or run that covers it.
      - Instances are counted in the placed and repaired netlist without taps, fill and decap, and TAPS is set after
        the first placement.
      - Instance count after the first placement and on every routed run (``make check_targets``): 138,699 in run
-       r08 and 136,486 after the ECO in run r14, against about 50,000.
+       r08 and 136,511 after the ECO in run r15, against about 50,000.
    * - S1
      - One constant on channel 1 should leave as a tone at 70.3125 MHz. Reading the IFFT output with the absolute
        index already gives each frame its carrier phase, and the plan also negated odd channels on odd frames, which

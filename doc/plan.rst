@@ -231,7 +231,7 @@ Threshold voltage
 Static IR drop
   At most 3% a rail with each SRAM taken at 2 mW. The M8 and M9 mesh feeds M5 and M6 straps. The 16 alignment
   macros draw the densest current, so ``make signoff`` also reads the worst drop within the array's bounding box from
-  sign-off's voltage maps (``tests/ir/array_drop.py``). In run r14 it was 2.03% on VDD and 1.74% on VSS, the same
+  sign-off's voltage maps (``tests/ir/array_drop.py``). In run r15 it was 2.04% on VDD and 1.75% on VSS, the same
   figures as the block's worst. The script fails on a map with one point over the array at 4.29%.
 
 Test

@@ -38,16 +38,19 @@ r10     6ea1955      detailed route; final   -50.0 ps      -0.24 ns      in the 
                      tree figures here
 r12     be294cc      GDS, ECO (9929398) and  -50.0 ps      -0.24 ns      in the WNS    -39.1    0 (DRT)  0         135,659 after the tree,
                      make signoff: SIGNOFF   (all groups)  (all groups)                ps                          137,753 after the ECO
-                     OPEN; tree figures here
+                     OPEN; tree's figures
 r13     7317d54      GDS, ECO and make       -59.1 ps      -0.38 ns      in the WNS    -62.7    0 (DRT)  0         135,059 after the tree,
                      signoff: SIGNOFF OPEN;  (all groups)  (all groups)                ps                          136,723 after the ECO
                      tree figures here
 r13e    b22ba1a      ECO's repair on r13's   -513.6 ps at  -15.6 ns at   in the WNS    -65.0    not run  not run   2,272 cells added by
         (ECO only)   database; route killed  the start     the start                   ps at                       the ECO
-                     for memory                                                        the start
+                     for memory                                                        start
 r14     ecab574      GDS, ECO and make       -29.9 ps      -0.25 ns      in the WNS    -45.2    0 (DRT)  0         134,665 routed,
                      signoff: SIGNOFF OPEN;  (all groups)  (all groups)                ps                          136,486 after the ECO
                      tree figures here
+r15     6a74911,     two ECO rounds and      -0.07 ps      -0.07 ps      in the WNS    +0.76    0 (DRT)  0         136,511 after the
+        33b2f54      make signoff: SIGNOFF   (round 1,     (round 1,                   ps                          second round
+                     PASS; ECO figures here  routed)       routed)
 t1      6b9cbcb      global route; tree on   -54.2 ps      -0.27 ns      in the WNS    -35.6    not run  0         134,603 at global
         (tree only)  r12's placement         (all groups)  (all groups)                ps                          route
 t3      d801c9f      global route; tree on   -49.4 ps      -0.25 ns      in the WNS    -33.0    not run  0         134,179 at global
@@ -58,4 +61,4 @@ Records: :doc:`r01_first_placement`, :doc:`r02_retimed_placement` (r02 and r02b)
 :doc:`r03_first_full_pass`, :doc:`r04_retimed_correction` (r04 and r05), :doc:`r06_chain_order`,
 :doc:`r07_clock_gates`, :doc:`r08_first_route`, :doc:`r08_signoff` (the whole sign-off run on r08 and the clock
 trials g2 and c1), :doc:`r09_clock_layers` (r09 and trial r09b),
-:doc:`r10_farrow_stage`, :doc:`r12_signoff` (r12 and the tree trials t1 to t3), :doc:`r13_signoff`, :doc:`r14_signoff`.
+:doc:`r10_farrow_stage`, :doc:`r12_signoff` (r12 and the tree trials t1 to t3), :doc:`r13_signoff`, :doc:`r14_signoff`, :doc:`r15_signoff`.

@@ -7,7 +7,7 @@ Channel samples arrive on a 64-bit AXI4-Stream bus on `clk_pkt`, are aligned in 
 channel, corrected for fractional delay and phase by a phase-continuity loop, and recombined by an 8-point IFFT and
 a polyphase filter into 562.5 MS/s complex samples on `clk_core`. A register ring on `clk_ring` configures it.
 
-![routed layout of commit ecab574, run r14 after the ECO: M2 to M7](runs/r14_layout.png)
+![routed layout of commit 6a74911, run r15 after the second ECO round: M2 to M7](runs/r15_layout.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), with the ports and registers in
 [doc/interface.rst](doc/interface.rst), the design review in [doc/design_review.rst](doc/design_review.rst) and the
@@ -15,7 +15,8 @@ hand-off views in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The block is **not signed off**. The RTL is complete at full size with all 19 macros and every bench run passes.
+The block is **not signed off**: `signoff` gives SIGNOFF PASS, but the project's target check still misses clock
+skew and the instance count. The RTL is complete at full size with all 19 macros and every bench run passes.
 **RTL freeze** is declared at commit b3bdd79. Three RTL changes have followed, each with its reason. Commit
 cbfccac gates `ing_tready`, `egr_tvalid` and `ring_out_valid` with their domains' synchronized resets, because
 gate-level simulation from a random start found them high for the first edges after power-up. Commit 6ea1955
@@ -24,70 +25,68 @@ registers the Farrow's last product sum ahead of its saturation, because run r09
 cycle after each beat, because run r12 missed setup by 62.6 ps on the egress seconds counter (27 stages behind the
 first-beat select); the egress output is unchanged.
 
-Run r14 took commit ecab574 through `make signoff` to a routed GDS with no routing violation, and `signoff` ran
-to its verdict on the ECO's database in every mode and corner: **SIGNOFF OPEN**, with 25 checks passed (the lock
-check among them) and slack, clocks and electrical open, and the project's OCC, four-state, scan shift and IR-drop
-scripts passing (runs/r14_signoff.rst, runs/signoff.csv). Setup misses by 10.8 ps at 7 endpoints and hold by 1.3
-ps at one shift endpoint, against 94.6 and 19.3 ps in run r13 (runs/r13_signoff.rst). The slew misses fell from 287
-pins to 10, all on one test-enable net, but 45 clock pins now exceed the 60 ps slew limit at TT, on leaf nets of the
-tree stage. No second ECO round has run on this database. The hand-off views of `make views` are built from r14's
-ECO database. Layout figures below name their run (runs/runs.rst).
+Run r15 took commit 6a74911 through two ECO rounds on run r14's routed database (the stages before the ECO are
+r14's, reused by their hashes) and `make signoff`. `signoff` ran in every mode and corner on the second round's
+database and gave **SIGNOFF PASS** with 28 checks passed, the lock check among them (commit 33b2f54, which removed
+the pending rows that the run no longer fails; runs/r15_signoff.rst, runs/signoff.csv). Setup passes by 0.06 ps
+and hold by 3.4 ps, no pin exceeds the slew limit, and the worst clock slew is 50.4 ps at TT. The OCC, four-state,
+scan shift and IR-drop scripts pass. The target check passes insertion delay (341.0 and 336.1 ps), SLVT share and
+utilization, and fails on skew (87.2 and 113.9 ps against 80) and on the instance count, so `make signoff` as a
+whole fails. The hand-off views of `make views` are built from r15's second ECO round. Layout figures below name
+their run (runs/runs.rst).
 
 Closed:
 
 - Every unit of the plan in RTL, with the project's own models of the three macros.
 - Bench: 17 of 17 items pass on the RTL, bit-exact against the model, and the workload meets both throughput goals.
 - Coverage and mutants pass, and both run in CI.
-- Gate-level simulation (`signoff` gatesim), the rtl check and equivalence pass on run r14's final netlists after
-  the ECO (and on r13's and r12's).
+- `signoff` on run r15's final database: SIGNOFF PASS in func, shift and capture at SS, TT and FF, including slack,
+  clocks, electrical, gatesim, rtl, equiv, crossings, routing, drc, lvs, grid, ir and power.
 - OCC simulation (both OCCs, pulse counts 0 to 3, no runt pulse) and the four-state run pass.
-- Constraints for func, shift and capture: sdc, constrained and exceptions pass in every mode (r12 to r14).
+- Constraints for func, shift and capture: sdc, constrained and exceptions pass in every mode (r12 to r15).
 - Flow through global placement in CI, with its checks of unconstrained endpoints, unmatched constraints, macro
   legality, supplies, scan enables, floorplan, pin sides, macro orientation, regions and scan chains.
-- Routing: no overflow at global route, no violation at detailed route before and after the ECO, and `signoff`
-  routing, drc and lvs pass (r14, r13 and r12).
-- ECO route: the ECO's detailed route runs in attempts of their own, and the nets of pins named by DRT-1231 are
-  cleared for the next one (r14 and r13: clean on the third attempt).
-- Hold in func and capture at every corner, with the port references taken on the routed tree (r14).
+- Routing: no overflow at global route, no violation at detailed route, and none after either ECO round (r15).
+- ECO: two rounds on the routed database with clock-sink slew, long-wire, slew and timing repair, each routed in
+  attempts of their own, where the nets of pins named by DRT-1231 are cleared for the next one (r15: clean on the
+  second attempt of each round).
+- Clock insertion delay at most 350 ps on both fast clocks, in func and capture (r15, flow extraction).
 - Scan chains: 62 chains of 376 to 400 flops, one domain each, and the clock-control chain, and the shift
-  simulation passes through all 63 chains (24,304 flops) of the ECO's routed netlist (r14).
-- Static IR drop: 2.03% on VDD and 1.74% on VSS with each SRAM at 2 mW, the same over the alignment array (r14).
-- From `signoff` on r14 besides: lock, design, bench, coverage, mutants, size, structure, crossings, placement,
-  macros, grid, power, parasitics, corners and goals.
-- Hand-off views of r14's ECO database from `make views`: GDS, LEF, netlists, SPEF and Liberty per corner (one
+  simulation passes through all 63 chains (24,304 flops) of the final routed netlist (r15).
+- Static IR drop: 2.04% on VDD and 1.75% on VSS with each SRAM at 2 mW, the same over the alignment array (r15).
+- Hand-off views of r15's final database from `make views`: GDS, LEF, netlists, SPEF and Liberty per corner (one
   session a corner), SDC per mode, scan chain map.
 
 Open (each stands in `signoff/pending` with its figure):
 
 | Item | Figure | Cause |
 |---|---|---|
-| `signoff` slack | setup -10.8 ps at 7 endpoints (the rotator's output register), hold -1.3 ps at one ingress endpoint in shift at FF, after the ECO (r14) | no second ECO round has run on the routed ECO database |
-| `signoff` clocks | 45 of 24,328 clock pins over 60 ps of slew at TT, the worst 149.1 ps (r14, after the ECO) | leaf nets as the tree stage built them, such as `clknet_leaf_403_core_clk_regs` (21 sinks, 22.1 fF of wire); the other nets were not traced |
-| `signoff` electrical | 9 pins over 320 ps of slew at SS and 10 at FF, the worst 393.0 ps (r14, after the ECO) | one repeater on the split clock gates' test-enable net and its 18 loads |
-| Clock insertion delay | 361.4 ps `clk_core` after the ECO with the flow's extraction (r14), against 350 ps; `clk_pkt` 336.5 ps meets | 347.9 ps after the tree on placement estimates; routing moves the sinks apart, likely because the tree is sized with M5's resistance on every clock layer |
-| Clock skew | 107.5 ps `clk_core`, 114.4 ps `clk_pkt` after the ECO (r14), against 80 ps; 72.6 and 103.7 ps after the tree | on `clk_pkt` the alignment macros' write clocks are the earliest sinks; on `clk_core` routing adds 35 ps |
-| Instance count | 136,486 after the ECO (r14), against about 50,000 | 24,304 scan flops alone are half the estimate; TAPS is 24, the shortest accepted |
+| Clock skew | 87.2 ps `clk_core`, 113.9 ps `clk_pkt` after the second ECO round (r15), against 80 ps | on `clk_core` the sine table's clock pin arrives 15 ps before the earliest flop; on `clk_pkt` eight alignment macros' write clocks arrive about 25 ps before the earliest flop, and the flops alone span about 86 ps. Tree-stage attempts in runs r09, r12, r13 and r14 and the ECO's clock repair in r15 have each left it over the limit |
+| Instance count | 136,511 after the second ECO round (r15), against about 50,000 | 24,304 scan flops alone are half the estimate; TAPS is 24, the shortest accepted |
+
+Setup passes by only 0.06 ps, on a configuration crossing into the loop filter that is bounded by one `clk_core`
+period, so any later change to the database needs its own sign-off run.
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup, `clk_core` and `clk_pkt` | 1.125 GHz and 781.25 MHz, SS 0.63 V 100 C, 5% OCV, 25 and 35 ps | WNS -10.8 ps, 7 endpoints (`signoff`, after the ECO) | run r14 |
-| Hold | met, at SS and FF | met in func and capture at every corner; -1.3 ps at one ingress endpoint in shift at FF (`signoff`, after the ECO) | run r14 |
-| Channel samples into the core | 1000 per 1000 core cycles | 1000 | bench workload (r14 `signoff`) |
-| Wideband samples out | 500 per 1000 core cycles | 500 | bench workload (r14 `signoff`) |
+| Setup, `clk_core` and `clk_pkt` | 1.125 GHz and 781.25 MHz, SS 0.63 V 100 C, 5% OCV, 25 and 35 ps | met, worst slack +0.06 ps (`signoff`, after the second ECO round) | run r15 |
+| Hold | met, at SS and FF | met in every mode and corner, worst +3.4 ps in shift at FF and +8.7 ps in func and capture (`signoff`) | run r15 |
+| Channel samples into the core | 1000 per 1000 core cycles | 1000 | bench workload (r15 `signoff`) |
+| Wideband samples out | 500 per 1000 core cycles | 500 | bench workload (r15 `signoff`) |
 | Skew absorbed by the alignment buffer | 3.6 us (506.25 samples) | 506.40 samples in the worst channel order (budget); bench run `skew_3p6us` passes | alignment document |
 | Phase path of the loop | at most 24 cycles | 24 cycles | correction document |
-| Insertion delay, fast clocks | at most 350 ps | 361.4 ps `clk_core`, 336.5 ps `clk_pkt` after the ECO, flow extraction | run r14 |
-| Skew per domain | at most 80 ps | 107.5 ps, 114.4 ps after the ECO, flow extraction | run r14 |
-| SLVT share | at most 28% | 3.1% | run r14 |
-| Utilization | 53% at start | 52.8% after global placement (r08), 56.9% after the ECO (r14) | runs r08, r14 |
-| Scan chains | at most 400 flops, no mixed domains | 62 chains of 376 to 400 flops, one domain each, and the clock-control chain; the shift simulation passes through all 63 | run r14 |
-| Instances | about 50,000 | 136,486 after the ECO | run r14 |
-| Routing | no overflow, no violation | global route: no overflow, 22.93% of tracks; detailed route: 0 violations, and 0 after the ECO; `signoff` routing and drc pass | run r14 |
-| Static IR drop | at most 3% a rail, SRAMs at 2 mW | 2.03% VDD, 1.74% VSS (`signoff` ir), the same over the alignment array | run r14 |
-| Power | | 213.3 mW from the workload's activity (`signoff` power) | run r14 |
-| LVS | `signoff` | pass | run r14 |
+| Insertion delay, fast clocks | at most 350 ps | 341.0 ps `clk_core`, 336.1 ps `clk_pkt` after the second ECO round, flow extraction | run r15 |
+| Skew per domain | at most 80 ps | 87.2 ps `clk_core`, 113.9 ps `clk_pkt` after the second ECO round, flow extraction (missed) | run r15 |
+| SLVT share | at most 28% | 3.1% | run r15 |
+| Utilization | 53% at start | 52.8% after global placement (r08), 56.9% after the ECO (r15) | runs r08, r15 |
+| Scan chains | at most 400 flops, no mixed domains | 62 chains of 376 to 400 flops, one domain each, and the clock-control chain; the shift simulation passes through all 63 | run r15 |
+| Instances | about 50,000 | 136,511 after the second ECO round (missed) | run r15 |
+| Routing | no overflow, no violation | global route: no overflow, 22.93% of tracks (r14); detailed route: 0 violations, and 0 after each ECO round; `signoff` routing and drc pass | runs r14, r15 |
+| Static IR drop | at most 3% a rail, SRAMs at 2 mW | 2.04% VDD, 1.75% VSS (`signoff` ir), the same over the alignment array | run r15 |
+| Power | | 213.4 mW from the workload's activity (`signoff` power) | run r15 |
+| LVS | `signoff` | pass | run r15 |
 
 ## Tools
 
