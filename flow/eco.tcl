@@ -70,6 +70,157 @@ foreach inst [$block getInsts] {
 set prefix $::env(FLOW_VARIANT)
 set dbu [$block getDbUnitsPerMicron]
 
+# clock balance
+# In run r15 the sine table's clock pin came 15 ps ahead of clk_core's
+# earliest flop, and on clk_pkt the alignment macros and most ungated flops
+# sat up to 114 ps ahead of the gated flops, which are the latest sinks.
+# The floor is the latest sink less the window. The highest clock nets whose
+# sinks all lie below the floor get delay buffers ahead of their driver, and
+# so does a leaf net whose earliest sink does, as long as their latest sink
+# stays clear of the clock's latest one. Other sinks keep their clock, since
+# a net above them carried 3,481 flops of clk_core 24 ps later for the sake
+# of one macro in a trial of this step. The latest sinks are left where they
+# are, so insertion delay does not grow. The rounds that close timing leave
+# the window at 0.
+proc clock_parent { net } {
+  set driver [$net getFirstOutput]
+  if { $driver == "NULL" } {
+    return NULL
+  }
+  set inst [$driver getInst]
+  set master_name [[$inst getMaster] getName]
+  if { [regexp {^(BUF|HB|INV)} $master_name] } {
+    set input [$inst findITerm A]
+  } elseif { [string match "ICG*" $master_name] } {
+    set input [$inst findITerm CLK]
+  } else {
+    return NULL
+  }
+  return [$input getNet]
+}
+
+set clock_delays 0
+if { $::env(ECO_CLOCK_WINDOW_PS) > 0 } {
+  source $::env(FLOW_SCRIPTS)/clock_trace.tcl
+  # A changed clock net is estimated, and at the platform's clock wire
+  # resistance a trial of this step read one delay buffer as 43 ps where its
+  # cell took 15. The tree was built on M5's, which is used here too.
+  set_wire_rc -clock -layer M5
+  # functional mode, as the project's skew is measured
+  set_case_analysis 0 [get_ports test_mode]
+  set_case_analysis 0 [get_ports scan_en]
+  foreach clock {clk_core clk_pkt} {
+    # sinks behind the OCC, and every clock net above each
+    set subtree [dict create]
+    set leaf_nets [dict create]
+    set latest -1e9
+    set early_pins {}
+    foreach iterm $sinks {
+      set net [$iterm getNet]
+      if { $net == "NULL" } {
+        continue
+      }
+      lassign [trace_clock $net] ports behind
+      if { [lsearch $ports $clock] < 0 || !$behind } {
+        continue
+      }
+      set pin_name [$iterm getName /]
+      set arrival [get_property [get_pins $pin_name] arrival_max_rise]
+      if { ![string is double -strict $arrival] || abs($arrival) > 1e6 } {
+        continue
+      }
+      set latest [expr { max($latest, $arrival) }]
+      lappend arrivals_$clock [list $pin_name $arrival]
+      dict set leaf_nets [$net getName] 1
+      while { $net != "NULL" } {
+        dict lappend subtree [$net getName] [list $pin_name $arrival]
+        set net [clock_parent $net]
+      }
+    }
+    set floor [expr { $latest - $::env(ECO_CLOCK_WINDOW_PS) }]
+
+    # nets that can take the delay, and the highest of them
+    set candidates {}
+    dict for {net_name entries} $subtree {
+      set arrivals [lmap entry $entries { lindex $entry 1 }]
+      set earliest [tcl::mathfunc::min {*}$arrivals]
+      set net_latest [tcl::mathfunc::max {*}$arrivals]
+      if { $earliest < $floor && ($net_latest < $floor || [dict exists $leaf_nets $net_name])
+           && [clock_parent [$block findNet $net_name]] != "NULL"
+           && $net_latest + $floor - $earliest + $::env(ECO_CLOCK_OVERSHOOT_PS) <= $latest } {
+        lappend candidates $net_name
+      }
+    }
+    set chosen {}
+    foreach net_name $candidates {
+      set above [clock_parent [$block findNet $net_name]]
+      set covered 0
+      while { $above != "NULL" } {
+        if { [lsearch -exact $candidates [$above getName]] >= 0 } {
+          set covered 1
+          break
+        }
+        set above [clock_parent $above]
+      }
+      if { !$covered } {
+        lappend chosen $net_name
+      }
+    }
+
+    # delay buffers ahead of each chosen net's driver
+    # The delay is counted from each buffer's own stage, since the net above
+    # is estimated once its pin moves and reads differently from its
+    # extraction, which routing restores.
+    set delayed {}
+    foreach net_name $chosen {
+      set entries [dict get $subtree $net_name]
+      set arrivals [lmap entry $entries { lindex $entry 1 }]
+      set earliest [tcl::mathfunc::min {*}$arrivals]
+      set net_latest [tcl::mathfunc::max {*}$arrivals]
+      lappend delayed {*}[lmap entry $entries { lindex $entry 0 }]
+      set needed [expr { $floor - $earliest }]
+      set inst [[[$block findNet $net_name] getFirstOutput] getInst]
+      set input_pin "[$inst getName]/[expr { [string match "ICG*" [[$inst getMaster] getName]] ? "CLK" : "A" }]"
+      lassign [$inst getLocation] x y
+      set added 0.0
+      set steps 0
+      while { $added < $needed - 2.0 && $steps < $::env(ECO_CLOCK_DELAY_STEPS) } {
+        insert_buffer -buffer_cell $::env(ECO_CLOCK_DELAY_BUFFER) -load_pins [list $input_pin] \
+          -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
+          -buffer_name ${prefix}_clock_delay_$clock_delays -net_name ${prefix}_clock_delay_net_$clock_delays
+        # insert_buffer appends a number to the names, so the buffer is found
+        # from the pin that it drives
+        set delay_net [[sta::sta_to_db_pin [get_pins $input_pin]] getNet]
+        $delay_net setSigType CLOCK
+        set buffer_input [[[$delay_net getFirstOutput] getInst] findITerm A]
+        set stage [expr { [get_property [get_pins $input_pin] arrival_max_rise]
+                          - [get_property [get_pins [$buffer_input getName /]] arrival_max_rise] }]
+        # a stage without delay means the timing was not updated
+        if { $stage < 1.0 } {
+          error "eco: the delay buffer ahead of $input_pin reads $stage ps"
+        }
+        set added [expr { $added + $stage }]
+        incr clock_delays
+        incr steps
+      }
+      puts [format "eco: %s %s, %d sinks from %.1f to %.1f ps, %d delay buffers adding %.1f ps" \
+        $clock $net_name [llength $entries] $earliest $net_latest $steps $added]
+    }
+    set below 0
+    foreach entry [set arrivals_$clock] {
+      lassign $entry pin_name arrival
+      if { $arrival < $floor && [lsearch -exact $delayed $pin_name] < 0 } {
+        incr below
+      }
+    }
+    puts [format "eco: %s latest sink %.1f ps, floor %.1f ps, %d nets delayed, %d sinks below the floor left" \
+      $clock $latest $floor [llength $chosen] $below]
+  }
+  unset_case_analysis [get_ports test_mode]
+  unset_case_analysis [get_ports scan_en]
+}
+puts "eco: $clock_delays clock delay buffers"
+
 # clock sinks over the slew target
 # In run r14 the worst sinks sat 25 to 30 um from their leaf buffer, in
 # groups at the far end of a cluster, and read up to 149 ps at TT against
