@@ -11,7 +11,7 @@ Views
 -----
 
 ``make views`` writes every view into ``build/views/`` from one database of a flow run, by default the ECO's final one
-(``build/flow/results/asap7/recombiner/eco4/6_final.odb``, after the fourth ECO round).
+(``build/flow/results/asap7/recombiner/eco2/6_final.odb``, after the second ECO round).
 
 ==========================  ===================================================  ======  =======
 File                        Content                                              Corner  Mode

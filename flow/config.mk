@@ -152,11 +152,3 @@ export ECO_CLOCK_WIRE_SLEW_PS = 20
 export ECO_CLOCK_BUFFER = BUFx8_ASAP7_75t_SL
 export ECO_REPEATER = BUFx6f_ASAP7_75t_SL
 export ECO_REPEATER_SPAN_UM = 50
-# Clock balance in the third and fourth rounds. The window leaves 6 ps of
-# the specification's skew for the rerouting of the changed clock nets.
-# A net is delayed only if its latest sink stays 24 ps clear of the clock's
-# latest one, since one delay buffer adds 20 to 25 ps at SS.
-export ECO_CLOCK_WINDOW_PS = 74
-export ECO_CLOCK_OVERSHOOT_PS = 24
-export ECO_CLOCK_DELAY_BUFFER = BUFx4f_ASAP7_75t_SL
-export ECO_CLOCK_DELAY_STEPS = 6

@@ -144,14 +144,13 @@ $(FLOW_BUILD)/finish.stamp: $(FLOW_BUILD)/finish.hash
 
 # ECO on the routed database
 # Each round repairs the routed database before it, read with its extraction,
-# and is the final stage of a variant of its own (eco to eco4) with its own
-# report, extraction and GDS. A round's new nets are timed on estimates, so
-# the round after it mends what routing made of them. The first two rounds
-# close timing and slew, and the last two balance the clock trees as well.
-ECO_RESULTS := $(FLOW_BUILD)/results/asap7/recombiner/eco4
-eco: $(FLOW_BUILD)/eco4.stamp
+# and is the final stage of a variant of its own (eco, then eco2) with its own
+# report, extraction and GDS. The first round's new nets are timed on
+# estimates, so the second one mends what routing made of them.
+ECO_RESULTS := $(FLOW_BUILD)/results/asap7/recombiner/eco2
+eco: $(FLOW_BUILD)/eco2.stamp
 
-# variant, source results, previous stage, settings of the round
+# variant, source results, previous stage
 define eco_round
 $(FLOW_BUILD)/$(1).hash: $(FLOW_BUILD)/$(3).stamp $(FLOW_CONFIG) FORCE
 	$$(call flow_hash,flow/eco.tcl flow/eco_route.tcl)
@@ -159,7 +158,7 @@ $(FLOW_BUILD)/$(1).hash: $(FLOW_BUILD)/$(3).stamp $(FLOW_CONFIG) FORCE
 $(FLOW_BUILD)/$(1).stamp: $(FLOW_BUILD)/$(1).hash
 	mkdir -p $(FLOW_BUILD)/results/asap7/recombiner/$(1)
 	cp $(2)/6_final.sdc $(FLOW_BUILD)/results/asap7/recombiner/$(1)/6_1_fill.sdc
-	$$(ORFS_ROUTE) FLOW_VARIANT=$(1) DONT_USE_CELLS='$$(FLOW_DONT_USE)' $(4) run RUN_SCRIPT=$$(CURDIR)/flow/eco.tcl \
+	$$(ORFS_ROUTE) FLOW_VARIANT=$(1) DONT_USE_CELLS='$$(FLOW_DONT_USE)' run RUN_SCRIPT=$$(CURDIR)/flow/eco.tcl \
 	  RUN_LOG_NAME_STEM=6_0_eco ECO_SOURCE_ODB=$(2)/6_final.odb \
 	  ECO_SOURCE_SDC=$(2)/6_final.sdc ECO_SOURCE_SPEF=$(2)/6_final.spef
 	rm -f $(FLOW_BUILD)/results/asap7/recombiner/$(1)/eco_clear_pins.txt
@@ -177,10 +176,8 @@ $(FLOW_BUILD)/$(1).stamp: $(FLOW_BUILD)/$(1).hash
 	cp $$< $$@
 endef
 
-$(eval $(call eco_round,eco,$(FLOW_RESULTS),finish,ECO_CLOCK_WINDOW_PS=0))
-$(eval $(call eco_round,eco2,$(FLOW_BUILD)/results/asap7/recombiner/eco,eco,ECO_CLOCK_WINDOW_PS=0))
-$(eval $(call eco_round,eco3,$(FLOW_BUILD)/results/asap7/recombiner/eco2,eco2,))
-$(eval $(call eco_round,eco4,$(FLOW_BUILD)/results/asap7/recombiner/eco3,eco3,))
+$(eval $(call eco_round,eco,$(FLOW_RESULTS),finish))
+$(eval $(call eco_round,eco2,$(FLOW_BUILD)/results/asap7/recombiner/eco,eco))
 
 check_floorplan: $(FLOW_BUILD)/place.stamp
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.py RUN_LOG_NAME_STEM=3_check_floorplan

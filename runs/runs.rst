@@ -51,6 +51,11 @@ r14     ecab574      GDS, ECO and make       -29.9 ps      -0.25 ns      in the 
 r15     6a74911,     two ECO rounds and      -0.07 ps      -0.07 ps      in the WNS    +0.76    0 (DRT)  0         136,511 after the
         33b2f54      make signoff: SIGNOFF   (round 1,     (round 1,                   ps                          second round
                      PASS; ECO figures here  routed)       routed)
+r16     2c274ed      ECO rounds 3 and 4      -12.24 ps     not recorded  in the WNS    -18.9    0 (DRT)  0         137,774 after the
+        (ECO only)   with clock balance,     (round 4,                                 ps at                       fourth round
+                     not kept                routed)                                   start
+                                                                                       of
+                                                                                       round 4
 t1      6b9cbcb      global route; tree on   -54.2 ps      -0.27 ns      in the WNS    -35.6    not run  0         134,603 at global
         (tree only)  r12's placement         (all groups)  (all groups)                ps                          route
 t3      d801c9f      global route; tree on   -49.4 ps      -0.25 ns      in the WNS    -33.0    not run  0         134,179 at global
@@ -61,4 +66,5 @@ Records: :doc:`r01_first_placement`, :doc:`r02_retimed_placement` (r02 and r02b)
 :doc:`r03_first_full_pass`, :doc:`r04_retimed_correction` (r04 and r05), :doc:`r06_chain_order`,
 :doc:`r07_clock_gates`, :doc:`r08_first_route`, :doc:`r08_signoff` (the whole sign-off run on r08 and the clock
 trials g2 and c1), :doc:`r09_clock_layers` (r09 and trial r09b),
-:doc:`r10_farrow_stage`, :doc:`r12_signoff` (r12 and the tree trials t1 to t3), :doc:`r13_signoff`, :doc:`r14_signoff`, :doc:`r15_signoff`.
+:doc:`r10_farrow_stage`, :doc:`r12_signoff` (r12 and the tree trials t1 to t3), :doc:`r13_signoff`, :doc:`r14_signoff`, :doc:`r15_signoff`,
+:doc:`r16_clock_balance`.

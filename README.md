@@ -35,6 +35,11 @@ utilization, and fails on skew (87.2 and 113.9 ps against 80) and on the instanc
 whole fails. The hand-off views of `make views` are built from r15's second ECO round. Layout figures below name
 their run (runs/runs.rst).
 
+Run r16 (commit 2c274ed) tried two more ECO rounds that delay the early clock nets up to a floor 74 ps below the
+latest sink. They brought `clk_core` skew to 72.4 ps, but the ECO's routing laid a trunk net of `clk_pkt`'s gated
+tree again, 22 ps slower, so `clk_pkt` read 86.7 ps of skew and 351.6 ps of insertion delay, and setup -12.2 ps.
+The rounds were taken out again, and r15's database stays the signed-off one (runs/r16_clock_balance.rst).
+
 Closed:
 
 - Every unit of the plan in RTL, with the project's own models of the three macros.
@@ -61,7 +66,7 @@ Open (each stands in `signoff/pending` with its figure):
 
 | Item | Figure | Cause |
 |---|---|---|
-| Clock skew | 87.2 ps `clk_core`, 113.9 ps `clk_pkt` after the second ECO round (r15), against 80 ps | on `clk_core` the sine table's clock pin arrives 15 ps before the earliest flop; on `clk_pkt` eight alignment macros' write clocks arrive about 25 ps before the earliest flop, and the flops alone span about 86 ps. Tree-stage attempts in runs r09, r12, r13 and r14 and the ECO's clock repair in r15 have each left it over the limit |
+| Clock skew | 87.2 ps `clk_core`, 113.9 ps `clk_pkt` after the second ECO round (r15), against 80 ps | on `clk_core` the sine table's clock pin arrives 15 ps before the earliest flop; on `clk_pkt` eight alignment macros' write clocks arrive about 25 ps before the earliest flop, and the flops alone span about 86 ps. Tree-stage attempts in runs r09, r12, r13 and r14, the ECO's clock repair in r15 and clock balance by ECO in r16 (72.4 ps on `clk_core`, but the ECO's routing slowed a `clk_pkt` trunk) have each left it over the limit |
 | Instance count | 136,511 after the second ECO round (r15), against about 50,000 | 24,304 scan flops alone are half the estimate; TAPS is 24, the shortest accepted |
 
 Setup passes by only 0.06 ps, on a configuration crossing into the loop filter that is bounded by one `clk_core`
