@@ -40,7 +40,7 @@ signoff: eco
 	$(SCAN_SHIFT) || status=1; \
 	$(PYTHON) tests/ir/array_drop.py $(BUILD)/signoff/full/layout/final.def \
 	  $(BUILD)/signoff/full/ir/VDD.voltage.csv $(BUILD)/signoff/full/ir/VSS.voltage.csv || status=1; \
-	$(MAKE) --no-print-directory check_targets CHECK_VARIANT=eco2 || status=1; \
+	$(MAKE) --no-print-directory check_targets CHECK_VARIANT=$(ECO_VARIANT) || status=1; \
 	exit $$status
 
 -include flow/flow.mk

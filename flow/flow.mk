@@ -145,23 +145,27 @@ $(FLOW_BUILD)/finish.stamp: $(FLOW_BUILD)/finish.hash
 
 # ECO on the routed database
 # Each round repairs the routed database before it, read with its extraction,
-# and is the final stage of a variant of its own (eco, then eco2) with its own
-# report, extraction and GDS. The first round's new nets are timed on
-# estimates, so the second one mends what routing made of them.
-ECO_RESULTS := $(FLOW_BUILD)/results/asap7/recombiner/eco2
-eco: $(FLOW_BUILD)/eco2.stamp
+# and is the final stage of a variant of its own (eco, eco2, then eco3) with
+# its own report, extraction and GDS. The first round's new nets are timed on
+# estimates, so the second one mends what routing made of them. The third
+# makes only the edits of flow/eco_targeted.tcl, for the misses that the
+# second round left at sign-off.
+ECO_VARIANT := eco3
+ECO_RESULTS := $(FLOW_BUILD)/results/asap7/recombiner/$(ECO_VARIANT)
+eco: $(FLOW_BUILD)/$(ECO_VARIANT).stamp
 
-# variant, source results, previous stage, variant whose DRT-1231 pins are cleared from the start
+# variant, source results, previous stage, variant whose DRT-1231 pins are
+# cleared from the start, edit script
 # In run r15 both rounds' routers stopped on the same pins, and each such stop
 # costs an attempt of about 30 minutes at this size.
 define eco_round
 $(FLOW_BUILD)/$(1).hash: $(FLOW_BUILD)/$(3).stamp $(FLOW_CONFIG) FORCE
-	$$(call flow_hash,flow/eco.tcl flow/eco_route.tcl)
+	$$(call flow_hash,$(5) flow/eco_route.tcl)
 
 $(FLOW_BUILD)/$(1).stamp: $(FLOW_BUILD)/$(1).hash
 	mkdir -p $(FLOW_BUILD)/results/asap7/recombiner/$(1)
 	cp $(2)/6_final.sdc $(FLOW_BUILD)/results/asap7/recombiner/$(1)/6_1_fill.sdc
-	$$(ORFS_ROUTE) FLOW_VARIANT=$(1) DONT_USE_CELLS='$$(FLOW_DONT_USE)' run RUN_SCRIPT=$$(CURDIR)/flow/eco.tcl \
+	$$(ORFS_ROUTE) FLOW_VARIANT=$(1) DONT_USE_CELLS='$$(FLOW_DONT_USE)' run RUN_SCRIPT=$$(CURDIR)/$(5) \
 	  RUN_LOG_NAME_STEM=6_0_eco ECO_SOURCE_ODB=$(2)/6_final.odb \
 	  ECO_SOURCE_SDC=$(2)/6_final.sdc ECO_SOURCE_SPEF=$(2)/6_final.spef
 	rm -f $(FLOW_BUILD)/results/asap7/recombiner/$(1)/eco_clear_pins.txt
@@ -181,8 +185,9 @@ $(FLOW_BUILD)/$(1).stamp: $(FLOW_BUILD)/$(1).hash
 	cp $$< $$@
 endef
 
-$(eval $(call eco_round,eco,$(FLOW_RESULTS),finish))
-$(eval $(call eco_round,eco2,$(FLOW_BUILD)/results/asap7/recombiner/eco,eco,eco))
+$(eval $(call eco_round,eco,$(FLOW_RESULTS),finish,,flow/eco.tcl))
+$(eval $(call eco_round,eco2,$(FLOW_BUILD)/results/asap7/recombiner/eco,eco,eco,flow/eco.tcl))
+$(eval $(call eco_round,eco3,$(FLOW_BUILD)/results/asap7/recombiner/eco2,eco2,eco2,flow/eco_targeted.tcl))
 
 check_floorplan: $(FLOW_BUILD)/place.stamp
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.py RUN_LOG_NAME_STEM=3_check_floorplan

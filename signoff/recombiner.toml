@@ -2,12 +2,12 @@ include = "signoff/recombiner.limits.toml"
 design = "design.json"
 patience = 4
 
-# the flow's build folder and the final variant, the second ECO round; a run
+# the flow's build folder and the final variant, the third ECO round; a run
 # of its own is judged with -D flow_build=FOLDER, and the flow's final stage
 # without its ECO with -D variant=base
 [vars]
 flow_build = "build/flow"
-variant = "eco2"
+variant = "eco3"
 
 [files]
 synth = "$flow_build/results/asap7/recombiner/base/1_2_yosys.v"
