@@ -5,13 +5,42 @@ if { [llength $corner] != 1 } {
   error "the block is timed with one corner loaded, not $corner"
 }
 read_spef $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_$corner.spef
-read_sdc $::env(VIEWS_SDC)
+
+# The port delays of the mode are left out, since the model sets them aside
+# and each compared port gets its own below. They are referenced to register
+# clock pins, and unsetting such a delay left OpenSTA with a stale reference
+# (signal 11 in its seeding of reference-pin delays, in every mode).
+set channel [open $::env(VIEWS_SDC)]
+set lines {}
+set dropped 0
+foreach line [split [read $channel] "\n"] {
+  if { [regexp {^set_(input|output)_delay } $line] } {
+    incr dropped
+    continue
+  }
+  if { [string match "*-reference_pin*" $line] } {
+    error "a reference pin outside the port delays: $line"
+  }
+  lappend lines $line
+}
+close $channel
+if { $dropped == 0 } {
+  error "no port delays in $::env(VIEWS_SDC)"
+}
+set constraints $::env(VIEWS_OUTPUT).sdc
+set channel [open $constraints w]
+puts $channel [join $lines "\n"]
+close $channel
+read_sdc $constraints
 
 # ports compared, with the clock that each mode times them against
 # The scan ports are compared in shift only. func and capture bound them by a
 # maximum delay without a clock, which the model still writes as a setup arc on
 # the clock of the capturing register, with no hold arc. test_mode and scan_en
-# have no arc in any mode, because every mode holds them constant.
+# have no arc in any mode, because every mode holds them constant. Chain 0
+# starts behind a clock gate whose SE is held at 1 in shift, where OpenSTA
+# passes no clock edge, so its scan ports have no arc and chains 6 and 5 are
+# compared instead.
 set items [dict create \
   func {
     ing_tvalid clk_pkt
@@ -22,8 +51,8 @@ set items [dict create \
     ring_out_valid clk_ring
   } \
   shift {
-    scan_in[0] clk_shift
-    scan_out[0] clk_shift
+    scan_in[6] clk_shift
+    scan_out[5] clk_shift
   } \
   capture {
     ing_tvalid clk_pkt
