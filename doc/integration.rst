@@ -412,7 +412,7 @@ block's own clock insertion delay. Note the following about the values:
 * ``VDD`` and ``VSS`` appear as input pins without arcs, because the tool writes every port of the netlist.
 
 These notes were read from the func models of run r02b. The shift and capture models are made for the first time in
-run r18.
+run r18, and the missing scan arcs of the shift models are described below.
 
 The flow scripts' own ``do-generate_abstract`` target is not used, because it writes every corner of ``CORNERS``
 in one session and reads the flow's SDC, in which the three modes are merged and the driving cell is set.
@@ -423,38 +423,52 @@ Timing views against the block's own timing
 ``make liberty_compare`` reads a few ports' arcs from the slow view of each mode and times the same ports on the
 same database, SPEF and constraints in OpenSTA under the conditions in which the view was written: no port delay,
 derate or clock uncertainty, zero input slew, and the output table read at the pin's own capacitance and at 5.76 fF.
-The setup value of an input is the period less its setup slack, its hold value the negative hold slack, and the
-clock-to-output of an output the period less its setup slack. The figures below are those of run r18 in func
-(ps).
+The mode's own port delays are left out of the constraints that it reads, and each compared port gets a zero delay
+against its clock. The setup value of an input is the period less its setup slack, its hold value the negative hold
+slack, and the clock-to-output of an output the period less its setup slack. The figures below are those of the
+views of run r18, with the script of commit d4f6d3f (ps).
 
-==============  ========  ============================  =======  ======
-Port            Clock     Arc                           View     Own
-==============  ========  ============================  =======  ======
-ing_tvalid      clk_pkt   setup, rise and fall          -26.55   -26.55
-                                                        -21.00   -21.00
-ing_tvalid      clk_pkt   hold, rise and fall           102.83   102.83
-                                                        122.04   122.04
-ing_tdata[0]    clk_pkt   setup, rise                   -117.24  -117.24
-egr_tready      clk_core  setup, rise                   167.15   167.15
-egr_tvalid      clk_core  clock-to-output, rise         577.06   577.06
-egr_tvalid      clk_core  clock-to-output, rise, 5.76   592.93   592.91
-                          fF
-ing_tready      clk_pkt   clock-to-output, rise, 5.76   528.46   527.99
-                          fF
-ring_out_valid  clk_ring  clock-to-output, rise         416.99   416.99
-==============  ========  ============================  =======  ======
+=======  ==============  =========  ============================  =======  ======
+Mode     Port            Clock      Arc                           View     Own
+=======  ==============  =========  ============================  =======  ======
+func     ing_tvalid      clk_pkt    setup, rise                   -26.55   -26.55
+func     ing_tvalid      clk_pkt    hold, fall                    122.04   122.04
+func     ing_tdata[0]    clk_pkt    setup, rise                   -117.24  -117.24
+func     egr_tready      clk_core   setup, rise                   167.15   167.15
+func     egr_tvalid      clk_core   clock-to-output, rise         577.06   577.06
+func     ing_tready      clk_pkt    clock-to-output, rise, 5.76   528.46   527.99
+                                    fF
+func     ring_out_valid  clk_ring   clock-to-output, rise         416.99   416.99
+shift    scan_in[6]      clk_shift  setup, rise                   -98.44   -98.44
+shift    scan_in[6]      clk_shift  hold, rise                    137.46   137.46
+shift    scan_out[5]     clk_shift  clock-to-output, rise         623.79   623.79
+shift    scan_out[5]     clk_shift  clock-to-output, rise, 5.76   634.32   633.80
+                                    fF
+capture  ing_tvalid      clk_pkt    setup, rise                   -26.55   -26.55
+capture  egr_tvalid      clk_core   clock-to-output, rise         577.06   577.06
+=======  ==============  =========  ============================  =======  ======
 
-The two columns agree within 0.5 ps, the largest difference being the table's interpolation on ``ing_tready``.
-Because both come from OpenSTA, this shows that the view holds what the block's timing gives under those
-conditions, not that either is right. The view leaves out what the top must add: 5% OCV and the 10% SRAM derate,
-clock uncertainty, the real input and clock slews, and a minimum clock-to-output, so a hold check against an output
-at the top is optimistic by the spread of its launching registers.
+All 40 compared values (rise and fall of each arc, in ``build/views/liberty_compare.csv``) agree within 0.52 ps, the
+largest differences being the table's interpolation at 5.76 fF. Because both come from OpenSTA, this shows that the
+view holds what the block's timing gives under those conditions, not that either is right. The view leaves out what
+the top must add: 5% OCV and the 10% SRAM derate, clock uncertainty, the real input and clock slews, and a minimum
+clock-to-output, so a hold check against an output at the top is optimistic by the spread of its launching
+registers.
 
-In run r18 the comparison ran in func only. The shift session stopped in OpenSTA with signal 11
-(``enqueueRefPinInputDelays``, on an input delay with a reference pin), and the capture session did not end within
-15 minutes, so neither mode has figures. The joining script stops on a missing port, clock or arc and on an
-unparsed table, which was seen with a renamed port, a wrong clock and a corrupted table value on the func view of
-run r17b. The same stop in the OpenSTA script was not tried.
+The shift views have no arc on 21 of the 64 ``scan_in`` ports (0 to 5, 39 to 46, 53 to 58 and 62) and on 20 of the
+``scan_out`` ports (0 to 4, 38 to 45, 52 to 57 and 62). For chain 0 the cause was traced: its first flop
+(``u_align_buffer.picked[119]``) is clocked through a functional clock gate whose SE input shift holds at 1, and
+OpenSTA passes no clock edge through such a gate, so the flop has no clock arrival and the port no timed path. The
+other chains were not traced. ``signoff`` times these flops in shift, so the block's own shift timing covers them,
+but a top analysis in OpenSTA that reads the shift views does not time those scan ports against the block, and the
+integrator must time them from the netlist and SPEF instead.
+
+In run r18, with the mode's port delays read, the shift session stopped in OpenSTA with signal 11 in its seeding of
+reference-pin input delays, and the capture session did not end within 15 minutes. The comparison script has left
+those delays out since commit d4f6d3f, after which all three modes ran in about three minutes each. The joining
+script stops on a missing port, clock or arc and on an unparsed table, which was seen with a renamed port, a wrong
+clock and a corrupted table value on the func view of run r17b, and the OpenSTA script stopped on ``scan_in[0]``,
+which has no arc, before chains 6 and 5 were chosen.
 
 Constraints
 -----------

@@ -72,7 +72,7 @@ Open (the first three stand in `signoff/pending` with their figures and causes):
 | Setup at SS (`recombiner:slack`) | -3.1 ps in func and capture, 7 endpoints, 8.6 ps in all | launching leaves behind the balance's delay buffers, capturing leaves early; delay the capture clock of those endpoints at their clock pins where their other slacks allow |
 | Slew at FF (`recombiner:electrical`) | 320.5 and 320.1 ps on two split clock gates' SE pins, against 320 ps | the ECO's slew repair runs at the flow's corners; repair the scan-enable nets at FF |
 | Insertion delay (`insertion_delay`) | `clk_core` 353.9 ps against 350 ps (`clk_pkt` 335.6 ps) | one sink behind a buffer that the ECO's clock-slew step placed for it alone (+29.5 ps); every other sink by 345.8 ps; resize or move instead of buffering past the target |
-| Liberty comparison in shift and capture | func only | OpenSTA stopped with signal 11 in shift and did not end within 15 minutes in capture |
+| Shift views' scan arcs | 21 `scan_in` and 20 `scan_out` ports without an arc in the shift Liberty views | for chain 0, a first flop behind a functional clock gate whose SE is held at 1, where OpenSTA passes no edge; the top must time those ports from the netlist |
 
 ## Targets and results
 
