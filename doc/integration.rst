@@ -33,7 +33,7 @@ the flow (``place_pins``) then places each other pin along its edge near the cel
 global placement without pins, so the bits of a bus are not in order and the groups on one edge interleave. Pins on
 the east and west edges are on M4 and pins on the north and south edges on M5, which are the ASAP7 platform's
 layers for the pin placer. The abstract gives the place of every pin. The spans below are those of run r17, on
-whose database run r18 is built.
+whose database runs r18 and r19 are built.
 
 .. list-table::
    :header-rows: 1
@@ -237,15 +237,16 @@ as the block.
 =========  =======  =============  ===========  =======  ===
 Clock      Mode     Earliest sink  Latest sink  Skew     Run
 =========  =======  =============  ===========  =======  ===
-clk_core   func     281.6 ps       353.9 ps     72.3 ps  r18
-clk_core   capture  281.6 ps       353.9 ps     72.3 ps  r18
-clk_pkt    func     260.5 ps       335.6 ps     75.1 ps  r18
-clk_pkt    capture  260.5 ps       335.6 ps     75.1 ps  r18
+clk_core   func     281.6 ps       346.2 ps     64.6 ps  r19
+clk_core   capture  281.6 ps       346.2 ps     64.6 ps  r19
+clk_pkt    func     260.3 ps       335.0 ps     74.7 ps  r19
+clk_pkt    capture  260.3 ps       335.0 ps     74.7 ps  r19
 =========  =======  =============  ===========  =======  ===
 
-The latest ``clk_core`` sink (``u_align_read.channel_state[885]``) is 3.9 ps over the specification's limit,
-behind a buffer that the ECO placed for its clock slew, and every other ``clk_core`` sink arrived by 345.8 ps after
-the first ECO round. The miss is open in the project's pending list. The earliest sink is the latest less the skew.
+The latest ``clk_core`` sinks are flops of the alignment read's message register behind split clock gates. In run
+r18 one sink (``u_align_read.channel_state[885]``) read 353.9 ps behind a BUFx8 that the first ECO round had placed
+for its clock slew, and the third round gave that buffer the faster BUFx6f. The earliest sink is the latest less
+the skew.
 
 Resets
 ------
@@ -327,11 +328,11 @@ of the chip's grid and of the block's add, so the chip must leave the block its 
 ==================================================  ========  ====
 Figure                                              Value     Run
 ==================================================  ========  ====
-Block power from the workload's activity            214.3 mW  r18
-Static IR drop on ``VDD``, worst in the block       2.28%     r18
-Static IR drop on ``VSS``, worst in the block       1.89%     r18
-Static IR drop on ``VDD`` over the alignment array  2.28%     r18
-Static IR drop on ``VSS`` over the alignment array  1.89%     r18
+Block power from the workload's activity            214.4 mW  r19
+Static IR drop on ``VDD``, worst in the block       2.28%     r19
+Static IR drop on ``VSS``, worst in the block       1.89%     r19
+Static IR drop on ``VDD`` over the alignment array  2.28%     r19
+Static IR drop on ``VSS`` over the alignment array  1.89%     r19
 ``VDD`` pins, straps on M8 and on M9                18, 27    r17b
 ``VSS`` pins, straps on M8 and on M9                18, 27    r17b
 ==================================================  ========  ====
@@ -345,8 +346,8 @@ Views
 -----
 
 ``make views`` writes every view into ``build/views/`` from one database of a flow run, by default the final
-database of the second ECO round (``build/flow/results/asap7/recombiner/eco2/6_final.odb``). The views handed over
-are those of run r18.
+database of the third ECO round (``build/flow/results/asap7/recombiner/eco3/6_final.odb``). The views handed over
+are those of run r19.
 
 ============================  ===================================================  ======  =======
 File                          Content                                              Corner  Mode
@@ -426,36 +427,37 @@ derate or clock uncertainty, zero input slew, and the output table read at the p
 The mode's own port delays are left out of the constraints that it reads, and each compared port gets a zero delay
 against its clock. The setup value of an input is the period less its setup slack, its hold value the negative hold
 slack, and the clock-to-output of an output the period less its setup slack. The figures below are those of the
-views of run r18, with the script of commit d4f6d3f (ps).
+views of run r19, with the script of commit d4f6d3f (ps).
 
 =======  ==============  =========  ============================  =======  ======
 Mode     Port            Clock      Arc                           View     Own
 =======  ==============  =========  ============================  =======  ======
-func     ing_tvalid      clk_pkt    setup, rise                   -26.55   -26.55
-func     ing_tvalid      clk_pkt    hold, fall                    122.04   122.04
-func     ing_tdata[0]    clk_pkt    setup, rise                   -117.24  -117.24
-func     egr_tready      clk_core   setup, rise                   167.15   167.15
-func     egr_tvalid      clk_core   clock-to-output, rise         577.06   577.06
-func     ing_tready      clk_pkt    clock-to-output, rise, 5.76   528.46   527.99
+func     ing_tvalid      clk_pkt    setup, rise                   -26.24   -26.24
+func     ing_tvalid      clk_pkt    hold, fall                    121.91   121.91
+func     ing_tdata[0]    clk_pkt    setup, rise                   -117.02  -117.02
+func     egr_tready      clk_core   setup, rise                   163.88   163.88
+func     egr_tvalid      clk_core   clock-to-output, rise         577.10   577.10
+func     ing_tready      clk_pkt    clock-to-output, rise, 5.76   528.22   527.76
                                     fF
-func     ring_out_valid  clk_ring   clock-to-output, rise         416.99   416.99
-shift    scan_in[6]      clk_shift  setup, rise                   -98.44   -98.44
-shift    scan_in[6]      clk_shift  hold, rise                    137.46   137.46
-shift    scan_out[5]     clk_shift  clock-to-output, rise         623.79   623.79
-shift    scan_out[5]     clk_shift  clock-to-output, rise, 5.76   634.32   633.80
+func     ring_out_valid  clk_ring   clock-to-output, rise         417.02   417.02
+shift    scan_in[6]      clk_shift  setup, rise                   -98.59   -98.59
+shift    scan_in[6]      clk_shift  hold, rise                    137.66   137.66
+shift    scan_out[5]     clk_shift  clock-to-output, rise         623.82   623.82
+shift    scan_out[5]     clk_shift  clock-to-output, rise, 5.76   634.35   633.83
                                     fF
-capture  ing_tvalid      clk_pkt    setup, rise                   -26.55   -26.55
-capture  egr_tvalid      clk_core   clock-to-output, rise         577.06   577.06
+capture  ing_tvalid      clk_pkt    setup, rise                   -26.24   -26.24
+capture  egr_tvalid      clk_core   clock-to-output, rise         577.10   577.10
 =======  ==============  =========  ============================  =======  ======
 
-All 40 compared values (rise and fall of each arc, in ``build/views/liberty_compare.csv``) agree within 0.52 ps, the
+All 40 compared values (rise and fall of each arc, in ``build/views/liberty_compare.csv``) agree within 0.52 ps, as
+they did on the views of run r18, the
 largest differences being the table's interpolation at 5.76 fF. Because both come from OpenSTA, this shows that the
 view holds what the block's timing gives under those conditions, not that either is right. The view leaves out what
 the top must add: 5% OCV and the 10% SRAM derate, clock uncertainty, the real input and clock slews, and a minimum
 clock-to-output, so a hold check against an output at the top is optimistic by the spread of its launching
 registers.
 
-The shift views have no arc on 21 of the 64 ``scan_in`` ports (0 to 5, 39 to 46, 53 to 58 and 62) and on 20 of the
+The shift views of runs r18 and r19 have no arc on 21 of the 64 ``scan_in`` ports (0 to 5, 39 to 46, 53 to 58 and 62) and on 20 of the
 ``scan_out`` ports (0 to 4, 38 to 45, 52 to 57 and 62). For chain 0 the cause was traced: its first flop
 (``u_align_buffer.picked[119]``) is clocked through a functional clock gate whose SE input shift holds at 1, and
 OpenSTA passes no clock edge through such a gate, so the flop has no clock arrival and the port no timed path. The

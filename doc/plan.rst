@@ -280,7 +280,8 @@ with 1,846 cells. The clock balance that follows the tree in run r17 adds 1,272 
 (135,937 in ``4_cts.odb``). With an ECO of the same size, the routed count would come to about 137,800, which is 1%
 above the plan and within its tolerance. Run r18 routed it and its two ECO rounds added 3,365 cells, twice r15's
 ECO because the first round repaired hold from -68.8 ps, so it counts 139,027, 1.9% above the plan and inside its
-tolerance with about 200 instances to spare.
+tolerance with about 200 instances to spare. Run r19's third, targeted ECO round added 143 cells, to 139,170, 1.96%
+above the plan.
 
 =================================  =========  ===================================================
 Stage                              Planned    Derivation

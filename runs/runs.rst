@@ -66,6 +66,9 @@ r18     defc9e1,     two ECO rounds on       -3.1 ps       -8.6 ps       in the 
         a26dc54      r17b, make signoff:     (signoff,     (signoff)                   ps                          second round
                      SIGNOFF FAIL            second                                    (signoff)
                                              round)
+r19     c2385c3      third, targeted ECO     +5.0 ps       0             in the WNS    +8.7     0 (DRT)  0         139,170 after the
+                     round on r18, make      (signoff,     (signoff)                   ps                          third round
+                     signoff: SIGNOFF PASS    third round)                              (signoff)
 t1      6b9cbcb      global route; tree on   -54.2 ps      -0.27 ns      in the WNS    -35.6    not run  0         134,603 at global
         (tree only)  r12's placement         (all groups)  (all groups)                ps                          route
 t3      d801c9f      global route; tree on   -49.4 ps      -0.25 ns      in the WNS    -33.0    not run  0         134,179 at global
@@ -77,4 +80,4 @@ Records: :doc:`r01_first_placement`, :doc:`r02_retimed_placement` (r02 and r02b)
 :doc:`r07_clock_gates`, :doc:`r08_first_route`, :doc:`r08_signoff` (the whole sign-off run on r08 and the clock
 trials g2 and c1), :doc:`r09_clock_layers` (r09 and trial r09b),
 :doc:`r10_farrow_stage`, :doc:`r12_signoff` (r12 and the tree trials t1 to t3), :doc:`r13_signoff`, :doc:`r14_signoff`, :doc:`r15_signoff`,
-:doc:`r16_clock_balance`, :doc:`r17_tree_balance` (r17a and r17b), :doc:`r18_closing`.
+:doc:`r16_clock_balance`, :doc:`r17_tree_balance` (r17a and r17b), :doc:`r18_closing`, :doc:`r19_targeted_eco`.

@@ -7,7 +7,7 @@ Channel samples arrive on a 64-bit AXI4-Stream bus on `clk_pkt`, are aligned in 
 channel, corrected for fractional delay and phase by a phase-continuity loop, and recombined by an 8-point IFFT and
 a polyphase filter into 562.5 MS/s complex samples on `clk_core`. A register ring on `clk_ring` configures it.
 
-![floorplan of run r18 after the second ECO round (commit a26dc54): cell density, the 19 macros, the OCCs and clock roots, pin sides](runs/r18_floorplan.png)
+![floorplan of run r19 after the third ECO round (commit c2385c3): cell density, the 19 macros, the OCCs and clock roots, pin sides](runs/r19_floorplan.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), with the ports and registers in
 [doc/interface.rst](doc/interface.rst), the design review in [doc/design_review.rst](doc/design_review.rst), the
@@ -16,13 +16,12 @@ and the hand-off views in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The block is **not signed off**. The closing run r18 (runs/r18_closing.rst) gives SIGNOFF FAIL on two checks, each
-by a few ps: setup at SS by -3.1 ps on 7 endpoints of the loop filter and the Farrow, and slew at FF on two scan
-enable pins, 0.5 ps over 320 ps. The project's target check fails `clk_core` insertion delay by 3.9 ps (353.9 ps,
-one sink). Every other check of `signoff` and every other own script passes, skew included (72.3 ps on `clk_core`,
-75.1 ps on `clk_pkt`). The last SIGNOFF PASS is run r15 (commit 6a74911, runs/r15_signoff.rst), whose target check
-failed skew (87.2 and 113.9 ps); its database is not on the present machine. The figures below are r18's unless a
-row names another run, from commit a26dc54 (flow scripts as in commit defc9e1 for the ECO rounds).
+The block is **signed off**. `make signoff SIGNOFF_ARGS=--record` on run r19 (runs/r19_targeted_eco.rst, flow
+scripts and constraints of commit fb743b1, design as frozen) gives SIGNOFF PASS in func, shift and capture, with
+28 checks passing and `signoff/pending` empty, and every own script passes: the OCC simulation, the four-state run,
+the scan shift simulation through every chain, the IR drop over the alignment array and the target check. The
+figures below are r19's unless a row names another run. Release 1.0 (tag `v1.0`) is the earlier run r18, which was
+not signed off, and the release check has not yet been run on r19's database.
 
 The RTL is complete at full size with all 19 macros and every bench run passes. **RTL freeze** is declared at
 commit b3bdd79. Three RTL changes have followed, each with its reason. Commit cbfccac gates `ing_tready`,
@@ -34,66 +33,71 @@ missed setup by 62.6 ps on the egress seconds counter; the egress output is unch
 
 The closing run is a fresh clone into an empty build folder (run r17, from commit ca353e6, with every stage's wall
 time and peak memory in its record), balanced after the flow's global route (r17b, commit 25fecc1), then two ECO
-rounds and `make signoff` (r18). The balance met skew, but it did so with delay buffers on early leaves, and where
-such a leaf launches a path whose capturing leaf is early, the period loses 30 to 50 ps to skew. The ECO's repair
-sizes data cells only and left the setup miss. Each miss has a named cause and a fix not yet run, listed below.
+rounds and `make signoff` (r18), which missed setup by 3.1 ps, FF slew by 0.5 ps and `clk_core` insertion by 3.9 ps.
+A third ECO round (r19, `flow/eco_targeted.tcl`) made only the edits that those misses named: a delay buffer at
+the clock pin of each setup endpoint under 5 ps where its other slacks allowed (43), the faster size for the one
+clock buffer behind the late sink, and a repeater on each wire-dominated net, the failing scan-enable net among
+them (21).
 
 Closed:
 
 - Every unit of the plan in RTL, with the project's own models of the three macros.
 - Bench: 17 of 17 items pass on the RTL, bit-exact against the model, and the workload meets both throughput goals
-  (r18 `signoff`).
+  (r19 `signoff`).
 - Coverage and mutants pass, and both run in CI. The mutant check caught 27 of 30, 18 of 20 in control logic; every
-  survivor (10, 14, 30, 97, 98 in r18, the same as in r17) is named in [doc/verification.rst](doc/verification.rst),
+  survivor (10, 14, 30, 97, 98 in r19, the same as in r17 and r18) is named in [doc/verification.rst](doc/verification.rst),
   with the bench case that was extended or the reason it is equivalent, and one (a synchronizer stage) listed as
   not proved.
-- `signoff` on r18: 25 checks pass, among them bench, gatesim, equiv, crossings, clocks, corners, hold in every mode
-  and corner (+7.7 ps), routing, drc, lvs, grid, ir and power.
+- `signoff` on r19: SIGNOFF PASS, 28 checks pass, among them bench, gatesim, equiv, crossings, clocks, corners, slack
+  and electrical in every mode and corner, routing, drc, lvs, grid, ir and power. Not applicable: frozen, antenna,
+  rebuilt, levels, faults, and record, which wrote its 17 figures to `runs/signoff.csv`.
 - OCC simulation (both OCCs, pulse counts 0 to 3, no runt pulse, no pulse after test-mode entry), the four-state run
-  and the scan shift simulation through all 63 chains (24,304 flops) of the routed netlist pass (r18).
-- Clock skew at most 80 ps on both fast clocks in func and capture after the ECO: 72.3 and 75.1 ps (r18).
+  and the scan shift simulation through all 63 chains (24,304 flops) of the routed netlist pass (r19).
+- Clock insertion delay at most 350 ps and skew at most 80 ps on both fast clocks in func and capture: 346.2 and
+  335.0 ps, 64.6 and 74.7 ps (r19, `make check_targets`).
+- Setup at SS +5.0 ps, hold at FF +8.7 ps and slew at FF 237.4 ps at worst, in every mode (r19 `signoff`).
 - The outline is fixed at RTL freeze: core 260.658 x 173.88 um, die 47,219.1 um2 against the specification's goal
   of at most 47,220 um2, held by the floorplan check (r17).
-- Constraints for func, shift and capture: sdc, constrained and exceptions pass in every mode (r18).
+- Constraints for func, shift and capture: sdc, constrained and exceptions pass in every mode (r19).
 - Flow through global placement in CI, with its checks of unconstrained endpoints, unmatched constraints, macro
   legality, supplies, scan enables, floorplan, pin sides, macro orientation, regions and scan chains.
-- Routing: no overflow at global route, no violation at detailed route and after each ECO round (r17b, r18).
-- Static IR drop: 2.28% on VDD and 1.89% on VSS with each SRAM at 2 mW, the worst over the alignment array (r18).
+- Routing: no overflow at global route, no violation at detailed route and after each ECO round (r17b, r18, r19).
+- Static IR drop: 2.28% on VDD and 1.89% on VSS with each SRAM at 2 mW, the worst over the alignment array (r19).
 - Instance count held to the corrected plan by `make check_targets`: the customer's estimate was about 50,000, and
   the plan, corrected unit by unit from the measured counts, is 136,500 after the ECO and 128,200 after placement,
-  each within 2% (specification, section Size). Measured: 139,027 after the second ECO round (r18, 1.9% over).
-- Hand-off views of r18's final database from `make views`: GDS, LEF, both netlists, SPEF at both corners, SDC per
-  mode, Liberty per mode and corner (six sessions, one corner each), scan chain map.
+  each within 2% (specification, section Size). Measured: 139,170 after the third ECO round (r19, 1.96% over).
+- Hand-off views of r19's final database from `make views`: GDS, LEF, both netlists, SPEF at both corners, SDC per
+  mode, Liberty per mode and corner (six sessions, one corner each), scan chain map. The slow Liberty views agree
+  with the block's own timing of 13 named port arcs in func, shift and capture within 0.52 ps (`make
+  liberty_compare`, doc/integration.rst).
 
-Open (the first three stand in `signoff/pending` with their figures and causes):
+Open:
 
-| Item | Figure (r18) | Cause and fix not yet run |
+| Item | Figure | Cause |
 |---|---|---|
-| Setup at SS (`recombiner:slack`) | -3.1 ps in func and capture, 7 endpoints, 8.6 ps in all | launching leaves behind the balance's delay buffers, capturing leaves early; delay the capture clock of those endpoints at their clock pins where their other slacks allow |
-| Slew at FF (`recombiner:electrical`) | 320.5 and 320.1 ps on two split clock gates' SE pins, against 320 ps | the ECO's slew repair runs at the flow's corners; repair the scan-enable nets at FF |
-| Insertion delay (`insertion_delay`) | `clk_core` 353.9 ps against 350 ps (`clk_pkt` 335.6 ps) | one sink behind a buffer that the ECO's clock-slew step placed for it alone (+29.5 ps); every other sink by 345.8 ps; resize or move instead of buffering past the target |
-| Shift views' scan arcs | 21 `scan_in` and 20 `scan_out` ports without an arc in the shift Liberty views | for chain 0, a first flop behind a functional clock gate whose SE is held at 1, where OpenSTA passes no edge; the top must time those ports from the netlist |
+| Release check on r19 | `signoff --release` last ran on r18 (release 1.0) | not yet run on r19's database; release 1.0 stays r18's |
+| Shift views' scan arcs | 21 `scan_in` and 20 `scan_out` ports without an arc in the shift Liberty views (r18 and r19) | for chain 0, a first flop behind a functional clock gate whose SE is held at 1, where OpenSTA passes no edge; the other chains were not traced, and the top must time those ports from the netlist |
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup, `clk_core` and `clk_pkt` | 1.125 GHz and 781.25 MHz, SS 0.63 V 100 C, 5% OCV, 25 and 35 ps | missed, worst -3.1 ps at SS in func and capture, 7 endpoints (`signoff`); +0.06 ps in r15 | run r18 |
-| Hold | met, at SS and FF | met in every mode and corner, worst +7.7 ps at FF (`signoff`) | run r18 |
-| Channel samples into the core | 1000 per 1000 core cycles | 1000 | bench workload (r18 `signoff`) |
-| Wideband samples out | 500 per 1000 core cycles | 500 | bench workload (r18 `signoff`) |
+| Setup, `clk_core` and `clk_pkt` | 1.125 GHz and 781.25 MHz, SS 0.63 V 100 C, 5% OCV, 25 and 35 ps | met, worst +5.0 ps at SS in func and capture (`signoff`); -3.1 ps in r18 before the third ECO round | run r19 |
+| Hold | met, at SS and FF | met in every mode and corner, worst +8.7 ps at FF (`signoff`) | run r19 |
+| Channel samples into the core | 1000 per 1000 core cycles | 1000 | bench workload (r19 `signoff`) |
+| Wideband samples out | 500 per 1000 core cycles | 500 | bench workload (r19 `signoff`) |
 | Skew absorbed by the alignment buffer | 3.6 us (506.25 samples) | 506.40 samples in the worst channel order (budget); bench run `skew_3p6us` passes | alignment document |
 | Phase path of the loop | at most 24 cycles | 24 cycles | correction document |
-| Insertion delay, fast clocks | at most 350 ps | 353.9 ps `clk_core` (missed, one sink), 335.6 ps `clk_pkt`, flow extraction | run r18 |
-| Skew per domain | at most 80 ps | 72.3 ps `clk_core`, 75.1 ps `clk_pkt`, func and capture, flow extraction | run r18 |
-| SLVT share | at most 28% | 3.8% | run r18 |
-| Utilization | 53% at start | 52.8% after global placement (r08), 57.3% after the ECO (r18) | runs r08, r18 |
-| Scan chains | at most 400 flops, no mixed domains | 62 chains of 376 to 400 flops, one domain each, and the clock-control chain; the shift simulation passes through all 63 | run r18 |
-| Instances | 136,500 routed and 128,200 placed, within 2% (the plan corrected unit by unit from the customer's estimate of about 50,000) | 139,027 after the second ECO round (r18), 128,219 after placement with repair (r17) | runs r17, r18 |
-| Routing | no overflow, no violation | global route: no overflow; detailed route: 0 violations, and 0 after each ECO round; `signoff` routing and drc pass | runs r17b, r18 |
-| Static IR drop | at most 3% a rail, SRAMs at 2 mW | 2.28% VDD, 1.89% VSS (`signoff` ir and the array script) | run r18 |
-| Power | | 214.3 mW from the workload's activity (`signoff` power) | run r18 |
-| LVS | `signoff` | pass | run r18 |
+| Insertion delay, fast clocks | at most 350 ps | 346.2 ps `clk_core`, 335.0 ps `clk_pkt`, func and capture, flow extraction | run r19 |
+| Skew per domain | at most 80 ps | 64.6 ps `clk_core`, 74.7 ps `clk_pkt`, func and capture, flow extraction | run r19 |
+| SLVT share | at most 28% | 3.8% | run r19 |
+| Utilization | 53% at start | 52.8% after global placement (r08), 57.3% after the third ECO round (r19) | runs r08, r19 |
+| Scan chains | at most 400 flops, no mixed domains | 62 chains of 376 to 400 flops, one domain each, and the clock-control chain; the shift simulation passes through all 63 | run r19 |
+| Instances | 136,500 routed and 128,200 placed, within 2% (the plan corrected unit by unit from the customer's estimate of about 50,000) | 139,170 after the third ECO round (r19), 139,027 after the second ECO round (r18), 128,219 after placement with repair (r17) | runs r17, r18, r19 |
+| Routing | no overflow, no violation | global route: no overflow; detailed route: 0 violations, and 0 after each ECO round; `signoff` routing and drc pass | runs r17b, r19 |
+| Static IR drop | at most 3% a rail, SRAMs at 2 mW | 2.28% VDD, 1.89% VSS (`signoff` ir and the array script) | run r19 |
+| Power | | 214.4 mW from the workload's activity (`signoff` power) | run r19 |
+| LVS | `signoff` | pass | run r19 |
 
 ## Release 1.0
 
@@ -102,11 +106,15 @@ closing run r18: a fresh clone built to the routed database (r17b) and taken thr
 signoff`. **It is not signed off.** `signoff run signoff/recombiner.toml --release` on r18's final database, with the
 specification's lock beside the checkout, gives SIGNOFF FAIL: 27 checks pass, lock and record among them, and slack
 (-3.1 ps setup at SS) and electrical (0.5 ps of FF slew on two pins) fail. The project's target check also misses
-`clk_core` insertion delay by 3.9 ps. Each open item is listed above and in `signoff/pending`.
+`clk_core` insertion delay by 3.9 ps. Each of those misses is listed with its cause in runs/r18_closing.rst.
 
-The views are built from the release database with `make views` after `make eco` (by default from
-`build/flow/results/asap7/recombiner/eco2/6_final.odb`), and are listed with their corners and modes in
-[doc/integration.rst](doc/integration.rst). GDS, netlists and SPEF are not committed.
+Since release 1.0, run r19 took r18's database through a third, targeted ECO round, and `make signoff` on it gives
+SIGNOFF PASS with every own script passing.
+`signoff --release` has not been run on r19's database, so release 1.0 remains r18's and a release from r19 is
+still to be made. The views are built with `make views` after `make eco`, by default from
+`build/flow/results/asap7/recombiner/eco3/6_final.odb`, and are listed with their corners and modes in
+[doc/integration.rst](doc/integration.rst); those of r19 were built and compared. GDS, netlists and SPEF are not
+committed.
 
 CI passed on a clean clone of commit 7a11562 with an empty HOME in 24 min 1 s, beside the release sign-off run
 (16 min 13 s unloaded, on commit 9e6f81d).
@@ -128,9 +136,9 @@ Verilator 5, Icarus Verilog 13, KLayout and Python 3 with numpy.
 | `make synth floorplan global_place place cts grt route finish` | the flow by stage, each stage's database under `build/flow/`; global route ends with the balance of the fast clocks on its own routes |
 | `make clock_arrivals CHECK_DB=...` | every fast-clock sink's arrival at its trunk and at the sink under each parasitic model (`CLOCK_MODELS`: placement, global_routing, spef), and their comparison |
 | `make floorplan_picture FLOORPLAN_ODB=...` | a small PNG of a database's floorplan: cell density, the 19 macros, the OCCs and clock roots, pin sides |
-| `make check_targets` | insertion delay, skew, SLVT share, utilization and instance count of a final database (`CHECK_VARIANT=eco2` for the last ECO round's, or any `CHECK_DB` of the variant) |
+| `make check_targets` | insertion delay, skew, SLVT share, utilization and instance count of a final database (`CHECK_VARIANT=eco3` for the last ECO round's, or any `CHECK_DB` of the variant) |
 | `make signoff` | the flow to GDS, `signoff` in every mode and corner, and the project's own checks (OCC, four-state, scan shift, IR drop over the alignment array, targets) |
-| `make eco` | two ECO rounds on the routed database, each with clock-sink slew, late clock-gate sizing, long-wire, slew and timing repair on the routed extraction, incremental routing and fill, as the variants `eco` and `eco2` with their own report and GDS |
+| `make eco` | three ECO rounds on the routed database as the variants `eco`, `eco2` and `eco3`, each with its own report and GDS: the first two with clock-sink slew, late clock-gate sizing, long-wire, slew and timing repair on the routed extraction, the third with only the targeted edits of `flow/eco_targeted.tcl` (late clock buffers, delay buffers at the clock pins of the worst setup endpoints, repeaters on wire-dominated nets, hold cells); incremental routing and fill each |
 | `make views` | the hand-off views of the ECO's final database: LEF, Liberty per mode and corner, netlists, SPEF, SDC per mode, scan chain map, GDS, and a small PNG of the layout |
 | `make liberty_compare` | the slow Liberty views' arcs of a few named ports against the block's own timing of them |
 | `python3 tests/scan/run.py NETLIST MAP` | the scan shift simulation through every chain of a gate netlist |
