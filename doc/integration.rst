@@ -413,7 +413,21 @@ block's own clock insertion delay. Note the following about the values:
 * ``VDD`` and ``VSS`` appear as input pins without arcs, because the tool writes every port of the netlist.
 
 These notes were read from the func models of run r02b. The shift and capture models are made for the first time in
-run r18, and the missing scan arcs of the shift models are described below.
+run r18.
+
+In shift, ``scan_en`` holds the SE input of every functional clock gate at 1, and OpenSTA passes no clock edge
+through an ICG whose SE or ENA is held at 1. With ``scan_en`` held at its port, the flops behind those gates have no
+clock in OpenSTA, and the shift models of runs r18 and r19 as first written had no arc on 20 ``scan_in`` and 19
+``scan_out`` ports, those of the chains that start or end on such a flop (``scan_in`` 0 to 5, 39 to 46 and 53 to 58,
+``scan_out`` 0 to 4, 38 to 45 and 52 to 57). The session that writes a shift model therefore holds ``scan_en`` at
+each of its other loads (24,306 pins: the scan flops' SE pins, the four gates that join it with ``test_mode`` for the OCC selects and
+the clock-control chain, and the two OCC mode synchronizers) and
+leaves it free at the 886 clock gate SE pins, whose timing arcs it disables, so the gates pass ``clk_shift`` as they
+do in silicon. The shift models of run r19 were built again in this way and have an arc on every chain's
+ports. ``scan_en`` itself then carries a setup and a hold arc in the shift models (973 ps setup at the slow corner),
+which the func and capture models do not have. ``scan_in[62]`` and ``scan_out[62]`` are a spare pair with no
+chain: the input is not read and the output is tied low, so neither has an arc in any mode. The handed-over shift
+constraints are unchanged and still hold ``scan_en`` at its port.
 
 The flow scripts' own ``do-generate_abstract`` target is not used, because it writes every corner of ``CORNERS``
 in one session and reads the flow's SDC, in which the three modes are merged and the driving cell is set.
@@ -423,54 +437,60 @@ Timing views against the block's own timing
 
 ``make liberty_compare`` reads a few ports' arcs from the slow view of each mode and times the same ports on the
 same database, SPEF and constraints in OpenSTA under the conditions in which the view was written: no port delay,
-derate or clock uncertainty, zero input slew, and the output table read at the pin's own capacitance and at 5.76 fF.
-The mode's own port delays are left out of the constraints that it reads, and each compared port gets a zero delay
-against its clock. The setup value of an input is the period less its setup slack, its hold value the negative hold
-slack, and the clock-to-output of an output the period less its setup slack. The figures below are those of the
-views of run r19, with the script of commit d4f6d3f (ps).
+derate or clock uncertainty and zero input slew. The mode's own port delays are left out of the constraints that it
+reads, and each compared port gets a zero delay against its clock. The setup value of an input is the period less
+its setup slack, its hold value the negative hold slack, and the clock-to-output of an output the period less its
+setup slack. Each output is timed with no external load, and again with 5.76 fF on every output after the SPEF has
+been read again. The view's table, whose index is the net's total capacitance, is read at the output pin's own
+capacitance (the port net inside the block) and at that plus 5.76 fF. The figures below are those of the views of
+run r19 with the script of the release commit (ps).
 
-=======  ==============  =========  ============================  =======  ======
+=======  ==============  =========  ============================  =======  =======
 Mode     Port            Clock      Arc                           View     Own
-=======  ==============  =========  ============================  =======  ======
+=======  ==============  =========  ============================  =======  =======
 func     ing_tvalid      clk_pkt    setup, rise                   -26.24   -26.24
 func     ing_tvalid      clk_pkt    hold, fall                    121.91   121.91
 func     ing_tdata[0]    clk_pkt    setup, rise                   -117.02  -117.02
 func     egr_tready      clk_core   setup, rise                   163.88   163.88
 func     egr_tvalid      clk_core   clock-to-output, rise         577.10   577.10
-func     ing_tready      clk_pkt    clock-to-output, rise, 5.76   528.22   527.76
-                                    fF
+func     egr_tvalid      clk_core   same, with 5.76 fF            593.58   593.93
+func     ing_tready      clk_pkt    clock-to-output, rise         516.88   516.88
+func     ing_tready      clk_pkt    same, with 5.76 fF            532.57   533.81
 func     ring_out_valid  clk_ring   clock-to-output, rise         417.02   417.02
+shift    scan_in[0]      clk_shift  setup, rise                   -134.34  -134.34
+shift    scan_in[0]      clk_shift  hold, rise                    173.44   173.44
+shift    scan_out[0]     clk_shift  clock-to-output, rise         455.31   455.31
+shift    scan_out[0]     clk_shift  same, with 5.76 fF            469.98   473.77
 shift    scan_in[6]      clk_shift  setup, rise                   -98.59   -98.59
-shift    scan_in[6]      clk_shift  hold, rise                    137.66   137.66
 shift    scan_out[5]     clk_shift  clock-to-output, rise         623.82   623.82
-shift    scan_out[5]     clk_shift  clock-to-output, rise, 5.76   634.35   633.83
-                                    fF
+shift    scan_out[5]     clk_shift  same, with 5.76 fF            639.83   641.11
 capture  ing_tvalid      clk_pkt    setup, rise                   -26.24   -26.24
 capture  egr_tvalid      clk_core   clock-to-output, rise         577.10   577.10
-=======  ==============  =========  ============================  =======  ======
+=======  ==============  =========  ============================  =======  =======
 
-All 40 compared values (rise and fall of each arc, in ``build/views/liberty_compare.csv``) agree within 0.52 ps, as
-they did on the views of run r18, the
-largest differences being the table's interpolation at 5.76 fF. Because both come from OpenSTA, this shows that the
-view holds what the block's timing gives under those conditions, not that either is right. The view leaves out what
-the top must add: 5% OCV and the 10% SRAM derate, clock uncertainty, the real input and clock slews, and a minimum
-clock-to-output, so a hold check against an output at the top is optimistic by the spread of its launching
-registers.
+Of the 48 compared values (rise and fall of each arc, in ``build/views/liberty_compare.csv``), the 36 without an
+external load agree to 0.01 ps. With 5.76 fF the view is faster than the block by 0.35 to 3.79 ps, the most on
+``scan_out[0]``, whose port net holds 10.4 fF and 11 ps of wire delay. The model lumps the port net's capacitance
+at the driver, so it leaves out the wire resistance between the driver and the external load. A top analysis
+should add about 4 ps to the block's clock-to-output at such loads, or time these ports flat. Because view and own
+figures both come from OpenSTA, the comparison shows that the view holds what the block's timing gives, not that
+either is right. The view also leaves out what the top must add: 5% OCV and the 10% SRAM derate, clock
+uncertainty, the real input and clock slews, and a minimum clock-to-output, so a hold check against an output at
+the top is optimistic by the spread of its launching registers.
 
-The shift views of runs r18 and r19 have no arc on 21 of the 64 ``scan_in`` ports (0 to 5, 39 to 46, 53 to 58 and 62) and on 20 of the
-``scan_out`` ports (0 to 4, 38 to 45, 52 to 57 and 62). For chain 0 the cause was traced: its first flop
-(``u_align_buffer.picked[119]``) is clocked through a functional clock gate whose SE input shift holds at 1, and
-OpenSTA passes no clock edge through such a gate, so the flop has no clock arrival and the port no timed path. The
-other chains were not traced. ``signoff`` times these flops in shift, so the block's own shift timing covers them,
-but a top analysis in OpenSTA that reads the shift views does not time those scan ports against the block, and the
-integrator must time them from the netlist and SPEF instead.
+The comparison of runs r18 and r19 as first recorded read the loaded table at 5.76 fF alone and timed the loaded
+outputs without reading the SPEF again. OpenSTA keeps a driver's reduced parasitics once it has timed it, and a
+later ``set_load`` did not reach them: ``scan_out[0]`` read 455.31 ps with and without the load. Its figures at
+5.76 fF (within 0.52 ps) therefore set the table at the wrong load against a stale own figure. The script now stops when an output is not slower
+with the load than without it, which was seen to fail on ``scan_out[0]`` with the second SPEF read left out.
 
 In run r18, with the mode's port delays read, the shift session stopped in OpenSTA with signal 11 in its seeding of
 reference-pin input delays, and the capture session did not end within 15 minutes. The comparison script has left
-those delays out since commit d4f6d3f, after which all three modes ran in about three minutes each. The joining
-script stops on a missing port, clock or arc and on an unparsed table, which was seen with a renamed port, a wrong
-clock and a corrupted table value on the func view of run r17b, and the OpenSTA script stopped on ``scan_in[0]``,
-which has no arc, before chains 6 and 5 were chosen.
+those delays out since commit d4f6d3f, after which all three modes ran in about three minutes each. A shift session
+whose ``scan_en`` reached the clock gates as a timed input with its port delay did not end within 9 minutes, which
+is why the clock gates' SE arcs are disabled in that session. The joining script stops on a missing port, clock or
+arc and on an unparsed table, which was seen with a renamed port, a wrong clock and a corrupted table value on the
+func view of run r17b, and the OpenSTA script stopped on ``scan_in[0]`` when it had no arc.
 
 Constraints
 -----------

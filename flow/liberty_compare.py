@@ -180,8 +180,9 @@ class Library:
         return row[lower] + fraction * (row[upper] - row[lower])
 
     # A setup or hold value is the arc's scalar constraint. A clock-to-output value
-    # is the arc's delay table read at the given load, or else at the output pin's
-    # own capacitance, which is the load at which write_timing_model measured it.
+    # is the arc's delay table read at the output pin's own capacitance, which is
+    # the port net's capacitance inside the block, plus any external load, since
+    # the table's index is the total capacitance of the net.
     def arc(self, port, clock_pin, check, transition, load=None):
         where = f"{self.path}: {port}"
         pin = self.pins.get(port)
@@ -198,11 +199,12 @@ class Library:
         where += f" {transition}"
         if len(tables) != 1:
             raise LibertyError(f"{where}: {len(tables)} tables")
-        if prefix == "cell" and load is None:
+        if prefix == "cell":
             try:
-                load = float(pin.attributes["capacitance"]) * self.capacitance_scale
+                own_load = float(pin.attributes["capacitance"]) * self.capacitance_scale
             except (KeyError, ValueError):
                 raise LibertyError(f"{where}: no capacitance")
+            load = own_load + (load or 0.0)
         return self.table_value(tables[0], where, load), load
 
 

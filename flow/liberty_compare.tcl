@@ -32,15 +32,14 @@ set channel [open $constraints w]
 puts $channel [join $lines "\n"]
 close $channel
 read_sdc $constraints
+source $::env(FLOW_SCRIPTS)/shift_view_case.tcl
 
 # ports compared, with the clock that each mode times them against
 # The scan ports are compared in shift only. func and capture bound them by a
 # maximum delay without a clock, which the model still writes as a setup arc on
 # the clock of the capturing register, with no hold arc. test_mode and scan_en
 # have no arc in any mode, because every mode holds them constant. Chain 0
-# starts behind a clock gate whose SE is held at 1 in shift, where OpenSTA
-# passes no clock edge, so its scan ports have no arc and chains 6 and 5 are
-# compared instead.
+# starts and ends behind functional clock gates, chains 6 and 5 do not.
 set items [dict create \
   func {
     ing_tvalid clk_pkt
@@ -51,6 +50,8 @@ set items [dict create \
     ring_out_valid clk_ring
   } \
   shift {
+    scan_in[0] clk_shift
+    scan_out[0] clk_shift
     scan_in[6] clk_shift
     scan_out[5] clk_shift
   } \
@@ -121,9 +122,23 @@ proc worst_path { port clock direction transition limit } {
 # output is the period less its setup slack, once with no load at the port, as
 # the model was measured, and once with a load equal to an index point of the
 # model's load table (5.76 fF, next above the 5 fF of the constraints).
+proc own_value { port clock direction transition limit } {
+  set end [worst_path $port $clock $direction $transition $limit]
+  set slack [sta::time_sta_ui [$end slack]]
+  if { $limit eq "max" } {
+    set value [expr { [get_property [get_clocks $clock] period] - $slack }]
+  } else {
+    set value [expr { -$slack }]
+  }
+  puts "[get_full_name $port] $clock $transition $limit [format %.2f $value] ps\
+    endpoint [get_full_name [get_property $end endpoint]] slack [format %.2f $slack]"
+  return $value
+}
+
 set table_load 5.76
 set output [open $::env(VIEWS_OUTPUT) w]
 puts $output "mode,port,clock,clock_pin,check,transition,load_ff,own_ps"
+set loaded {}
 foreach {name clock} [dict get $items $mode] {
   set port [get_ports -quiet $name]
   if { [llength $port] != 1 } {
@@ -138,35 +153,44 @@ foreach {name clock} [dict get $items $mode] {
     error "mode $mode: clock $clock has [llength $clock_pins] source pins"
   }
   set clock_pin [get_full_name $clock_pins]
-  set period [get_property $clock_object period]
   set direction [get_property $port direction]
 
   clear_port_delays $port
   if { $direction eq "input" } {
     set_input_delay 0 -clock $clock $port
-    set checks {setup max {} hold min {}}
+    set checks {setup max hold min}
   } elseif { $direction eq "output" } {
     set_output_delay 0 -clock $clock $port
-    set checks [list clock_to_output max {} clock_to_output max $table_load]
+    set checks {clock_to_output max}
+    lappend loaded $port $clock $clock_pin
   } else {
     error "mode $mode: port $name is $direction"
   }
 
-  foreach {check limit load} $checks {
-    set_load [expr { $load eq "" ? 0 : $load }] [all_outputs]
+  foreach {check limit} $checks {
     foreach transition {rise fall} {
-      set end [worst_path $port $clock $direction $transition $limit]
-      set slack [sta::time_sta_ui [$end slack]]
-      if { $limit eq "max" } {
-        set value [expr { $period - $slack }]
-      } else {
-        set value [expr { -$slack }]
-      }
-      puts $output [join [list $mode $name $clock $clock_pin $check $transition $load [format %.2f $value]] ,]
-      puts "$mode $name $clock $check $transition load '$load' [format %.2f $value] ps\
-        endpoint [get_full_name [get_property $end endpoint]] slack [format %.2f $slack]"
+      set value [own_value $port $clock $direction $transition $limit]
+      puts $output [join [list $mode $name $clock $clock_pin $check $transition {} [format %.2f $value]] ,]
+      dict set unloaded $name $transition $value
     }
   }
-  set_load 0 [all_outputs]
+}
+
+# OpenSTA keeps the reduced parasitics of a driver once it has timed it, and a
+# later set_load did not reach them, so the parasitics are read again after the
+# load is set, and every output must come out slower than without it.
+set_load $table_load [all_outputs]
+read_spef $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_$corner.spef
+foreach {port clock clock_pin} $loaded {
+  set name [get_full_name $port]
+  foreach transition {rise fall} {
+    set value [own_value $port $clock output $transition max]
+    if { $value <= [dict get $unloaded $name $transition] } {
+      error "$name $transition: [format %.2f $value] ps with $table_load fF is not above\
+        [format %.2f [dict get $unloaded $name $transition]] ps without it"
+    }
+    puts $output [join [list $mode $name $clock $clock_pin clock_to_output $transition $table_load \
+      [format %.2f $value]] ,]
+  }
 }
 close $output

@@ -53,7 +53,7 @@ $(VIEWS_WORK)/liberty_%.sdc: $(VIEWS_DIR)/recombiner_%.sdc
 # timing views, one mode and one corner a session
 define liberty_view
 $(VIEWS_DIR)/recombiner_$(1)_$(2).lib: $(VIEWS_WORK)/liberty_$(1).sdc $(VIEWS_DIR)/recombiner_$(2).spef \
-  flow/views_load.tcl flow/write_liberty.tcl
+  flow/views_load.tcl flow/shift_view_case.tcl flow/write_liberty.tcl
 	$$(VIEWS_ORFS) RUN_SCRIPT=$$(CURDIR)/flow/write_liberty.tcl RUN_LOG_NAME_STEM=liberty_$(1)_$(2) \
 	  VIEWS_CORNERS=$(2) VIEWS_MODE=$(1) VIEWS_SDC=$$< VIEWS_OUTPUT=$$@.new
 	mv $$@.new $$@
@@ -65,7 +65,7 @@ $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call li
 liberty_compare: $(VIEWS_DIR)/liberty_compare.csv
 
 $(VIEWS_WORK)/liberty_compare_%.csv: $(VIEWS_WORK)/liberty_%.sdc $(VIEWS_DIR)/recombiner_slow.spef \
-  flow/views_load.tcl flow/liberty_compare.tcl
+  flow/views_load.tcl flow/shift_view_case.tcl flow/liberty_compare.tcl
 	$(VIEWS_ORFS) RUN_SCRIPT=$(CURDIR)/flow/liberty_compare.tcl RUN_LOG_NAME_STEM=liberty_compare_$* \
 	  VIEWS_CORNERS=slow VIEWS_MODE=$* VIEWS_SDC=$< VIEWS_OUTPUT=$@.new
 	mv $@.new $@

@@ -6,6 +6,7 @@ if { [llength $corner] != 1 } {
 }
 read_spef $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_$corner.spef
 read_sdc $::env(VIEWS_SDC)
+source $::env(FLOW_SCRIPTS)/shift_view_case.tcl
 
 write_timing_model -scene $corner -library_name $::env(DESIGN_NAME)_$::env(VIEWS_MODE)_$corner \
   -cell_name $::env(DESIGN_NAME) $::env(VIEWS_OUTPUT)
