@@ -409,7 +409,8 @@ block's own clock insertion delay. Note the following about the values:
   It is therefore far below the earliest sink of the domain, which the insertion delay table gives.
 * An input that the mode bounds only by a maximum delay without a hold check has a setup arc and no hold arc. These
   are the resets in every mode and ``scan_in`` in func and capture. Ports that the mode holds constant
-  (``test_mode``, ``scan_en``), inputs that the logic does not read and outputs that are tied have no arc.
+  (``test_mode``, and ``scan_en`` in func and capture), inputs that the logic does not read and outputs that are
+  tied have no arc.
 * ``VDD`` and ``VSS`` appear as input pins without arcs, because the tool writes every port of the netlist.
 
 These notes were read from the func models of run r02b. The shift and capture models are made for the first time in

@@ -82,8 +82,41 @@ simulated), IR drop over the array PASS (15.96 mV, 2.28%, on VDD and 13.23 mV, 1
   PASS  func clk_pkt skew 74.7 ps (limit 80)
   PASS  139170 instances (plan 136500 within 2%)
 
-The mutant check caught 27 of 30 as before, with the same survivors (10, 14, 30, 97, 98). The release check
-(``signoff run --release``) was not run on this database.
+The mutant check caught 27 of 30 as before, with the same survivors (10, 14, 30, 97, 98).
+
+Release check
+-------------
+
+``signoff run signoff/recombiner.toml --release --out build/signoff/release`` on the same database, from a checkout
+of commit 89e60c3 with the specification's lock beside it, took 43 min 56 s (313 min of CPU)::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  slack        63 of 63 items passed, 1132 s
+  PASS  electrical   19 of 19 items passed, 1124 s
+  PASS  routing      6 of 6 items passed, 2614 s
+  PASS  goals        3 of 3 items passed, 0 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS recombiner: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record check compared the run's figures with ``runs/signoff.csv`` as written by the ``--record`` run above, and
+every one held. Run r19 is release 1.1.
+
+Views
+-----
+
+``make views`` on the third round's database first gave shift Liberty views without an arc on 20 ``scan_in`` and
+19 ``scan_out`` ports. A trace of each chain's first and last flop in the slow shift session found every one of
+those chain ends behind a functional clock gate, whose SE input ``scan_en`` holds at 1, and every other chain end
+on an ungated branch of ``clk_shift``. OpenSTA passes no edge through such a gate. The shift sessions now leave
+``scan_en`` free at the 886 gate SE pins and hold it at its 24,306 other loads (``flow/shift_view_case.tcl``). The
+rebuilt shift views have an arc on every chain's ports; the func and capture views came out byte for byte as
+before. ``scan_in[62]`` and ``scan_out[62]`` are a spare pair with no chain.
+
+The comparison with the block's own timing was also corrected. It had read the loaded clock-to-output table at
+5.76 fF alone, and OpenSTA had kept the outputs' reduced parasitics from the unloaded timing, so ``scan_out[0]``
+read 455.31 ps with and without the load. With the SPEF read again after the load is set and the table read at the
+pin's own capacitance plus the load, the 36 unloaded values agree to 0.01 ps and the 12 loaded ones are 0.35 to
+3.79 ps faster in the view, because the model lumps the port net's capacitance at the driver.
 
 Figures
 -------

@@ -20,8 +20,8 @@ The block is **signed off**. `make signoff SIGNOFF_ARGS=--record` on run r19 (ru
 scripts and constraints of commit fb743b1, design as frozen) gives SIGNOFF PASS in func, shift and capture, with
 28 checks passing and `signoff/pending` empty, and every own script passes: the OCC simulation, the four-state run,
 the scan shift simulation through every chain, the IR drop over the alignment array and the target check. The
-figures below are r19's unless a row names another run. Release 1.0 (tag `v1.0`) is the earlier run r18, which was
-not signed off, and the release check has not yet been run on r19's database.
+release check, `signoff run --release` on the same database, gives SIGNOFF PASS with 29 checks passing, and r19 is
+release 1.1 (tag `v1.1`). The figures below are r19's unless a row names another run.
 
 The RTL is complete at full size with all 19 macros and every bench run passes. **RTL freeze** is declared at
 commit b3bdd79. Three RTL changes have followed, each with its reason. Commit cbfccac gates `ing_tready`,
@@ -48,6 +48,7 @@ Closed:
   survivor (10, 14, 30, 97, 98 in r19, the same as in r17 and r18) is named in [doc/verification.rst](doc/verification.rst),
   with the bench case that was extended or the reason it is equivalent, and one (a synchronizer stage) listed as
   not proved.
+- `signoff run --release` on r19's database: SIGNOFF PASS, 29 checks pass, lock and record among them (43 min 56 s).
 - `signoff` on r19: SIGNOFF PASS, 28 checks pass, among them bench, gatesim, equiv, crossings, clocks, corners, slack
   and electrical in every mode and corner, routing, drc, lvs, grid, ir and power. Not applicable: frozen, antenna,
   rebuilt, levels, faults, and record, which wrote its 17 figures to `runs/signoff.csv`.
@@ -59,6 +60,7 @@ Closed:
 - The outline is fixed at RTL freeze: core 260.658 x 173.88 um, die 47,219.1 um2 against the specification's goal
   of at most 47,220 um2, held by the floorplan check (r17).
 - Constraints for func, shift and capture: sdc, constrained and exceptions pass in every mode (r19).
+- CI within its 20-minute aim: 18 min 32 s on a clean clone of commit 21427fd with an empty HOME.
 - Flow through global placement in CI, with its checks of unconstrained endpoints, unmatched constraints, macro
   legality, supplies, scan enables, floorplan, pin sides, macro orientation, regions and scan chains.
 - Routing: no overflow at global route, no violation at detailed route and after each ECO round (r17b, r18, r19).
@@ -67,16 +69,18 @@ Closed:
   the plan, corrected unit by unit from the measured counts, is 136,500 after the ECO and 128,200 after placement,
   each within 2% (specification, section Size). Measured: 139,170 after the third ECO round (r19, 1.96% over).
 - Hand-off views of r19's final database from `make views`: GDS, LEF, both netlists, SPEF at both corners, SDC per
-  mode, Liberty per mode and corner (six sessions, one corner each), scan chain map. The slow Liberty views agree
-  with the block's own timing of 13 named port arcs in func, shift and capture within 0.52 ps (`make
-  liberty_compare`, doc/integration.rst).
+  mode, Liberty per mode and corner (six sessions, one corner each), scan chain map. Every scan chain's ports have
+  an arc in the shift Liberty views. Of 48 values of 18 named port arcs in func, shift and capture, the slow Liberty
+  views give the block's own timing to 0.01 ps without an external load (`make liberty_compare`,
+  doc/integration.rst).
 
-Open:
+Open: no target and no check. These weaknesses are listed:
 
 | Item | Figure | Cause |
 |---|---|---|
-| Release check on r19 | `signoff --release` last ran on r18 (release 1.0) | not yet run on r19's database; release 1.0 stays r18's |
-| Shift views' scan arcs | 21 `scan_in` and 20 `scan_out` ports without an arc in the shift Liberty views (r18 and r19) | for chain 0, a first flop behind a functional clock gate whose SE is held at 1, where OpenSTA passes no edge; the other chains were not traced, and the top must time those ports from the netlist |
+| Timing views at an external load | clock-to-output 0.35 to 3.79 ps below the block's own timing at 5.76 fF (`scan_out[0]` the most), r19 views | the model lumps the port net's capacitance at its driver and leaves out the wire resistance in front of the load; the top should add about 4 ps or time such ports flat |
+| ECO session's worst slack | `report_worst_slack` read -5,158.7 ps in the third ECO round's session, while every path group read +4.2 ps or better | taken as an artefact of the placement estimates of the new nets and not traced; `signoff` reads +5.0 ps on the routed database |
+| Surviving mutants | 10, 14 and 30 of the 30 drawn from all modules, 97 and 98 of the 20 drawn from control logic (r19 `signoff`) | each listed in doc/verification.rst with its argument; four are argued equivalent, and 14 (a lost synchronizer stage) is not proved |
 
 ## Targets and results
 
@@ -99,25 +103,30 @@ Open:
 | Power | | 214.4 mW from the workload's activity (`signoff` power) | run r19 |
 | LVS | `signoff` | pass | run r19 |
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit a26dc54's design and flow, tagged `v1.0` on the commit that records it. Its database is the
-closing run r18: a fresh clone built to the routed database (r17b) and taken through two ECO rounds and `make
-signoff`. **It is not signed off.** `signoff run signoff/recombiner.toml --release` on r18's final database, with the
-specification's lock beside the checkout, gives SIGNOFF FAIL: 27 checks pass, lock and record among them, and slack
-(-3.1 ps setup at SS) and electrical (0.5 ps of FF slew on two pins) fail. The project's target check also misses
-`clk_core` insertion delay by 3.9 ps. Each of those misses is listed with its cause in runs/r18_closing.rst.
+Release 1.1 is tagged `v1.1` on the commit that records it. Its database is the closing run r19: run r18's
+database (a fresh clone built to the routed database r17b, then two ECO rounds) taken through the third, targeted
+ECO round of commit c2385c3. `signoff run signoff/recombiner.toml --release` on that database, with the
+specification's lock beside a checkout of commit 89e60c3, gives SIGNOFF PASS in 43 min 56 s: 29 checks pass, lock
+and record among them, and frozen, antenna, rebuilt, levels and faults are not applicable. **The block is signed
+off.** The commits after 89e60c3 change the scripts that write and compare the timing views and the documents, none
+of which the release check reads.
 
-Since release 1.0, run r19 took r18's database through a third, targeted ECO round, and `make signoff` on it gives
-SIGNOFF PASS with every own script passing.
-`signoff --release` has not been run on r19's database, so release 1.0 remains r18's and a release from r19 is
-still to be made. The views are built with `make views` after `make eco`, by default from
+The views are built with `make views` after `make eco`, by default from
 `build/flow/results/asap7/recombiner/eco3/6_final.odb`, and are listed with their corners and modes in
-[doc/integration.rst](doc/integration.rst); those of r19 were built and compared. GDS, netlists and SPEF are not
-committed.
+[doc/integration.rst](doc/integration.rst). Those of r19 were built with the scripts of the release commit and
+compared with the block's own timing. GDS, netlists and SPEF are not committed.
 
-CI passed on a clean clone of commit 7a11562 with an empty HOME in 24 min 1 s, beside the release sign-off run
-(16 min 13 s unloaded, on commit 9e6f81d).
+Release 1.0 (tag `v1.0`, commit a26dc54's design and flow) was the earlier run r18 and was not signed off: its
+release check gave SIGNOFF FAIL on slack (-3.1 ps setup at SS) and electrical (0.5 ps of FF slew on two pins), and
+`clk_core` insertion missed by 3.9 ps, as runs/r18_closing.rst records.
+
+CI (`.ci/run`, which calls `make test`) passed on a clean clone of commit 21427fd with an empty HOME in 18 min 32 s
+on an otherwise idle machine, within its aim of 20 minutes. The flow through global placement takes 14 min 49 s of
+it, and its placement checks and the early sign-off another 3 min 42 s side by side; the checks that need no layout
+(model, `signoff --only lock,design,bench,coverage,mutants`, OCC simulation and four-state run) run beside it and
+end after 4 min 29 s.
 
 ## Tools
 
@@ -129,7 +138,7 @@ Verilator 5, Icarus Verilog 13, KLayout and Python 3 with numpy.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI subset, in two jobs side by side (16 min 13 s on a clean clone of 9e6f81d with an empty HOME, and 20 min 23 s under a load of 9 to 17): model checks, `signoff --only lock,design,bench,coverage,mutants`, OCC simulation, four-state run, flow through global placement with its checks, early `signoff` on the placed database, floorplan and scan checks |
+| `make test` | the CI subset, in two jobs side by side (18 min 32 s on a clean clone of 21427fd with an empty HOME): model checks, `signoff --only lock,design,bench,coverage,mutants`, OCC simulation, four-state run, flow through global placement with its checks, early `signoff` on the placed database, floorplan and scan checks |
 | `make bench` | the testbench on the RTL through `signoff` |
 | `make model` | the tone check of the synthesis filter and the loop analysis |
 | `make occ`, `make xprop` | the OCC simulation and the four-state run |
