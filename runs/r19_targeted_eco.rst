@@ -53,9 +53,12 @@ Route attempts                               1: 0 violations after the optimizat
 Wall time, peak memory                       57 min, 46.4 GB (detailed route)
 ===========================================  =============================================
 
-After the edits the session's ``report_worst_slack`` read -5,158.7 ps while ``report_checks`` of every path group
-read +4.2 ps or better. On the written database with global-route estimates the worst setup was +5.0 ps, so the
-figure was taken as an artefact of the placement estimates of the new nets and not traced further.
+After the edits the session's ``report_worst_slack`` read -5,158.7 ps (TNS -286,400 ps) while ``report_checks`` of
+every path group read +4.2 ps or better. A copy of the round's script that stops before legalization reproduced
+it, with the same figures, after the hold cells were inserted. In that session the least ``slack_max`` of every
+cell input pin was +4.18 ps, and ``report_worst_slack`` read +4.18 ps once ``sta::delays_invalid`` had made
+OpenSTA time the design again from scratch. The figure was therefore a stale value of OpenSTA's incremental worst
+slack after the edits, and none of the round's decisions read it.
 
 Sign-off
 --------

@@ -79,7 +79,6 @@ Open: no target and no check. These weaknesses are listed:
 | Item | Figure | Cause |
 |---|---|---|
 | Timing views at an external load | clock-to-output 0.35 to 3.79 ps below the block's own timing at 5.76 fF (`scan_out[0]` the most), r19 views | the model lumps the port net's capacitance at its driver and leaves out the wire resistance in front of the load; the top should add about 4 ps or time such ports flat |
-| ECO session's worst slack | `report_worst_slack` read -5,158.7 ps in the third ECO round's session, while every path group read +4.2 ps or better | taken as an artefact of the placement estimates of the new nets and not traced; `signoff` reads +5.0 ps on the routed database |
 | Surviving mutants | 10, 14 and 30 of the 30 drawn from all modules, 97 and 98 of the 20 drawn from control logic (r19 `signoff`) | each listed in doc/verification.rst with its argument; four are argued equivalent, and 14 (a lost synchronizer stage) is not proved |
 
 ## Targets and results
