@@ -6,6 +6,33 @@ set_max_delay 1280 -ignore_clock_latency -from [get_clocks clk_core] -to [get_cl
 set_false_path -hold -from [get_clocks clk_pkt] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_pkt]
 
+# alignment buses
+# The Gray count of R and the start request each enter the alignment budget with 300 ps of wire, so every bit is
+# bounded there from its launching flop to its first synchronizer flop. Being below one clk_core period, the bound
+# also keeps two bits of the Gray count from changing within one clk_pkt capture.
+proc crossing_flop { pattern } {
+  set cells [get_cells -quiet $pattern]
+  if { [llength $cells] != 1 } {
+    error "crossing bound: $pattern matches [llength $cells] cells, not one"
+  }
+  return $cells
+}
+
+set alignment_bus_delay 300
+for { set bit 0 } { $bit < 39 } { incr bit } {
+  set_max_delay $alignment_bus_delay -ignore_clock_latency \
+    -from [crossing_flop "u_align_read.position_gray\[$bit\]\$*"] \
+    -to [crossing_flop "u_ingress.u_gray_sync.stage\[0\]\[$bit\]\$*"]
+}
+
+# The top bit of the Gray count equals position[39], and synthesis keeps one flop for both.
+set_max_delay $alignment_bus_delay -ignore_clock_latency \
+  -from [crossing_flop "u_align_read.position\[39\]\$*"] \
+  -to [crossing_flop "u_ingress.u_gray_sync.stage\[0\]\[39\]\$*"]
+set_max_delay $alignment_bus_delay -ignore_clock_latency \
+  -from [crossing_flop "u_ingress.start_request\$*"] \
+  -to [crossing_flop "u_align_read.u_start_sync.stage\[0\]*\$*"]
+
 # clk_ring and the fast clocks
 # Configuration and status cross by toggle handshake between asynchronous clocks. Each crossing is bounded to
 # one period of the receiving clock, and hold is not checked between them.
