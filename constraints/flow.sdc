@@ -49,6 +49,17 @@ set_max_delay 10000 -ignore_clock_latency -from $scan_inputs -to [get_clocks {cl
 
 source [file join [file dirname [info script]] crossings.tcl]
 
+# test_mode and scan_en at the OCC mode synchronizers
+# The tester's waits leave 1.5 fast periods (1.33 ns of clk_core) between the last capture pulse and the switch of
+# a mux whose select comes straight from the ports, and the pulse count must not move under the load. The wire to
+# each OCC's first synchronizer flop is therefore held to 1 ns after the 4 ns input delay. The modes hold both
+# ports constant, so only this view times the path.
+set occ_mode_pins [get_pins {u_occ_core.mode_sync.stage[0]*/D u_occ_packet.mode_sync.stage[0]*/D}]
+if { [llength $occ_mode_pins] != 4 } {
+  error "OCC mode synchronizers: [llength $occ_mode_pins] data pins found, not 4"
+}
+set_max_delay 5000 -ignore_clock_latency -from $test_inputs -to $occ_mode_pins
+
 # shift paths on functional inputs
 # clk_shift reaches the flops behind each OCC mux only with scan_en high, and scan_en drives the scan enable of
 # every one of those flops, so under clk_shift they load their scan inputs and never their D pins. The merged view
