@@ -256,14 +256,20 @@ changes many bits at once, but it happens while the running flag is low, and the
 seen. A segment message holds the channel's newest index, and, when it opens a segment or reports a hole, the
 first index after the hole and the hole's length. The ingress folds later events into one unsent message while the
 previous one is in flight. Every bundle is held stable from its request until its acknowledge, and the constraints
-bound each bundle's delay to one destination period. The Gray bus of R and the start request are bounded to
-0.3 ns each, because both paths enter the budget below.
+bound each bundle's delay to one destination period. A destination loads a bundle on the third of its own edges
+after the request arrives, so the bundle has settled at least one destination period earlier. Each bit of the Gray
+bus of R and the start request is bounded to 0.3 ns from its launching flop to its first synchronizer flop, because
+both paths enter the budget below. The bound is below one ``clk_core`` period, so no two bits of the Gray count
+change within one ``clk_pkt`` capture.
 
 While the core domain is in reset the receivers copy each request into its acknowledge, and the ingress takes its own
 requests as acknowledged. While the packet domain is in reset the ingress' requests return to zero and the
 receivers again follow them. Neither side then sees a transfer that the other did not make, provided the read side
-sees the packet domain leave reset before the ingress sends its first message. The configuration replay keeps
-``ing_tready`` low for far longer than the reset synchronizers take, so that holds.
+sees the packet domain leave reset before the ingress sends its first message. The ingress sends its first
+message at least 11 ``clk_pkt`` edges (14 ns) after its own domain leaves reset, and the read side sees the release
+at most 2.7 ns after ``rst_pkt_n`` rises, so that holds. The configuration replay adds nothing to this margin,
+because the ring domain sends the packet copy throughout the reset, and the copy can load at the first ``clk_pkt``
+edge after the release.
 
 Budget of the alignment margin
 ------------------------------
@@ -278,42 +284,49 @@ the header-to-header offset.
 Let D be the time from the write of the slowest channel's header sample to its read at the macro. The start path
 gives
 
-    D = 4.5 + phi + d_start + 8 x (START_MARGIN + E) core cycles,
+    D = 4.56 + phi + d_start + 8 x (START_MARGIN + E) core cycles,
 
 with phi from 0 to 1 cycle for the phase of the two clocks and d_start the wire delay of the start request. The
-start leaves the ingress one ``clk_pkt`` edge before the write, and the preset index is read at the macro seven
-``clk_core`` edges later (two synchronizer flops, detection, preset, first read slot, read register,
-macro).
+start leaves the ingress one ``clk_pkt`` edge (1.44 core cycles) before the write, and the preset index is read at
+the macro seven ``clk_core`` edges later (two synchronizer flops, detection, preset, first read slot, read register,
+macro). A first synchronizer flop that resolves late does so only when the request arrived at its edge, so late
+resolution and the worst phase do not add.
 
-A sample of the early channel is accepted only up to R + 510, with R sampled 6 ``clk_pkt`` edges (8.6 core cycles)
-before the write, plus the wire delay d_gray of the Gray bus. R advances at the start of each frame, and channel c
+A sample of the early channel is accepted only up to R + 510, with R sampled 6 ``clk_pkt`` edges (8.64 core
+cycles) before the write, plus the wire delay d_gray of the Gray bus. R advances at the start of each frame, and channel c
 reads at the macro c + 2 cycles later, so the slowest channel's slot c_B widens the window for it. No sample is lost
 when
 
-    8 x S + D <= 8 x 510 - 8.6 - d_gray + 2 + c_B.
+    8 x S + D <= 8 x 510 - 8.64 - d_gray + 2 + c_B.
+
+The wire delays d_gray and d_start are counted from the launching flop's clock pin to the first synchronizer flop,
+clock-to-output included, which is what the constraints bound.
 
 =======================================  ===============  ==============================================
 Item                                     Core cycles      Note
 =======================================  ===============  ==============================================
 Window, 510 samples                      4,080
-R sampled before the write               -8.6             two flops, binary register, two decision
+R sampled before the write               -8.64            two flops, binary register, two decision
                                                           stages, write register
-Gray bus of R, at most 0.3 ns            -0.34
+Gray bus of R, at most 0.3 ns            -0.34            bound of each bit
 Macro read after the frame starts        +2               read register, macro
-Start path, worst phase                  -5.5
-Start request, at most 0.3 ns            -0.34
+Start path, worst phase                  -5.56
+Start request, at most 0.3 ns            -0.34            bound
 START_MARGIN = 2                         -16
 Spare margin E                           0                0 at this skew, -8 x E in general
 Slowest channel in slot 0                0                worst order, up to +7 in slot 7
-Left for skew                            4,051.2          506.40 samples, 3.601 us
+Left for skew                            4,051.1          506.39 samples, 3.601 us
 Skew of the specification, 3.6 us        4,050            506.25 samples
 =======================================  ===============  ==============================================
 
-With START_MARGIN = 2 and E = 0 the buffer absorbs 506.40 samples in the worst channel order and 507.27 samples
+With START_MARGIN = 2 and E = 0 the buffer absorbs 506.39 samples in the worst channel order and 507.27 samples
 when the slowest channel reads last in the frame, against the specification's 506.25. Each further sample of
-START_MARGIN or E costs one sample of skew, so START_MARGIN = 3 absorbs 505.40 samples and misses the specification
-in the worst order. START_MARGIN = 1 gains a sample but leaves D at 12.5 cycles, which is enough only while the
+START_MARGIN or E costs one sample of skew, so START_MARGIN = 3 absorbs 505.39 samples and misses the specification
+in the worst order. START_MARGIN = 1 gains a sample but leaves D at 12.56 cycles, which is enough only while the
 slowest channel's message bundle is idle at its headers. A START_MARGIN of 0 acts as 1.
+
+The two 0.3 ns bounds are needed. Bounded only to one destination period (1280 ps for the Gray bus, 888.9 ps for the
+start request), the two wires would take 2.44 cycles and leave 506.17 samples, short of the specification.
 
 The late side of the budget is set by the newest-index crossing. The read side must know a header's newest index
 one cycle before it reads the macro, which is about 4 cycles after the write when the channel's message bundle is
@@ -326,7 +339,7 @@ A header of the slowest channel that arrives later against its index than the la
 history therefore loses no sample while the delay stays within E + 0.5 samples. A header that arrives d samples
 later than that comes d samples closer to R, and its first samples are refused as late or written after their read,
 so they read as zeros and count in ZERO_FILLED[c]. E is taken from the early side. With the skew seen at the start
-at S samples, E is about (506 - S) / 2, and the window then absorbs 506.40 - E samples in the worst order, so the
+at S samples, E is about (506 - S) / 2, and the window then absorbs 506.39 - E samples in the worst order, so the
 skew may grow after the start by about E beyond the skew seen before it is refused as early. At the specification's
 full skew E is 0, and the 3.6 us then assumes, as without E, that no header of the slowest channel arrives more than
 0.5 samples later than its history. Packet lengths that alternate between two values, and a bus wait that also hit
@@ -367,7 +380,7 @@ slowest 7, earliest 0       507.75       2                31           2,051
 
 The other channels have no refusal and no zero fill in any of these runs, apart from the frames after their last
 packet. The limits found, between 506.25 and 506.5 samples in slot 0 and between 507.25 and 507.5 in slot 7, agree
-with the budget without wire delays (506.48 and 507.36).
+with the budget without wire delays (506.48 and 507.35).
 
 Once the window is exceeded the early channel leaves one refused sample a packet as a hole. Holes then outnumber the
 four slots before R passes them, so the segment restarts and most of the channel is read as zeros.

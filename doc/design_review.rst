@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work by working concrete cases through it: ordinary operation, limits, errors
 and mode changes, and the budgets. A second review of the plan followed with five more cases (S1 to S5), and a review of the alignment design as built
-found seven more (A1 to A7). Each fault below is
+found seven more (A1 to A7). A review of every crossing figure that a document states or a budget uses, against
+what the constraints bound, gave seven more rows (C1 to C7), three of which found no fault. Each fault below is
 shown by its failing case, and each has the test or run that covers it.
 
 .. list-table::
@@ -152,7 +153,7 @@ shown by its failing case, and each has the test or run that covers it.
        slowest channel read first in the frame, short of the 506.25 samples (3.6 us) required.
      - high
      - The triple read covers every word, so the window ends at R + 510. The budget with 0.3 ns of wire on the Gray
-       R bus and on the start request leaves 506.58 samples in the worst channel order.
+       R bus and on the start request leaves 506.39 samples in the worst channel order.
      - Alignment unit case ``slot0`` (506.25 samples, slowest channel in slot 0).
    * - A2
      - The slowest channel's headers can arrive later than the header that started the timeline, by a bus wait or
@@ -196,4 +197,62 @@ shown by its failing case, and each has the test or run that covers it.
      - The DROPPED_PACKETS description differed between the register table and the alignment document.
      - low
      - Both now say at or below the newest index, by at most 511.
+     - Documents only.
+   * - C1
+     - The alignment budget takes 0.3 ns of wire on the Gray bus of R and on the start request, but the constraints
+       bounded them only as crossings, at 1280 ps and 888.9 ps. At those bounds the budget leaves 506.17 samples,
+       short of 506.25, and a Gray bus bounded above one ``clk_core`` period can change two bits within one
+       ``clk_pkt`` capture.
+     - high
+     - Each bit is bounded at 300 ps from its launching flop to its first synchronizer flop, in the crossing
+       constraints that the flow, sign-off and the handed-over files all read.
+     - ``make signoff`` reads each bit's bound and delay at both corners in func, capture and the flow's
+       constraints (``flow/crossing_bounds.tcl``). A copy with one bit loosened to 1280 ps fails it.
+   * - C2
+     - A configuration write arrives while the previous copy is on its way, with every crossing at its bound. The
+       previous copy loads 5.12 ns after its toggle, its acknowledge takes 10 ns and two ring edges, and the next
+       copy loads 5.12 ns after its toggle, before the fifth ring edge after the data word. CONFIG_BUSY falls only
+       after the last copy is acknowledged.
+     - none
+     - None. The 5 ring cycles need the acknowledge below 14.9 ns and each request below 6.2 ns, and the
+       one-period bounds give both.
+     - Arithmetic from the constraints. Bench run ``registers_table``.
+   * - C3
+     - The core status copy holds 43 words and the packet copy 26. With the status request at its 10 ns bound
+       each word takes at most 4 ring cycles, so a core register is at most 1.76 us old and a packet register
+       1.08 us. CORE_IN_RESET follows at the third ring edge.
+     - none
+     - None. A status request bound above 14.9 ns would add a ring cycle a word.
+     - Arithmetic from the constraints. Bench runs ``registers_table`` and ``reset_core``.
+   * - C4
+     - A reset release that reaches its synchronizer at a clock edge leaves reset on the third edge, where the
+       interface gave the second. The fall of ``rst_core_n`` reaches the ``ing_tready`` register through a
+       synchronizer's clear, so it can act at the second ``clk_pkt`` edge. The ring domain sends the packet copy
+       throughout a packet reset, so the copy is not what keeps the first message behind the read side's release.
+     - low
+     - Release on the second or third edge, and ``ing_tready`` low from the first or second ``clk_pkt`` edge after
+       ``rst_core_n`` falls. The first message follows the packet domain's release by at least 11 ``clk_pkt``
+       edges (14 ns), and the read side sees the release within 2.7 ns.
+     - Bench runs ``reset_core`` and ``reset_packet``. Documents only.
+   * - C5
+     - A table access with every crossing at its bound: the core acknowledges 8.0 ns after the request leaves, and
+       the acknowledge reaches the ring 18.0 ns after it. BUSY falls on the ninth ring edge after the access.
+     - none
+     - None. An acknowledge bound above 12 ns would exceed the stated 8 ring cycles.
+     - Arithmetic from the constraints. Bench run ``registers_table``.
+   * - C6
+     - ``scan_en`` reaches an OCC mode synchronizer 2 ns after the mux select. The last capture pulse then ends
+       after the tester may raise ``scan_en`` again at the count plus five fast cycles, and the mux switches during
+       a pulse. No mode times the path, because each mode holds the port constant, and the flow bounded it only at
+       6 ns.
+     - medium
+     - The flow's constraints bound ``test_mode`` and ``scan_en`` to the first flop of each OCC mode synchronizer
+       at 5 ns with their 4 ns input delay, 1 ns of wire against 1.33 ns of margin.
+     - ``make signoff`` reads the four paths under the flow's constraints (``flow/crossing_bounds.tcl``). OCC
+       simulation for the sequence.
+   * - C7
+     - The budget of the alignment margin rounded 8.64 and 4.56 core cycles to 8.6 and 4.5, both toward margin,
+       and row A1 gave 506.58 samples against the budget's 506.40. Exact, the worst order leaves 506.39.
+     - low
+     - Exact terms in the budget and in A1.
      - Documents only.

@@ -253,7 +253,7 @@ Resets
 
 Each domain has its own active-low reset. The reset is asserted asynchronously and released through a reset
 synchronizer of two flops with an asynchronous clear, so the domain leaves reset on the second rising edge of its
-clock after the pin rises. Each synchronizer takes its clock behind the OCC mux or the ring test mux, so in shift it
+clock after the pin rises, or on the third when the synchronizer resolves late. Each synchronizer takes its clock behind the OCC mux or the ring test mux, so in shift it
 runs on clk_shift, and in capture on the OCC's pulses or, in the ring domain, on clk_shift. The core reset is also
 synchronized in clk_pkt, where it holds ``ing_tready`` low, and the packet reset in clk_core, where it ends every
 channel's segment.
@@ -269,7 +269,7 @@ channel's segment.
    * - ``rst_core_n``
      - clk_core behind OCC A, and clk_pkt behind OCC B
      - ``egr_tvalid`` is low from the fall of the pin, and ``egr_tdata``, ``egr_tuser`` and ``egr_tlast`` from the
-       first clk_core edge. ``ing_tready`` is low from the first clk_pkt edge. CORE_IN_RESET reads 1.
+       first clk_core edge. ``ing_tready`` is low from the first or second clk_pkt edge. CORE_IN_RESET reads 1.
      - The ring domain sends the core's configuration again. ``ing_tready`` rises at the third or fourth clk_pkt
        edge, and the core opens new segments at the next packet headers.
    * - ``rst_pkt_n``

@@ -30,7 +30,9 @@ synchronized reset. A beat is transferred on every rising edge of ``clk_pkt`` at
 * the core domain is in reset, because the read logic behind the port is in reset,
 * the packet domain's copy of the configuration has not yet arrived after a reset of the packet or ring domain.
 
-It falls as soon as ``rst_pkt_n`` falls, and at the first rising edge of ``clk_pkt`` after ``rst_core_n`` falls. A
+It falls as soon as ``rst_pkt_n`` falls, and at the first or second rising edge of ``clk_pkt`` after ``rst_core_n``
+falls, because that fall reaches the port register through the clear of a reset synchronizer and not through its
+stages. A
 beat offered when ``rst_pkt_n`` falls is therefore not taken, and it is discarded and counted after the reset with
 the rest of its packet. After ``rst_core_n`` rises it rises at the third rising edge of ``clk_pkt``, two for the
 reset synchronizer and one for the port register, or at the fourth when the synchronizer resolves late. After

@@ -151,7 +151,12 @@ resets               each domain         rst_core_n, rst_pkt_n, rst_ring_n      
 ===================  ==================  =========================================  =================================
 
 Every crossing is bounded in the constraints by a maximum delay of one destination period, with clock latency
-ignored, so that a bundle is stable before its request is seen.
+ignored and no hold check. A destination loads a bundle on the third of its edges after the request arrives, so
+the bundle has settled at least one destination period earlier. Where a budget takes a wire delay, the crossing is
+bounded to that figure instead: each bit of the Gray bus of R and the start request at 0.3 ns, which is also below
+one period of the Gray bus's source clock (:doc:`alignment`). Each reset is bounded to the shortest period of the
+domains that it reaches, and ``test_mode`` and ``scan_en`` reach the OCC mode synchronizers within 1 ns in the
+flow's constraints, as the tester rules of :doc:`test_modes` need.
 
 Floorplan
 ---------

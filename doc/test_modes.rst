@@ -69,7 +69,11 @@ The count is static through capture. Its path from the chain to each OCC counter
 fast clock and is bounded to one period of that clock without a hold check, like the other crossings. The gate
 enable comes from the OCC's own flops on the same fast clock and is timed against the gate's setup and hold in every
 mode. ``test_mode`` and ``scan_en`` are constants in every mode's case analysis, so no mode times them into the OCC
-synchronizers or to the mux selects. The synchronizers and the tester rules below stand in for that timing.
+synchronizers or to the mux selects. The synchronizers and the tester rules below stand in for that timing. The
+rules on waits hold while each port reaches its OCC mode synchronizer less than 1.3 ns (1.5 ``clk_core`` periods)
+later than the mux select, which it reaches without a register. The flow's constraints bound that wire to 1 ns, and
+``make signoff`` reads it on the final database (``flow/crossing_bounds.tcl``). The edge counts below are taken at
+the synchronizer.
 
 Tester rules
 ------------

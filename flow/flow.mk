@@ -27,7 +27,7 @@ define flow_hash
 endef
 
 .PHONY: synth floorplan global_place place cts grt route finish eco FORCE
-.PHONY: check_global_place check_floorplan_gp check_floorplan check_targets clock_arrivals flow_clean
+.PHONY: check_global_place check_floorplan_gp check_floorplan check_targets crossing_bounds clock_arrivals flow_clean
 
 synth: $(FLOW_BUILD)/synth.stamp
 floorplan: $(FLOW_BUILD)/floorplan.stamp
@@ -198,6 +198,21 @@ CHECK_DB ?= $(FLOW_BUILD)/results/asap7/recombiner/$(CHECK_VARIANT)/6_final.odb
 check_targets:
 	$(ORFS) FLOW_VARIANT=$(CHECK_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/check_targets.tcl \
 	  RUN_LOG_NAME_STEM=check_targets CHECK_DB=$(CHECK_DB)
+
+# the crossings with a bound of their own: the alignment buses under each mode
+# that times both fast clocks and under the flow's constraints, and the test
+# inputs at the OCC synchronizers, which only the flow's constraints time
+CROSSING_SDCS ?= func capture flow
+crossing_bounds:
+	@mkdir -p $(BUILD)/signoff/crossings
+	status=0; \
+	for sdc in $(CROSSING_SDCS); do \
+	  $(ORFS) FLOW_VARIANT=$(CHECK_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/crossing_bounds.tcl \
+	    RUN_LOG_NAME_STEM=crossing_bounds_$$sdc CHECK_DB=$(CHECK_DB) CHECK_SDC=$(CURDIR)/constraints/$$sdc.sdc \
+	    CROSSING_OCC=$$([ $$sdc = flow ] && echo 1 || echo 0) \
+	    CROSSING_BOUNDS_CSV=$(CURDIR)/$(BUILD)/signoff/crossings/$$sdc.csv || status=1; \
+	done; \
+	exit $$status
 
 # every fast clock sink's arrival, at its leaf driver's clock input and at
 # the sink, under each parasitic model of CLOCK_MODELS (placement,

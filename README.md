@@ -89,7 +89,7 @@ Open: no target and no check. These weaknesses are listed:
 | Hold | met, at SS and FF | met in every mode and corner, worst +8.7 ps at FF (`signoff`) | run r19 |
 | Channel samples into the core | 1000 per 1000 core cycles | 1000 | bench workload (r19 `signoff`) |
 | Wideband samples out | 500 per 1000 core cycles | 500 | bench workload (r19 `signoff`) |
-| Skew absorbed by the alignment buffer | 3.6 us (506.25 samples) | 506.40 samples in the worst channel order (budget); bench run `skew_3p6us` passes | alignment document |
+| Skew absorbed by the alignment buffer | 3.6 us (506.25 samples) | 506.39 samples in the worst channel order (budget); bench run `skew_3p6us` passes | alignment document |
 | Phase path of the loop | at most 24 cycles | 24 cycles | correction document |
 | Insertion delay, fast clocks | at most 350 ps | 346.2 ps `clk_core`, 335.0 ps `clk_pkt`, func and capture, flow extraction | run r19 |
 | Skew per domain | at most 80 ps | 64.6 ps `clk_core`, 74.7 ps `clk_pkt`, func and capture, flow extraction | run r19 |
