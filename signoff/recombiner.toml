@@ -145,3 +145,11 @@ reason = "the flow stitches as many chains of at most 400 flops as each domain n
 what = "constant_output"
 names = ["scan_out[62]"]
 reason = "the flow stitches as many chains of at most 400 flops as each domain needs, and a spare chain's output stays tied low"
+
+# faults
+# Mutant 14, a synchronizer that loses a stage, cannot be seen at the ports, so it is planted in the netlist that
+# the crossings check reads.
+[[fault]]
+patch = "tests/faults/lost_synchronizer_stage.patch"
+build = "make fault_netlist"
+fails = "crossings:synchroniser/u_align_read.position_gray"
