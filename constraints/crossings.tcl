@@ -7,9 +7,6 @@ set_false_path -hold -from [get_clocks clk_pkt] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_pkt]
 
 # alignment buses
-# The Gray count of R and the start request each enter the alignment budget with 300 ps of wire, so every bit is
-# bounded there from its launching flop to its first synchronizer flop. Being below one clk_core period, the bound
-# also keeps two bits of the Gray count from changing within one clk_pkt capture.
 proc crossing_flop { pattern } {
   set cells [get_cells -quiet $pattern]
   if { [llength $cells] != 1 } {
@@ -20,6 +17,8 @@ proc crossing_flop { pattern } {
 
 set alignment_bus_delay 300
 for { set bit 0 } { $bit < 39 } { incr bit } {
+  # The Gray count of R enters the alignment budget with 300 ps of wire, and below one clk_core period no two of its
+  # bits change within one clk_pkt capture, so each bit is bounded from its flop to its first synchronizer flop.
   set_max_delay $alignment_bus_delay -ignore_clock_latency \
     -from [crossing_flop "u_align_read.position_gray\[$bit\]\$*"] \
     -to [crossing_flop "u_ingress.u_gray_sync.stage\[0\]\[$bit\]\$*"]
@@ -29,6 +28,8 @@ for { set bit 0 } { $bit < 39 } { incr bit } {
 set_max_delay $alignment_bus_delay -ignore_clock_latency \
   -from [crossing_flop "u_align_read.position\[39\]\$*"] \
   -to [crossing_flop "u_ingress.u_gray_sync.stage\[0\]\[39\]\$*"]
+
+# The start request also enters the alignment budget with 300 ps of wire.
 set_max_delay $alignment_bus_delay -ignore_clock_latency \
   -from [crossing_flop "u_ingress.start_request\$*"] \
   -to [crossing_flop "u_align_read.u_start_sync.stage\[0\]*\$*"]
