@@ -505,6 +505,12 @@ registers of ``recombiner.v``, so they are read with that netlist or the databas
 library for the port driver (BUFx4_ASAP7_75t_R). The reference pins belong to one database and are chosen again
 whenever the views are made.
 
+The func and capture files bound each bit of the Gray count of R (``u_align_read.position_gray``, and
+``u_align_read.position[39]`` for the top bit) to its first synchronizer flop in ``u_ingress.u_gray_sync``, and the
+start request (``u_ingress.start_request``) to ``u_align_read.u_start_sync``, at 300 ps each, clock latency
+ignored. The alignment budget takes these delays, so the chip's timing must keep the bounds. They lie inside the
+block and need nothing at its boundary.
+
 The shift file keeps the Tcl of the project's shift constraints that walks the scan enable tree from ``scan_en`` to
 find the flops whose data-pin hold checks it drops. That Tcl uses OpenSTA's ``get_property`` and ``get_full_name``,
 so the file is read by OpenSTA.
