@@ -141,6 +141,13 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/cts_balance.tcl
 
 # detailed route
 export DETAILED_ROUTE_END_ITERATION = 64
+# The route is laid in steps by the hook (flow/route_steps.tcl), so that the
+# passes that set up every tile run on tiles of 14 GCells. On run r20's
+# global route the first four passes then peaked at 32 GB at 12 threads,
+# where the router's own first two took 47 GB. Six threads instead of 12
+# saved only 1.2 GB.
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route.tcl
+export ROUTE_FIRST_CLIP = 14
 
 # finish
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final.tcl

@@ -52,8 +52,10 @@ if { $::env(ECO_CLEAR_ALL) } {
   puts "eco route: every signal net cleared ($cleared)"
 }
 
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+# The first passes reroute incrementally, as the router's own schedule does
+# on a routed database.
+source $::env(FLOW_SCRIPTS)/route_steps.tcl
+route_in_steps $::env(REPORTS_DIR)/eco_route_drc.rpt 3
 if { ![design_is_routed] } {
   error "eco route: design has unrouted nets"
 }

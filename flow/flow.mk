@@ -128,11 +128,14 @@ $(FLOW_BUILD)/grt.stamp: $(FLOW_BUILD)/grt.hash
 	cp $< $@
 
 # detailed route and fill cells
+# The flow's own detailed route is skipped for the stepped route of the hook,
+# and only in this call, since the final report skips extraction with it.
 $(FLOW_BUILD)/route.hash: $(FLOW_BUILD)/grt.stamp $(FLOW_BUILD)/route_settings.mk FORCE
-	$(call flow_hash,)
+	$(call flow_hash,flow/route.tcl flow/route_steps.tcl)
 
 $(FLOW_BUILD)/route.stamp: $(FLOW_BUILD)/route.hash
-	$(ORFS_ROUTE) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS_ROUTE) DONT_USE_CELLS='$(FLOW_DONT_USE)' SKIP_DETAILED_ROUTE=1 do-5_2_route
+	$(ORFS_ROUTE) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $< $@
 
 # metal fill, final database and GDS
@@ -160,7 +163,7 @@ eco: $(FLOW_BUILD)/$(ECO_VARIANT).stamp
 # costs an attempt of about 30 minutes at this size.
 define eco_round
 $(FLOW_BUILD)/$(1).hash: $(FLOW_BUILD)/$(3).stamp $(FLOW_CONFIG) FORCE
-	$$(call flow_hash,$(5) flow/eco_route.tcl)
+	$$(call flow_hash,$(5) flow/eco_route.tcl flow/route_steps.tcl)
 
 $(FLOW_BUILD)/$(1).stamp: $(FLOW_BUILD)/$(1).hash
 	mkdir -p $(FLOW_BUILD)/results/asap7/recombiner/$(1)
