@@ -71,6 +71,10 @@ r19     c2385c3      third, targeted ECO     +5.0 ps       0             in the 
                      signoff and signoff     third round)
                      --release: SIGNOFF
                      PASS
+r20     9203921      global route of a       -48.6 ps      not recorded  in the WNS    not        not run  0         143,960 at global
+        (fresh       fresh build with the    (all groups,                              recorded                      route
+        build)       bounds of release 1.2;  balanced)
+                     tree misses insertion
 t1      6b9cbcb      global route; tree on   -54.2 ps      -0.27 ns      in the WNS    -35.6      not run  0         134,603 at global
         (tree only)  r12's placement         (all groups)  (all groups)                ps                            route
 t3      d801c9f      global route; tree on   -49.4 ps      -0.25 ns      in the WNS    -33.0      not run  0         134,179 at global
@@ -82,4 +86,5 @@ Records: :doc:`r01_first_placement`, :doc:`r02_retimed_placement` (r02 and r02b)
 :doc:`r07_clock_gates`, :doc:`r08_first_route`, :doc:`r08_signoff` (the whole sign-off run on r08 and the clock
 trials g2 and c1), :doc:`r09_clock_layers` (r09 and trial r09b),
 :doc:`r10_farrow_stage`, :doc:`r12_signoff` (r12 and the tree trials t1 to t3), :doc:`r13_signoff`, :doc:`r14_signoff`, :doc:`r15_signoff`,
-:doc:`r16_clock_balance`, :doc:`r17_tree_balance` (r17a and r17b), :doc:`r18_closing`, :doc:`r19_targeted_eco`.
+:doc:`r16_clock_balance`, :doc:`r17_tree_balance` (r17a and r17b), :doc:`r18_closing`, :doc:`r19_targeted_eco`,
+:doc:`r20_release_1_2` (r20 with the tree trials r20t1 to r20t4 and the route memory trials).
