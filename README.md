@@ -16,12 +16,20 @@ and the hand-off views in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The block is **signed off**. `make signoff SIGNOFF_ARGS=--record` on run r19 (runs/r19_targeted_eco.rst, flow
-scripts and constraints of commit fb743b1, design as frozen) gives SIGNOFF PASS in func, shift and capture, with
-28 checks passing and `signoff/pending` empty, and every own script passes: the OCC simulation, the four-state run,
-the scan shift simulation through every chain, the IR drop over the alignment array and the target check. The
-release check, `signoff run --release` on the same database, gives SIGNOFF PASS with 29 checks passing, and r19 is
-release 1.1 (tag `v1.1`). The figures below are r19's unless a row names another run.
+Release 1.1 (tag `v1.1`, run r19) is **signed off** with the constraints of its release. `make signoff
+SIGNOFF_ARGS=--record` on r19 (runs/r19_targeted_eco.rst, flow scripts and constraints of commit fb743b1) gave
+SIGNOFF PASS in func, shift and capture, with 28 checks passing and every own script passing, and `signoff run
+--release` on the same database gave SIGNOFF PASS with 29 checks. The figures in the tables below are r19's unless a
+row names another run.
+
+**Release 1.2 is in progress and not signed off.** Its constraints bound each bit of the Gray count of R and the
+start request at 300 ps, as the alignment budget takes them, and `test_mode` and `scan_en` at the OCC mode
+synchronizers at 1 ns of wire, as the tester's waits need (doc/design_review.rst, rows C1 and C6). Run r20
+(runs/r20_release_1_2.rst), a fresh clone of commit 9203921 into an empty build folder, reached global route. The
+new bounds reshaped the timing-driven placement, and the clock tree on it misses the insertion limit after the
+balance on global routes: 384.3 ps on `clk_core` and 401.5 ps on `clk_pkt`, against 350 ps. Detailed route, the
+ECO rounds, `make signoff`, the views and the release check have not run on release 1.2. The tree is the next work;
+signoff/pending lists it.
 
 The RTL is complete at full size with all 19 macros and every bench run passes. **RTL freeze** is declared at
 commit b3bdd79. Three RTL changes have followed, each with its reason. Commit cbfccac gates `ing_tready`,
@@ -29,15 +37,7 @@ commit b3bdd79. Three RTL changes have followed, each with its reason. Commit cb
 random start found them high for the first edges after power-up. Commit 6ea1955 registers the Farrow's last product
 sum ahead of its saturation, because run r09 missed setup there by 110.9 ps (correction latency 15 to 16 cycles,
 loop lengths unchanged). Commit 4f08b9f steps the egress block time in the cycle after each beat, because run r12
-missed setup by 62.6 ps on the egress seconds counter; the egress output is unchanged.
-
-The closing run is a fresh clone into an empty build folder (run r17, from commit ca353e6, with every stage's wall
-time and peak memory in its record), balanced after the flow's global route (r17b, commit 25fecc1), then two ECO
-rounds and `make signoff` (r18), which missed setup by 3.1 ps, FF slew by 0.5 ps and `clk_core` insertion by 3.9 ps.
-A third ECO round (r19, `flow/eco_targeted.tcl`) made only the edits that those misses named: a delay buffer at
-the clock pin of each setup endpoint under 5 ps where its other slacks allowed (43), the faster size for the one
-clock buffer behind the late sink, and a repeater on each wire-dominated net, the failing scan-enable net among
-them (21).
+missed setup by 62.6 ps on the egress seconds counter; the egress output is unchanged. Release 1.2 changes no RTL.
 
 Closed:
 
@@ -45,41 +45,50 @@ Closed:
 - Bench: 17 of 17 items pass on the RTL, bit-exact against the model, and the workload meets both throughput goals
   (r19 `signoff`).
 - Coverage and mutants pass, and both run in CI. The mutant check caught 27 of 30, 18 of 20 in control logic; every
-  survivor (10, 14, 30, 97, 98 in r19, the same as in r17 and r18) is named in [doc/verification.rst](doc/verification.rst),
-  with the bench case that was extended or the reason it is equivalent, and one (a synchronizer stage) listed as
-  not proved.
-- `signoff run --release` on r19's database: SIGNOFF PASS, 29 checks pass, lock and record among them (43 min 56 s).
-- `signoff` on r19: SIGNOFF PASS, 28 checks pass, among them bench, gatesim, equiv, crossings, clocks, corners, slack
-  and electrical in every mode and corner, routing, drc, lvs, grid, ir and power. Not applicable: frozen, antenna,
-  rebuilt, levels, faults, and record, which wrote its 17 figures to `runs/signoff.csv`.
-- OCC simulation (both OCCs, pulse counts 0 to 3, no runt pulse, no pulse after test-mode entry), the four-state run
-  and the scan shift simulation through all 63 chains (24,304 flops) of the routed netlist pass (r19).
-- Clock insertion delay at most 350 ps and skew at most 80 ps on both fast clocks in func and capture: 346.2 and
-  335.0 ps, 64.6 and 74.7 ps (r19, `make check_targets`).
-- Setup at SS +5.0 ps, hold at FF +8.7 ps and slew at FF 237.4 ps at worst, in every mode (r19 `signoff`).
+  survivor (10, 14, 30, 97, 98) is named in [doc/verification.rst](doc/verification.rst), with the bench case that
+  was extended or the reason it is equivalent. Survivor 14, a lost synchronizer stage, cannot be seen at the ports.
+  It is planted as a fault in the sign-off configuration, and the crossings check fails on it
+  (`tests/faults/lost_synchronizer_stage.patch`, seen in run r20).
+- Release 1.1: `signoff run --release` on r19's database gave SIGNOFF PASS, 29 checks, lock and record among them
+  (43 min 56 s), and `make signoff` on r19 gave SIGNOFF PASS with 28 checks: bench, gatesim, equiv, crossings,
+  clocks, corners, slack and electrical in every mode and corner, routing, drc, lvs, grid, ir and power.
+- Crossings: every crossing figure that a document states or a budget uses was checked against what the
+  constraints bound (doc/design_review.rst, rows C1 to C7). The alignment budget now leaves 506.39 samples in the
+  worst channel order with the two 300 ps bounds, and would leave 506.17 without them. `make crossing_bounds`
+  (in `make signoff`) reads each bounded path's bound and delay at both corners, and it failed on a copy with one
+  bit loosened to 1280 ps (r20). On r20's tree the worst bit took 168.1 ps at SS with placement estimates; the
+  figures of a signed-off database are still to come.
+- OCC simulation, the four-state run and the scan shift simulation through all 63 chains pass on r19.
 - The outline is fixed at RTL freeze: core 260.658 x 173.88 um, die 47,219.1 um2 against the specification's goal
   of at most 47,220 um2, held by the floorplan check (r17).
-- Constraints for func, shift and capture: sdc, constrained and exceptions pass in every mode (r19).
-- CI within its 20-minute aim: 18 min 32 s on a clean clone of commit 21427fd with an empty HOME.
+- Constraints for func, shift and capture: sdc, constrained and exceptions pass in every mode, in the early check on
+  r20's placed database with the release 1.2 bounds.
 - Flow through global placement in CI, with its checks of unconstrained endpoints, unmatched constraints, macro
   legality, supplies, scan enables, floorplan, pin sides, macro orientation, regions and scan chains.
-- Routing: no overflow at global route, no violation at detailed route and after each ECO round (r17b, r18, r19).
-- Static IR drop: 2.28% on VDD and 1.89% on VSS with each SRAM at 2 mW, the worst over the alignment array (r19).
-- Instance count held to the corrected plan by `make check_targets`: the customer's estimate was about 50,000, and
-  the plan, corrected unit by unit from the measured counts, is 136,500 after the ECO and 128,200 after placement,
-  each within 2% (specification, section Size). Measured: 139,170 after the third ECO round (r19, 1.96% over).
-- Hand-off views of r19's final database from `make views`: GDS, LEF, both netlists, SPEF at both corners, SDC per
-  mode, Liberty per mode and corner (six sessions, one corner each), scan chain map. Every scan chain's ports have
-  an arc in the shift Liberty views. Of 48 values of 18 named port arcs in func, shift and capture, the slow Liberty
-  views give the block's own timing to 0.01 ps without an external load (`make liberty_compare`,
-  doc/integration.rst).
+- Detailed routing memory: the router keeps each worker of a checkerboard group with its checker's copy of its tile
+  and a 2 um halo until the group is written back, so the thread count is not the lever (6 threads saved 1.2 GB of
+  47.0 GB). The flow now routes the passes that set up every tile on tiles of 14 GCells, which held the first four
+  passes to 32.0 GB at 12 threads on r20's global route. The stepped route has not yet run to the end.
+- Hand-off views of r19's final database from `make views` (release 1.1), listed in
+  [doc/integration.rst](doc/integration.rst).
 
-Open: no target and no check. These weaknesses are listed:
+Open:
 
-| Item | Figure | Cause |
+| Item | Figure | Cause or state |
 |---|---|---|
+| Clock insertion on release 1.2's placement | 384.3 ps `clk_core`, 401.5 ps `clk_pkt` after the balance on global routes (r20); best trial 357.9 and 399.0 ps (r20t4) | the last tree nets run over 100 um to clusters of split clock gates, and the `clk_pkt` trunk detours around the alignment array, whose M6 and M7 are largely taken; no trial setting is in the flow |
+| Detailed route, ECO rounds, `make signoff`, views and release check of release 1.2 | not run | wait for the tree; the stepped route's violations and time are not yet known |
+| Bounded crossing paths on a signed-off database | r20 tree stage only, 168.1 ps worst at SS | wait for the routed database; the alignment budget then takes the measured figures |
 | Timing views at an external load | clock-to-output 0.35 to 3.79 ps below the block's own timing at 5.76 fF (`scan_out[0]` the most), r19 views | the model lumps the port net's capacitance at its driver and leaves out the wire resistance in front of the load; the top should add about 4 ps or time such ports flat |
-| Surviving mutants | 10, 14 and 30 of the 30 drawn from all modules, 97 and 98 of the 20 drawn from control logic (r19 `signoff`) | each listed in doc/verification.rst with its argument; four are argued equivalent, and 14 (a lost synchronizer stage) is not proved |
+| Surviving mutants | 10, 14 and 30 of the 30 drawn from all modules, 97 and 98 of the 20 drawn from control logic (r19 `signoff`) | each listed in doc/verification.rst with its argument; four are argued equivalent, and 14 is caught by the crossings check as a fault, not by the bench |
+
+A clean `make signoff` rebuilds every stage from the committed files. Run r20's stages took 54 min from an empty build
+folder to global route, at most 4.7 GB (4 threads to the tree, 12 for routing). From r17 to r19 the later stages took
+about 1 h for detailed route, 1 h to 3 h for each of the three ECO rounds (most of it in their routes, which
+peaked at 46 to 47 GB with the router's own tiles) and 48 min for sign-off, about 8 h in all; detailed route and the
+ECO routes now take the stepped route, measured at 32 GB in its first four passes. Each stage keeps the hash of its
+inputs' content, so `make signoff` after an interrupted session redoes the stage that was cut short and those whose
+inputs changed, whatever the file dates.
 
 ## Targets and results
 
@@ -144,6 +153,8 @@ Verilator 5, Icarus Verilog 13, KLayout and Python 3 with numpy.
 | `make synth floorplan global_place place cts grt route finish` | the flow by stage, each stage's database under `build/flow/`; global route ends with the balance of the fast clocks on its own routes |
 | `make clock_arrivals CHECK_DB=...` | every fast-clock sink's arrival at its trunk and at the sink under each parasitic model (`CLOCK_MODELS`: placement, global_routing, spef), and their comparison |
 | `make floorplan_picture FLOORPLAN_ODB=...` | a small PNG of a database's floorplan: cell density, the 19 macros, the OCCs and clock roots, pin sides |
+| `make crossing_bounds` | each bit of the Gray count of R, the start request and the test inputs at the OCC synchronizers against their own bounds, at both corners under func, capture and the flow's constraints, with each path's delay in `build/signoff/crossings/` |
+| `make fault_netlist` | the flow's synthesis of the checkout's RTL, put where sign-off reads the final database; the build of the sign-off configuration's fault |
 | `make check_targets` | insertion delay, skew, SLVT share, utilization and instance count of a final database (`CHECK_VARIANT=eco3` for the last ECO round's, or any `CHECK_DB` of the variant) |
 | `make signoff` | the flow to GDS, `signoff` in every mode and corner, and the project's own checks (OCC, four-state, scan shift, IR drop over the alignment array, targets) |
 | `make eco` | three ECO rounds on the routed database as the variants `eco`, `eco2` and `eco3`, each with its own report and GDS: the first two with clock-sink slew, late clock-gate sizing, long-wire, slew and timing repair on the routed extraction, the third with only the targeted edits of `flow/eco_targeted.tcl` (late clock buffers, delay buffers at the clock pins of the worst setup endpoints, repeaters on wire-dominated nets, hold cells); incremental routing and fill each |
