@@ -101,7 +101,9 @@ traced. Placement estimates cannot see the detour, and the balance starts from i
 Trial r20t4 took r20t2's tree and let the tree's nets route on M5 to M7 at global route (a trial hook, not committed).
 Balanced, it read 291.1 to 357.9 ps on ``clk_core`` and 329.8 to 399.0 ps on ``clk_pkt``. The wider layer range
 removed r20t2's detour of the root net (``clk_pkt`` 400.8 ps before balance, against 484.6 ps in r20t2), but the latest
-``clk_pkt`` sinks stayed near 400 ps. The tree stays open: no trial met 350 ps on both clocks, and none of the
+``clk_pkt`` sinks stayed near 400 ps. They are ungated flops behind leaf buffers near (140, 70), which one last
+tree net of the register tree (``clknet_3_5_0_packet_clk_regs``, 10 pins, 101 um of bounding box from (92, 38))
+reaches with 104 ps of wire. The tree stays open: no trial met 350 ps on both clocks, and none of the
 trial settings is in the flow.
 
 Detailed route memory
