@@ -3,7 +3,9 @@ r20: release 1.2 from a fresh clone, through global route
 
 Run r20 builds release 1.2 from a fresh clone into an empty build folder, at the pinned thread counts (4 for
 synthesis to the tree, 12 for global and detailed routing). Release 1.2 changes the constraints, so every stage from
-the first one that reads them ran again. The run reached global route. There the new placement gave a clock tree
+the first one that reads them ran again. The clone was made at commit ``0e3cf57`` and took each later commit by
+``git pull`` between stages. Synthesis ran there, with the same inputs as at release 1.2's commits, and every stage
+from reading the netlist into the database on ran at commit ``9203921``. The run reached global route. There the new placement gave a clock tree
 that misses the insertion limit by 34 and 51 ps, so detailed routing, the ECO rounds and ``make signoff`` were not
 run. Trials on the tree and measurements of the detailed router's memory on the same database followed.
 

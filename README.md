@@ -25,7 +25,8 @@ row names another run.
 **Release 1.2 is in progress and not signed off.** Its constraints bound each bit of the Gray count of R and the
 start request at 300 ps, as the alignment budget takes them, and `test_mode` and `scan_en` at the OCC mode
 synchronizers at 1 ns of wire, as the tester's waits need (doc/design_review.rst, rows C1 and C6). Run r20
-(runs/r20_release_1_2.rst), a fresh clone of commit 9203921 into an empty build folder, reached global route. The
+(runs/r20_release_1_2.rst), a fresh clone into an empty build folder with the constraints of commit 9203921,
+reached global route. The
 new bounds reshaped the timing-driven placement, and the clock tree on it misses the insertion limit after the
 balance on global routes: 384.3 ps on `clk_core` and 401.5 ps on `clk_pkt`, against 350 ps. Detailed route, the
 ECO rounds, `make signoff`, the views and the release check have not run on release 1.2. The tree is the next work;
