@@ -64,6 +64,9 @@ Closed:
   of at most 47,220 um2, held by the floorplan check (r17).
 - Constraints for func, shift and capture: sdc, constrained and exceptions pass in every mode, in the early check on
   r20's placed database with the release 1.2 bounds.
+- CI within its 20-minute aim: 18 min 3 s on a clean clone of commit aa4ff55 with an empty HOME, of which the flow
+  through global placement took 14 min 39 s and its checks and the early sign-off 3 min 24 s after it; the checks
+  that need no layout ran beside it and ended after 4 min 18 s.
 - Flow through global placement in CI, with its checks of unconstrained endpoints, unmatched constraints, macro
   legality, supplies, scan enables, floorplan, pin sides, macro orientation, regions and scan chains.
 - Detailed routing memory: the router keeps each worker of a checkerboard group with its checker's copy of its tile
@@ -147,7 +150,7 @@ Verilator 5, Icarus Verilog 13, KLayout and Python 3 with numpy.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI subset, in two jobs side by side (18 min 32 s on a clean clone of 21427fd with an empty HOME): model checks, `signoff --only lock,design,bench,coverage,mutants`, OCC simulation, four-state run, flow through global placement with its checks, early `signoff` on the placed database, floorplan and scan checks |
+| `make test` | the CI subset, in two jobs side by side (18 min 3 s on a clean clone of aa4ff55 with an empty HOME): model checks, `signoff --only lock,design,bench,coverage,mutants`, OCC simulation, four-state run, flow through global placement with its checks, early `signoff` on the placed database, floorplan and scan checks |
 | `make bench` | the testbench on the RTL through `signoff` |
 | `make model` | the tone check of the synthesis filter and the loop analysis |
 | `make occ`, `make xprop` | the OCC simulation and the four-state run |
