@@ -89,6 +89,10 @@ r20t2   gates clustered in tens within 40 um             346.1, 330.9 ps        
 r20t3   gates clustered in fours within 30 um            351.0, 372.0 ps             not run to the end
 r20t4   r20t2, with the tree's nets on M5 to M7 at       as r20t2                    357.9, 399.0 ps
         global route
+r20t5   r20t4, with flops clustered in twenties within   342.7, 328.8 ps             414.6, 370.9 ps
+        30 um
+r20t6   r20t4, with flops clustered in thirties within   348.9, 330.3 ps             373.4, 355.6 ps
+        30 um
 ======  ===============================================  ==========================  ======================
 
 Trial r20t2 shortens the last tree nets, and ``clk_core`` came within 6.6 ps of the limit at global route. Its
@@ -105,7 +109,11 @@ Balanced, it read 291.1 to 357.9 ps on ``clk_core`` and 329.8 to 399.0 ps on ``c
 removed r20t2's detour of the root net (``clk_pkt`` 400.8 ps before balance, against 484.6 ps in r20t2), but the latest
 ``clk_pkt`` sinks stayed near 400 ps. They are ungated flops behind leaf buffers near (140, 70), which one last
 tree net of the register tree (``clknet_3_5_0_packet_clk_regs``, 10 pins, 101 um of bounding box from (92, 38))
-reaches with 104 ps of wire. The tree stays open: no trial met 350 ps on both clocks, and none of the
+reaches with 104 ps of wire. Trials r20t5 and r20t6 held the register clusters to 30 um. Their trees were the best
+at the tree stage, but global route moved the latest sinks by 40 to 70 ps and in different directions: r20t5 lost
+``clk_core`` (414.6 ps) and r20t6 came within 5.6 ps on ``clk_pkt`` and 23.4 ps on ``clk_core``. The trunk routes of
+global routing, not the clustering, now decide the outcome, so the next step is to give the tree's upper nets a
+route that global routing cannot lengthen. The tree stays open: no trial met 350 ps on both clocks, and none of the
 trial settings is in the flow.
 
 Detailed route memory

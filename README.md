@@ -80,7 +80,7 @@ Open:
 
 | Item | Figure | Cause or state |
 |---|---|---|
-| Clock insertion on release 1.2's placement | 384.3 ps `clk_core`, 401.5 ps `clk_pkt` after the balance on global routes (r20); best trial 357.9 and 399.0 ps (r20t4) | the last tree nets run over 100 um to clusters of split clock gates, and the `clk_pkt` trunk detours around the alignment array, whose M6 and M7 are largely taken; no trial setting is in the flow |
+| Clock insertion on release 1.2's placement | 384.3 ps `clk_core`, 401.5 ps `clk_pkt` after the balance on global routes (r20); best trial 373.4 and 355.6 ps (r20t6) | the last tree nets run over 100 um to clusters of split clock gates, and the `clk_pkt` trunk detours around the alignment array, whose M6 and M7 are largely taken; global route moves the latest sinks by 40 to 70 ps between trials; no trial setting is in the flow |
 | Detailed route, ECO rounds, `make signoff`, views and release check of release 1.2 | not run | wait for the tree; the stepped route's violations and time are not yet known |
 | Bounded crossing paths on a signed-off database | r20 tree stage only, 168.1 ps worst at SS | wait for the routed database; the alignment budget then takes the measured figures |
 | Timing views at an external load | clock-to-output 0.35 to 3.79 ps below the block's own timing at 5.76 fF (`scan_out[0]` the most), r19 views | the model lumps the port net's capacitance at its driver and leaves out the wire resistance in front of the load; the top should add about 4 ps or time such ports flat |
