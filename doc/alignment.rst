@@ -264,7 +264,11 @@ change within one ``clk_pkt`` capture.
 
 While the core domain is in reset the receivers copy each request into its acknowledge, and the ingress takes its own
 requests as acknowledged. While the packet domain is in reset the ingress' requests return to zero and the
-receivers again follow them. Neither side then sees a transfer that the other did not make, provided the read side
+receivers again follow them. The ingress clears its requests at the first ``clk_pkt`` edge of its reset, up to
+1.28 ns after ``rst_pkt_n`` falls, and a short pulse can end before that return has passed the synchronizer, so the
+receivers stay masked for four ``clk_core`` cycles after the read side sees the packet domain leave reset. That
+covers the latest return, which reaches the receivers 3.95 ns after the fall, while the mask lasts at least 4.44 ns.
+Neither side then sees a transfer that the other did not make, provided the read side
 sees the packet domain leave reset before the ingress sends its first message. The ingress sends its first
 message at least 11 ``clk_pkt`` edges (14 ns) after its own domain leaves reset, and the read side sees the release
 at most 2.7 ns after ``rst_pkt_n`` rises, so that holds. The configuration replay adds nothing to this margin,

@@ -226,12 +226,12 @@ shown by its failing case, and each has the test or run that covers it.
      - Arithmetic from the constraints. Bench runs ``registers_table`` and ``reset_core``.
    * - C4
      - A reset release that reaches its synchronizer at a clock edge leaves reset on the third edge, where the
-       interface gave the second. The fall of ``rst_core_n`` reaches the ``ing_tready`` register through a
-       synchronizer's clear, so it can act at the second ``clk_pkt`` edge. The ring domain sends the packet copy
+       interface gave the second. The fall of ``rst_core_n`` reached the ``ing_tready`` register through a
+       synchronizer's clear, so it acted only at the first or second ``clk_pkt`` edge. The ring domain sends the packet copy
        throughout a packet reset, so the copy is not what keeps the first message behind the read side's release.
      - low
-     - Release on the second or third edge, and ``ing_tready`` low from the first or second ``clk_pkt`` edge after
-       ``rst_core_n`` falls. The first message follows the packet domain's release by at least 11 ``clk_pkt``
+     - Release on the second or third edge, and ``ing_tready`` gated by the core reset's synchronizer, so it is low
+       from the fall of ``rst_core_n``. The first message follows the packet domain's release by at least 11 ``clk_pkt``
        edges (14 ns), and the read side sees the release within 2.7 ns.
      - Bench runs ``reset_core`` and ``reset_packet``. Documents only.
    * - C5

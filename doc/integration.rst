@@ -269,7 +269,7 @@ channel's segment.
    * - ``rst_core_n``
      - clk_core behind OCC A, and clk_pkt behind OCC B
      - ``egr_tvalid`` is low from the fall of the pin, and ``egr_tdata``, ``egr_tuser`` and ``egr_tlast`` from the
-       first clk_core edge. ``ing_tready`` is low from the first or second clk_pkt edge. CORE_IN_RESET reads 1.
+       first clk_core edge. ``ing_tready`` is low from the fall of the pin. CORE_IN_RESET reads 1.
      - The ring domain sends the core's configuration again. ``ing_tready`` rises at the third or fourth clk_pkt
        edge, and the core opens new segments at the next packet headers.
    * - ``rst_pkt_n``

@@ -62,8 +62,7 @@ is low from the moment the domain's reset pin falls, before any clock edge.
 ==============  ======  =========================================================================================
 Output          Domain  Low from
 ==============  ======  =========================================================================================
-ing_tready      packet  the fall of ``rst_pkt_n``, or the first or second ``clk_pkt`` edge after the fall of
-                        ``rst_core_n``
+ing_tready      packet  the fall of ``rst_pkt_n`` or of ``rst_core_n``
 egr_tvalid      core    the fall of ``rst_core_n``
 ring_out_valid  ring    the fall of ``rst_ring_n``
 ==============  ======  =========================================================================================
@@ -225,7 +224,7 @@ Resets of one domain
      - While asserted
      - After release
    * - rst_core_n
-     - egr_tvalid low from the fall of rst_core_n, and ing_tready from the first or second clk_pkt edge after it. Registers keep their values. CORE_IN_RESET reads 1. Table accesses are refused, and one already accepted is held. The core counters are cleared and read 0 once the copy is refreshed.
+     - egr_tvalid and ing_tready low from the fall of rst_core_n, so a beat offered then waits at the port. Registers keep their values. CORE_IN_RESET reads 1. Table accesses are refused, and one already accepted is held. The core counters are cleared and read 0 once the copy is refreshed.
      - The core copy of the configuration is sent again, with CONFIG_BUSY 1 until it has arrived. A held table access is performed. The core asks for new segments at the next packet headers, so the timeline starts again.
    * - rst_pkt_n
      - ing_tready low from the fall of rst_pkt_n, so a beat offered then waits and is discarded after the reset. Registers keep their values. PACKET_IN_RESET reads 1. The packet counters are cleared. The core ends every channel's segment.

@@ -30,11 +30,9 @@ synchronized reset. A beat is transferred on every rising edge of ``clk_pkt`` at
 * the core domain is in reset, because the read logic behind the port is in reset,
 * the packet domain's copy of the configuration has not yet arrived after a reset of the packet or ring domain.
 
-It falls as soon as ``rst_pkt_n`` falls, and at the first or second rising edge of ``clk_pkt`` after ``rst_core_n``
-falls, because that fall reaches the port register through the clear of a reset synchronizer and not through its
-stages. A
-beat offered when ``rst_pkt_n`` falls is therefore not taken, and it is discarded and counted after the reset with
-the rest of its packet. After ``rst_core_n`` rises it rises at the third rising edge of ``clk_pkt``, two for the
+It falls as soon as ``rst_pkt_n`` or ``rst_core_n`` falls, before any clock edge, and the ingress takes exactly the
+beats that the port accepts. A beat offered when ``rst_pkt_n`` falls is therefore not taken, and it is discarded and
+counted after the reset with the rest of its packet. A beat offered when ``rst_core_n`` falls waits at the port. After ``rst_core_n`` rises it rises at the third rising edge of ``clk_pkt``, two for the
 reset synchronizer and one for the port register, or at the fourth when the synchronizer resolves late. After
 ``rst_pkt_n`` rises it rises at the first edge after the packet configuration has arrived. A beat offered in the
 first cycle after a reset ends is therefore not accepted. ENABLE does not affect ``ing_tready``. While ENABLE is 0,
@@ -87,8 +85,8 @@ index, for the write window and for segments are given in :doc:`alignment`.
    * - First beat after a packet domain reset, up to and including the next ``ing_tlast``
      - discarded
      - DISCARDED_AFTER_RESET, one a beat
-   * - ENABLE is 0
-     - ignored
+   * - ENABLE is 0 when a beat is accepted
+     - ignored, with every later beat of its packet
      - none
    * - Stream ID matches no enabled channel
      - packet ignored

@@ -47,6 +47,24 @@ module align_read
   assign enable = config_core.enable & config_valid;
   assign rise = enable & ~enable_q;
 
+  // The ingress returns its request toggles to zero at the first clk_pkt
+  // edge of its reset, up to one clk_pkt period after rst_pkt_n falls, and
+  // a short pulse can end before that return has passed the synchronizer.
+  // The receivers stay masked for four core cycles after the packet reset,
+  // so that the return is never taken as a transfer.
+  logic [3:0] packet_reset_tail;
+  logic       packet_mask;
+
+  always_ff @(posedge clk) begin
+    if (packet_in_reset) begin
+      packet_reset_tail <= '1;
+    end else begin
+      packet_reset_tail <= {packet_reset_tail[2:0], 1'b0};
+    end
+  end
+
+  assign packet_mask = packet_in_reset | packet_reset_tail[3];
+
   // message receivers
   logic [7:0]       request_sync;
   logic [7:0]       request_last;
@@ -67,7 +85,7 @@ module align_read
   end
 
   always_ff @(posedge clk) begin
-    if (!reset_n || packet_in_reset) begin
+    if (!reset_n || packet_mask) begin
       message_valid <= '0;
     end else begin
       message_valid <= request_sync ^ request_last;
@@ -98,7 +116,7 @@ module align_read
   end
 
   always_ff @(posedge clk) begin
-    if (!reset_n || packet_in_reset) begin
+    if (!reset_n || packet_mask) begin
       start_valid <= 1'b0;
     end else begin
       start_valid <= start_sync ^ start_last;

@@ -152,6 +152,7 @@ module ingress
   // port registers
 
   logic        ready;
+  logic        accept;
   logic        s0_valid;
   logic [63:0] s0_data;
   logic        s0_two;
@@ -164,12 +165,12 @@ module ingress
       s0_valid <= 1'b0;
     end else begin
       ready <= ~core_in_reset & config_valid;
-      s0_valid <= ing_tvalid & ready;
+      s0_valid <= ing_tvalid & accept;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ing_tvalid && ready) begin
+    if (ing_tvalid && accept) begin
       s0_data <= ing_tdata;
       s0_two <= ing_tkeep[4];
       s0_user <= ing_tuser;
@@ -177,11 +178,15 @@ module ingress
     end
   end
 
-  assign ing_tready = ready;
+  // the core reset asserts without a clock, so ready falls with it. The
+  // ingress takes exactly the beats that the port accepts.
+  assign accept = ready & ~core_in_reset;
+  assign ing_tready = accept;
 
   // stream match and partial products
 
   logic       discarding;
+  logic       skipping;
   logic       in_packet;
   logic [7:0] match;
 
@@ -201,12 +206,16 @@ module ingress
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       discarding <= 1'b1;
+      skipping <= 1'b0;
       in_packet <= 1'b0;
       s1_valid <= 1'b0;
     end else begin
-      s1_valid <= s0_valid & ~discarding & enable;
+      s1_valid <= s0_valid & ~discarding & ~skipping & enable;
+      // a packet with a beat ignored while ENABLE is 0 is ignored up to its
+      // last beat, because only its first beat names the channel and index
       if (s0_valid) begin
         in_packet <= ~s0_last;
+        skipping <= (skipping | ~enable) & ~s0_last;
       end
       if (s0_valid && discarding && s0_last) begin
         discarding <= 1'b0;
@@ -389,8 +398,8 @@ module ingress
   logic [7:0]       needs_open;
   logic [7:0][39:0] newest;
   logic             packet_dropped;
-  logic [39:0]      latest_first;
-  logic             latest_valid;
+  logic [7:0][39:0] segment_first;
+  logic [7:0]       counted;
   logic             start_sent;
   logic [23:0]      earliest_lag;
   logic             earliest_valid;
@@ -522,9 +531,10 @@ module ingress
   logic [3:0]  margin_first;
   logic [7:0]  other_ready;
   logic [39:0] preset;
-  logic [39:0] preset_distance;
+  logic [7:0]  preset_ready;
   logic        start_ready;
   logic [39:0] other_distance [CHANNELS];
+  logic [39:0] first_distance [CHANNELS];
   logic [7:0]  slower;
   logic [7:0]  lag_ready;
   logic [23:0] lag_difference [CHANNELS];
@@ -543,15 +553,20 @@ module ingress
     assign other_distance[c] = newest[c] - s4_index;
     assign other_ready[c] = s4_pick[c] | ~config_packet.channel_enable[c]
                             | (~needs_open[c] & ~other_distance[c][39]);
+    assign first_distance[c] = preset - segment_first[c];
+    assign preset_ready[c] = ~counted[c] | ~first_distance[c][39];
   end
+
+  // the start rule and the spare margin's cut follow the present segments
+  // of the enabled channels, which a restart or a disable can lower
+  assign counted = config_packet.channel_enable & ~needs_open;
 
   assign margin_floor = (margin_held == '0) ? 4'd1 : margin_held;
   assign margin_first = margin_floor - {3'd0, ~s4_pick[0]};
 
   always_comb begin
     preset = s4_index - 40'(margin_first);
-    preset_distance = preset - latest_first;
-    start_ready = s4_header & ~opening & (&other_ready) & (&lag_ready) & latest_valid & ~preset_distance[39]
+    start_ready = s4_header & ~opening & (&other_ready) & (&lag_ready) & (|counted) & (&preset_ready)
                   & waiting_seen & ~running_seen & ~start_sent & ~start & ~(s6_live & s6_opening)
                   & (epoch_seen == epoch_last);
   end
@@ -613,8 +628,6 @@ module ingress
   logic        event_valid;
   logic [1:0]  event_kind;
   logic [8:0]  event_length;
-  logic [39:0] first_distance;
-  logic        later_first;
   logic [23:0] peak_step;
   logic [23:0] lag_peak;
   logic [23:0] earliest_step;
@@ -641,8 +654,6 @@ module ingress
     end else begin
       event_kind = KIND_OPEN;
     end
-    first_distance = first_taken - latest_first;
-    later_first = ~latest_valid | (~first_distance[39] & (first_distance != '0));
     start = s6_live & s6_start_ready & take0;
     peak_step = s6_lag - header_lag[s6_channel];
     lag_peak = (header_count[s6_channel] == 2'd0 || !peak_step[23]) ? s6_lag : header_lag[s6_channel];
@@ -654,8 +665,6 @@ module ingress
     if (!reset_n) begin
       needs_open <= '1;
       newest <= '0;
-      latest_first <= '0;
-      latest_valid <= 1'b0;
       start_sent <= 1'b0;
       earliest_lag <= '0;
       earliest_valid <= 1'b0;
@@ -671,10 +680,6 @@ module ingress
         if (take_any) begin
           newest[s6_channel] <= last_taken;
           needs_open[s6_channel] <= 1'b0;
-          if (event_kind == KIND_OPEN && later_first) begin
-            latest_first <= first_taken;
-            latest_valid <= 1'b1;
-          end
         end else begin
           needs_open[s6_channel] <= s6_opening;
         end
@@ -705,7 +710,6 @@ module ingress
       end
       if (epoch_change || link_down) begin
         needs_open <= '1;
-        latest_valid <= 1'b0;
         start_sent <= 1'b0;
         earliest_valid <= 1'b0;
         top_valid <= 1'b0;
@@ -719,6 +723,12 @@ module ingress
   always_ff @(posedge clk) begin
     if (s6_live) begin
       floor_index[s6_channel] <= s6_floor;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s6_live && take_any && event_kind == KIND_OPEN) begin
+      segment_first[s6_channel] <= first_taken;
     end
   end
 
@@ -904,18 +914,35 @@ module ingress
   logic [27:0] start_count;
   logic [27:0] start_count_wrapped;
   logic [7:0]  start_extra;
-  logic [39:0] room_distance;
+  logic [39:0] room_distance [CHANNELS];
+  logic [7:0]  room_term [CHANNELS];
+  logic [7:0]  room_pair [4];
+  logic [7:0]  room_quad [2];
   logic [7:0]  room;
 
-  always_comb begin
-    room_distance = s6_preset - latest_first;
-    if (room_distance[39]) begin
-      room = '0;
-    end else if (room_distance[38:8] != '0) begin
-      room = 8'hFF;
-    end else begin
-      room = room_distance[7:0];
+  for (genvar c = 0; c < CHANNELS; c++) begin : room_terms
+    assign room_distance[c] = s6_preset - segment_first[c];
+
+    always_comb begin
+      if (!counted[c] || (!room_distance[c][39] && room_distance[c][38:8] != '0)) begin
+        room_term[c] = 8'hFF;
+      end else if (room_distance[c][39]) begin
+        room_term[c] = '0;
+      end else begin
+        room_term[c] = room_distance[c][7:0];
+      end
     end
+  end
+
+  // smallest room over the channels, as a tree
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      room_pair[k] = (room_term[2*k] < room_term[2*k+1]) ? room_term[2*k] : room_term[2*k+1];
+    end
+    for (int k = 0; k < 2; k++) begin
+      room_quad[k] = (room_pair[2*k] < room_pair[2*k+1]) ? room_pair[2*k] : room_pair[2*k+1];
+    end
+    room = (room_quad[0] < room_quad[1]) ? room_quad[0] : room_quad[1];
   end
 
   always_ff @(posedge clk) begin

@@ -209,15 +209,43 @@ module ring_node
   );
 
   // status in
+  // The crossing refreshes one 16-bit word at a time, so every 16-bit
+  // register starts on a word boundary and is read whole, old or new. The
+  // two narrow fields share the top word.
+  localparam int CORE_STATUS_BITS = $bits(align_core_status_t) + $bits(correction_status_t) + $bits(egress_status_t);
+
+  logic [CORE_STATUS_BITS-1:0] core_status_words;
+  logic [CORE_STATUS_BITS-1:0] ring_core_status_words;
+
+  assign core_status_words = {align_core_status.timeline_running,
+                              correction_status.delay_saturated,
+                              align_core_status.timeline_starts,
+                              align_core_status.zero_filled,
+                              align_core_status.holes,
+                              align_core_status.segment_restarts,
+                              correction_status.phase_readback,
+                              correction_status.delay_readback,
+                              egress_status};
+
+  assign {ring_align_core_status.timeline_running,
+          ring_correction_status.delay_saturated,
+          ring_align_core_status.timeline_starts,
+          ring_align_core_status.zero_filled,
+          ring_align_core_status.holes,
+          ring_align_core_status.segment_restarts,
+          ring_correction_status.phase_readback,
+          ring_correction_status.delay_readback,
+          ring_egress_status} = ring_core_status_words;
+
   status_crossing #(
-    .WIDTH ($bits(align_core_status_t) + $bits(correction_status_t) + $bits(egress_status_t))
+    .WIDTH (CORE_STATUS_BITS)
   ) core_status_crossing (
     .source_clk     (core_clk),
     .source_reset_n (core_reset_n),
-    .source_status  ({align_core_status, correction_status, egress_status}),
+    .source_status  (core_status_words),
     .ring_clk       (clk),
     .ring_reset_n   (reset_n),
-    .mirror         ({ring_align_core_status, ring_correction_status, ring_egress_status})
+    .mirror         (ring_core_status_words)
   );
 
   status_crossing #(
