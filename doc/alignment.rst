@@ -56,6 +56,9 @@ A duplicated or reordered packet therefore falls in the drop row, and a lost pac
 the samples follow one another, so a hole can only start at a packet boundary or after samples refused by the write
 window below. A segment always opens at the first sample that is written after the event that asked for it, so a
 header whose own samples are refused opens the segment at a later sample of the packet or of a later packet.
+While a channel waits for that sample, its headers are not compared with n, so none of its packets is dropped.
+Their samples meet the write window, and after a backward jump while the timeline runs those at or below the old
+newest index are refused as late.
 
 While the timeline runs, every sample is checked against the write window R to R + 510, with R as the ingress sees
 it. A sample below R is refused and counted in LATE[c], and one above R + 510 is refused and counted in EARLY[c].
@@ -149,14 +152,15 @@ start for each enable, at the first header of a packet on channel c with index h
 for which every condition below holds:
 
 * every enabled channel has an open segment, and the header opens none,
-* every other enabled channel has already written index h,
+* the newest written index of every other enabled channel is at or above h,
 * every enabled channel has a header history, which is two headers for the other channels and one for channel c,
   the trigger being its second,
 * no enabled channel, channel c included, lags the header by more than one ``clk_pkt`` cycle. The lag of channel X
   is the larger of 9 x t_X - 50 x h_X over its last two headers in the history (index h_X at cycle t_X), and the
   header's own is 9 x t - 50 x h, one sample lasting 50/9 ``clk_pkt`` cycles. Channel X lags the header by more
   than one cycle when its lag exceeds the header's by more than 9,
-* h - START_MARGIN is at or above the latest first index of the enabled channels' segments,
+* h - START_MARGIN, plus 1 when c is not 0, is at or above the latest first index of the enabled channels' present
+  segments,
 * the header sample is written.
 
 A header enters its channel's history when its first sample is written in the current epoch. Dropped headers,
@@ -165,6 +169,12 @@ hole or a segment do. The cycle t_X is the ``clk_pkt`` edge at which the header 
 header accepted in the ``clk_pkt`` cycle directly before the trigger is not yet in the history. Each lag is kept to
 24 bits and compared on its 24-bit difference, which is exact while two lags differ by less than 2^23 / 9
 ``clk_pkt`` cycles (about 1.19 ms).
+
+The latest first index is taken over the segments as the ingress opened them, a segment opened by a second unsent
+hole included, and no header starts the timeline in the ``clk_pkt`` cycle after a segment opens, because its
+decision was taken before the new first index was known. A restart at a fifth hole is made by
+the read side, which the ingress does not see, so it does not count. After such a restart before the start, the
+channel reads zeros, counted in ZERO_FILLED[c], until R reaches its restarted segment.
 
 The lag stays constant along a channel's schedule, so the lag condition picks the channel whose headers arrive
 latest against their indices. The second condition alone is not enough, because with long packets a channel can
@@ -195,13 +205,14 @@ From these it forms U = 25,300 - (top - bottom), the unused part of 506 samples 
 E = floor(41 x U / 4096) when U is at least 0 and both lags exist, and 0 otherwise. U and E are registered one after
 the other, and the bottom lag takes a written sample a cycle after its write, so a sample or header written within
 three ``clk_pkt`` cycles before the trigger's decision does not count yet. E is cut to the distance from
-h - START_MARGIN down to the latest first index (0 when that distance is negative), so R never falls below the first
-index of any segment. The start bundle leaves one ``clk_pkt`` cycle after the decision, with the preset and its
-time already moved back by E. All lags are 24 bits wide and compared on their 24-bit difference, as above.
+h - START_MARGIN, plus 1 when c is not 0, down to the latest first index (0 when that distance is negative), so the
+first frame read is never below the latest first index. The start bundle leaves one ``clk_pkt`` cycle after the
+decision, with the preset and its time already moved back by E. All lags are 24 bits wide and compared on their
+24-bit difference, as above.
 
-R then trails the trigger channel's header by START_MARGIN + E samples plus the crossing. Every other channel
-delivers its headers earlier against R, by the lag condition, and no enabled channel is read before its first
-sample.
+R then trails the trigger channel's header by START_MARGIN + E samples, one fewer when c is not 0, plus the
+crossing. Every other channel delivers its headers earlier against R, by the lag condition, and no enabled channel
+is read before the first sample of its segment as the ingress opened it.
 
 Enable, disable and resets
 --------------------------

@@ -69,7 +69,7 @@ six stages further along and with the same window, instead of being carried thro
 of a sample is the channel's DELAY_NOMINAL plus the top 16 bits of its delay accumulator. D is held to the range 1.0
 to 65535/16384 samples. A value outside that range is replaced by the nearer end and sets the channel's bit in
 DELAY_SATURATED, which stays set until the core reset or the next rise of ENABLE. DELAY_READ holds the delay word of
-the channel's latest valid sample.
+the channel's latest frame read while the timeline runs, whether the channel is enabled or not.
 
 The integer part of D chooses the window and the fraction is mu. With k = floor(D) - 1 (0, 1 or 2) the window is
 x[n-k] to x[n-k-3], called A, B, C and E from the newest, and the output is the cubic through them evaluated mu of a
@@ -181,20 +181,23 @@ constant of 32 samples. The sums are not updated while the pair is frozen, and t
 of a timeline.
 
 A pair is frozen unless the steered channel and its neighbour are both enabled in CHANNEL_ENABLE and none of the
-four samples (both channels, this frame and the last) is marked filled.
+four samples (both channels, this frame and the last) is marked filled. A corrected sample is marked filled when any
+of the four reads in its Farrow window was zero-filled or lies before the run's first frame.
 
 The phase error is Im(S0)/Re(S0), the tangent of the angle between the two channels, and the delay error is
-Sd/Re(S0), which rises with the delay of the upper channel against the lower. Both quotients are formed by shifting
-the three sums left until bit 26 of Re(S0) is set, and multiplying by a 16-entry reciprocal of Re(S0), indexed by its
-next four bits (round(2^20/(16.5 + t)) for t = 0 to 15). The phase error is multiplied by the steered channel's
-sign and the delay error by its negative, so that a positive error always asks for more phase or more delay. The
-first case below that applies is taken, and its limits are multiplied by the same signs.
+Sd/Re(S0), which rises with the delay of the upper channel against the lower. The three sums are shifted left
+together until bit 26 of Re(S0) is set. The shifted numerator, Im(S0) or Sd, is then shifted right by 11 with the
+floor and multiplied by a 16-entry reciprocal of Re(S0), indexed by the next four bits of the shifted Re(S0)
+(round(2^20/(16.5 + t)) for t = 0 to 15). The reciprocal carries the steered channel's sign for the phase error and
+its negative for the delay error, so that a positive error always asks for more phase or more delay. The product is
+shifted right by 17 with the floor to give the quotient. The first case below that applies is taken, and its limits
+are multiplied by the same signs.
 
 =========================================  ================================  ================================
 Case                                       Phase error                       Delay error
 =========================================  ================================  ================================
 Re(S0) <= 0, or abs(Im(S0)) >= Re(S0)      16383 times the sign of Im(S0)    0
-abs(Sd) >= Re(S0)                          quotient                          16383 times the sign of Sd
+abs(Sd) >= Re(S0)                          quotient, limited to 16383        16383 times the sign of Sd
 otherwise                                  quotient, limited to 16383        quotient, limited to 16383
 =========================================  ================================  ================================
 

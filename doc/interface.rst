@@ -165,9 +165,11 @@ Address    Name                 Access  Reset   Content
 0x28 + c   SEGMENT_RESTARTS[c]  RO      0x0000  segment restarts (core)
 =========  ===================  ======  ======  ==================================================
 
-Addresses not listed, and every address of node 3, read 0 and ignore writes. Each counter is 16 bits, stops at
-0xFFFF, and is cleared by its own domain's reset and at each rise of ENABLE as that domain sees it. The domain is
-given in parentheses above. The STATUS bits have no reset value of their own, because they follow the domains.
+Addresses not listed, and every address of node 3, read 0 and ignore writes. Bits outside a register's fields are
+ignored on write and read 0, except in the four gain registers, which read bits [15:12] and [7:4] back as written.
+Each counter is 16 bits, stops at 0xFFFF, and is cleared by its own domain's reset and at each rise of ENABLE as that
+domain sees it. The domain is given in parentheses above. The STATUS bits have no reset value of their own, because
+they follow the domains.
 
 Two-word values
 ---------------
@@ -177,7 +179,8 @@ staging register that all two-word values share, and the write of the low word t
 high word, so the new value is used whole. The staging register keeps its content, and ring reset clears it.
 
 Reading a high word (STREAM_ID_HIGH[c] or TABLE_READ_HIGH) latches the low word of the same value, and the next read
-of that low word returns the latched half. Any register write, or a read of another high word, drops the latch.
+of that low word returns the latched half. Any write frame addressed to the block drops the latch, whatever its node
+and address, and so does a read of another high word.
 
 Configuration copies
 --------------------
@@ -225,7 +228,7 @@ Resets of one domain
      - After release
    * - rst_core_n
      - egr_tvalid and ing_tready low from the fall of rst_core_n, so a beat offered then waits at the port. Registers keep their values. CORE_IN_RESET reads 1. Table accesses are refused, and one already accepted is held. The core counters are cleared and read 0 once the copy is refreshed.
-     - The core copy of the configuration is sent again, with CONFIG_BUSY 1 until it has arrived. A held table access is performed. The core asks for new segments at the next packet headers, so the timeline starts again.
+     - The core copy of the configuration is sent again, with CONFIG_BUSY 1 until it has arrived. It arrives, and with it the rise of ENABLE that starts the new epoch, within 5 ring cycles after rst_core_n rises (3 to 32 ns), or, when a table access is held through the reset, after that access has been performed (59 to 70 ns in a simulation of the ring node). A held table access is performed. The core asks for new segments at the next packet headers, so the timeline starts again.
    * - rst_pkt_n
      - ing_tready low from the fall of rst_pkt_n, so a beat offered then waits and is discarded after the reset. Registers keep their values. PACKET_IN_RESET reads 1. The packet counters are cleared. The core ends every channel's segment.
      - The packet copy of the configuration is sent again. ing_tready stays low until it has arrived, and the ingress then discards beats up to and including the next ing_tlast, counting them in DISCARDED_AFTER_RESET.
@@ -243,11 +246,12 @@ Requests that meet
    * - Requests
      - Outcome
    * - Table access while NCO_ENABLE is 1
-     - Refused. REFUSED is set, the table is not accessed and TABLE_ADDRESS does not increment.
+     - Refused. REFUSED is set, the table is not accessed and TABLE_ADDRESS does not increment. A refused
+       TABLE_ADDRESS write still sets TABLE_ADDRESS.
    * - Table access while CORE_IN_RESET is 1
      - Refused, as above.
    * - Table access while BUSY is 1
-     - Refused, as above. A refused TABLE_ADDRESS write still sets TABLE_ADDRESS.
+     - Refused, as above.
    * - NCO_ENABLE set while an accepted access waits for a configuration update
      - The access is dropped and REFUSED is set.
    * - NCO_ENABLE set while a table access is under way

@@ -48,8 +48,9 @@ Timestamps
 
 The first sample of a run is stamped with the time of the run's first frame: the seconds as given with the timeline
 start and the count 4 x the channel sample count. Every later beat of the run is stamped 2 samples after the one
-before it, whether or not that beat was delivered. A sample stamped t carries channel content from t - (TAPS - 1) / 2
-wideband samples, 15.5 samples at 32 taps.
+before it, whether or not that beat was delivered. A sample stamped t carries channel content from
+t - (TAPS - 1) / 2 - 4 x D wideband samples, with D the channel's delay in channel samples. At 24 taps and the reset
+DELAY_NOMINAL that is t - 19.5 samples.
 
 Blocks
 ------
@@ -76,9 +77,10 @@ and 38 cycles after its channel 0. Above 32 taps both figures are one cycle late
 Backpressure and overflow
 -------------------------
 
-The egress holds up to 16 beats, counting the one in the output register. Occupancy below is that number at the
-moment a beat is formed. One place is kept free so that a block can always be ended with ``egr_tlast``. A beat is
-handled by the first rule that applies:
+The egress holds up to 16 beats, counting the one in the output register. Occupancy below is that number in the
+cycle in which a beat is formed, two cycles before the beat can enter the output register, so a beat that leaves the
+port in that cycle still counts. One place is kept free so that a block can always be ended with ``egr_tlast``. A
+beat is handled by the first rule that applies:
 
 =====  ===========================================================  ============================================
 Rule   Condition                                                    Outcome
@@ -95,7 +97,8 @@ Rule   Condition                                                    Outcome
 
 A block that starts while the FIFO is full is therefore dropped whole, and every beat of it still advances the
 timestamp. A block is counted at most once. The block headers (timestamps) of blocks waiting in the FIFO are limited
-to 4, which matters only for BLOCK_BEATS of 1 to 4.
+to 4, which matters only for BLOCK_BEATS of 1 to 4. A header is taken when its block's first beat is stored and
+freed when that beat enters the output register.
 
 For example, if ``egr_tready`` goes low while the FIFO is empty, in the middle of a block of 64 beats, the first 15
 beats are stored, the 16th is stored with ``egr_tlast`` and one overflow is counted. Every later block that begins

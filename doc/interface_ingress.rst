@@ -121,7 +121,8 @@ Requests that meet
    * - Requests
      - Outcome
    * - Two enabled channels programmed with the same stream ID
-     - The lower channel takes every packet of that ID. The higher channel receives nothing and is read as zeros.
+     - The lower channel takes every packet of that ID. The higher channel receives nothing, so it holds the start
+       like any enabled channel without traffic, and it is read as zeros while the timeline runs.
    * - Two packets of one channel with the same first index
      - The second is dropped and counted in DROPPED_PACKETS.
    * - Two packets of one channel in reversed order

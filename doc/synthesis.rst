@@ -69,6 +69,26 @@ TAPS   Gain at 35.2 MHz  Complement error  Stopband        Group delay (output s
 48     -6.02 dB          -83.9 dB          -90.8 dB        23.5
 =====  ================  ================  ==============  ===========================
 
+The 24-tap filter that the block uses has the coefficients h below, in Q3.13. Tap 23 - k equals tap k, and the 24
+taps sum to 262,144, which is 4 x 8 in Q3.13.
+
+=========  =========
+Taps       h
+=========  =========
+0, 23      -427
+1, 22      -798
+2, 21      -972
+3, 20      -561
+4, 19      867
+5, 18      3,662
+6, 17      7,934
+7, 16      13,447
+8, 15      19,594
+9, 14      25,485
+10, 13     30,136
+11, 12     32,705
+=========  =========
+
 TAPS is a parameter of ``polyphase`` and takes the values 24 to 48 in steps of 4. The block uses 24 (``TAPS`` in
 ``recombiner_pkg``). The first placement counted about 145,000 instances, so no accepted length brings the block near
 its estimate of 50,000, and the shortest one comes nearest. At 32 taps the filter would be about 2,000 cells larger. ``rtl/polyphase_coefficients_pkg.sv``
@@ -116,9 +136,10 @@ x_k - x_k+4 are registered, and the eight outputs are then formed one a cycle in
 with e_k the sum for even n and the difference for odd n. The set of sums and the set of differences trade
 registers every cycle, so the first adder stage always reads the same registers. The add, subtract and swap selects
 of both j^n stages are decoded a cycle early into separate registers, so that no single flop drives a whole stage.
-Only odd n need the twiddle, which is a constant multiply split over two register stages. The last output of a
-frame carries a flag that marks the run's final frame. It is decided on that output's first cycle, which is exactly
-when the next frame of the same run would complete.
+Only odd n need the twiddle, which is a constant multiply split over two register stages. For odd n the odd half
+is multiplied by (1 + j)/sqrt(2) and rounded, and the rounded product is then rotated by j^((n-1)/2). The last
+output of a frame carries a flag that marks the run's final frame. It is decided on that output's first cycle, which
+is exactly when the next frame of the same run would complete.
 
 State memory
 ------------
@@ -198,8 +219,9 @@ Above 32 taps every figure is one cycle later, because of the position for the f
 
 The timestamp of a run's first output is the time of its first frame. Output n of the run is stamped with the
 wideband count 4 x ``timeline_count`` + n, carried into the seconds at 562,500,000. The prototype's group delay of
-(TAPS - 1) / 2 wideband samples is not taken off, so a feature at channel time t leaves stamped t + 11.5 samples at
-24 taps.
+(TAPS - 1) / 2 wideband samples is not taken off, and the Farrow adds 4D wideband samples for a delay of D channel
+samples, so a feature at channel time t leaves stamped t + 11.5 + 4D samples at 24 taps (t + 19.5 at the reset
+DELAY_NOMINAL).
 
 End of a run
 ------------

@@ -436,6 +436,8 @@ module ingress
   logic        take_any;
   logic [39:0] last_taken;
   logic        start;
+  logic        segment_load;
+  logic        segment_loaded;
 
   // the beat one stage ahead may belong to the same channel, so its result
   // is forwarded. The match and the channel selects are decoded a cycle
@@ -654,7 +656,7 @@ module ingress
     end else begin
       event_kind = KIND_OPEN;
     end
-    start = s6_live & s6_start_ready & take0;
+    start = s6_live & s6_start_ready & take0 & ~segment_loaded;
     peak_step = s6_lag - header_lag[s6_channel];
     lag_peak = (header_count[s6_channel] == 2'd0 || !peak_step[23]) ? s6_lag : header_lag[s6_channel];
     earliest_step = written_lag - earliest_lag;
@@ -723,12 +725,6 @@ module ingress
   always_ff @(posedge clk) begin
     if (s6_live) begin
       floor_index[s6_channel] <= s6_floor;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (s6_live && take_any && event_kind == KIND_OPEN) begin
-      segment_first[s6_channel] <= first_taken;
     end
   end
 
@@ -847,6 +843,26 @@ module ingress
   logic fold_valid;
 
   assign fold_valid = pending_valid[s6_channel] & ~load[s6_channel];
+
+  // A segment opens on every event sent as KIND_OPEN, a folded second hole
+  // included. The start decision two stages back could not see the new
+  // first index, so no start is taken in the cycle after one opens.
+  assign segment_load = event_valid & ((event_kind == KIND_OPEN)
+                        | (event_kind == KIND_GAP & fold_valid & (pending_kind[s6_channel] != KIND_NEWEST)));
+
+  always_ff @(posedge clk) begin
+    if (segment_load) begin
+      segment_first[s6_channel] <= first_taken;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      segment_loaded <= 1'b0;
+    end else begin
+      segment_loaded <= segment_load;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n || link_down || epoch_change) begin
