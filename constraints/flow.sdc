@@ -60,6 +60,41 @@ if { [llength $occ_mode_pins] != 4 } {
 }
 set_max_delay 5000 -ignore_clock_latency -from $test_inputs -to $occ_mode_pins
 
+# scan_en at the scan enables of the fast domains
+# In capture the launch pulse comes three fast periods after scan_en falls at the OCC's synchronizer (2.67 ns of
+# clk_core, 3.84 ns of clk_pkt), and every scan flop and clock gate of that domain must have left shift by then. The
+# wire from the port to each scan enable is held to 2.4 ns in the core domain and 3.5 ns in the packet domain after
+# the 4 ns input delay. The modes hold scan_en constant, so only this view times the path.
+proc scan_enable_pins { clock } {
+  set pins {}
+  foreach pin [get_pins -of_objects [all_registers -cells -clock $clock]] {
+    if { [get_property $pin lib_pin_name] == "SE" } {
+      lappend pins $pin
+    }
+  }
+  set gates [get_cells -quiet -filter "ref_name =~ ICG*"]
+  foreach pin [get_pins -quiet -of_objects $gates] {
+    if { [get_property $pin lib_pin_name] != "CLK" } {
+      continue
+    }
+    foreach reaching [get_property $pin clocks] {
+      if { [get_name $reaching] == $clock } {
+        lappend pins [get_pins -of_objects [get_cells -of_objects $pin] -filter "lib_pin_name == SE"]
+      }
+    }
+  }
+  return $pins
+}
+
+foreach {clock wire} {clk_core 2400 clk_pkt 3500} {
+  set enable_pins [scan_enable_pins $clock]
+  if { [llength $enable_pins] == 0 } {
+    error "no scan enable pins found on $clock"
+  }
+  # bound below three periods of the domain's clock, as above
+  set_max_delay [expr { 4000 + $wire }] -ignore_clock_latency -from [get_ports scan_en] -to $enable_pins
+}
+
 # shift paths on functional inputs
 # clk_shift reaches the flops behind each OCC mux only with scan_en high, and scan_en drives the scan enable of
 # every one of those flops, so under clk_shift they load their scan inputs and never their D pins. The merged view

@@ -73,7 +73,10 @@ synchronizers or to the mux selects. The synchronizers and the tester rules belo
 rules on waits hold while each port reaches its OCC mode synchronizer less than 1.3 ns (1.5 ``clk_core`` periods)
 later than the mux select, which it reaches without a register. The flow's constraints bound that wire to 1 ns, and
 ``make signoff`` reads it on the final database (``flow/crossing_bounds.tcl``). The edge counts below are taken at
-the synchronizer.
+the synchronizer. The launch pulse comes three fast periods after the synchronizer sees ``scan_en`` fall (2.67 ns
+of ``clk_core``, 3.84 ns of ``clk_pkt``), and every scan flop and clock gate of the capturing domain must have left
+shift by then. The flow's constraints bound the wire from ``scan_en`` to each scan enable of the core domain to
+2.4 ns and of the packet domain to 3.5 ns, and ``make signoff`` reads both on the final database.
 
 Tester rules
 ------------

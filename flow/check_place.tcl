@@ -19,7 +19,7 @@ set setup_report $::env(REPORTS_DIR)/3_check_setup.rpt
 check_setup -verbose -unconstrained_endpoints -no_clock > $setup_report
 set report [open $setup_report]
 foreach line [split [read $report] "\n"] {
-  if { [regexp {There (are|is) ([0-9]+) (unconstrained endpoints|unclocked register)} $line -> _ count] } {
+  if { [regexp {There (are|is) ([0-9]+) (unconstrained endpoints?|unclocked registers?)} $line -> _ count] } {
     lappend failures "$line (see $setup_report)"
   }
 }

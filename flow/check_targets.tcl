@@ -42,42 +42,69 @@ source $::env(FLOW_SCRIPTS)/clock_trace.tcl
 # mux, and capture mode through the same cells with the gate pulsing, so
 # both are timed with their own case analysis. The OCC's own flops sit on
 # the clock port ahead of the mux and clock only the gate's enable, so the
-# skew is taken over the sinks behind the mux.
+# skew is taken over the sinks behind the mux. Skew is also held for the
+# ring domain on clk_ring and for clk_shift in shift mode, where it reaches
+# each domain's flops through that domain's mux and the clock-control chain
+# directly. Insertion is limited on the fast clocks only.
+proc clock_spread { mode domain insertion_limit } {
+  global sinks
+  set latest -1e9
+  set earliest 1e9
+  set count 0
+  set untimed 0
+  foreach iterm $sinks {
+    if { [$iterm getNet] == "NULL" } {
+      continue
+    }
+    lassign [trace_clock [$iterm getNet]] ports behind
+    if { $domain == "clk_shift" } {
+      if { $ports != "clk_shift" } {
+        continue
+      }
+      set behind 1
+    } elseif { [lsearch $ports $domain] < 0 || ($mode == "shift" && !$behind) } {
+      continue
+    }
+    set arrival [get_property [get_pins [$iterm getName /]] arrival_max_rise]
+    if { ![string is double -strict $arrival] || abs($arrival) > 1e6 } {
+      if { [incr untimed] <= 3 } {
+        puts "INFO  no clock arrival at [$iterm getName /]"
+      }
+      continue
+    }
+    set latest [expr { max($latest, $arrival) }]
+    if { $behind } {
+      incr count
+      set earliest [expr { min($earliest, $arrival) }]
+    }
+  }
+  set label [expr { $mode == "shift" ? "shift clk_shift at the $domain flops" : "$mode $domain" }]
+  check [expr { $count > 0 && $untimed == 0 }] "$label: $count sinks timed, $untimed without a clock arrival"
+  if { $insertion_limit ne "" } {
+    check [expr { $latest <= $insertion_limit }] \
+      [format "%s insertion delay %.1f ps (limit %s)" $label $latest $insertion_limit]
+  } else {
+    puts [format "INFO  %s insertion delay %.1f ps" $label $latest]
+  }
+  check [expr { $latest - $earliest <= $::env(SKEW_LIMIT_PS) }] \
+    [format "%s skew %.1f ps (limit %s)" $label [expr { $latest - $earliest }] $::env(SKEW_LIMIT_PS)]
+}
+
 foreach {mode test_mode scan_en} {func 0 0 capture 1 0} {
   set_case_analysis $test_mode [get_ports test_mode]
   set_case_analysis $scan_en [get_ports scan_en]
   foreach clock {clk_core clk_pkt} {
-    set latest -1e9
-    set earliest 1e9
-    set count 0
-    set untimed 0
-    foreach iterm $sinks {
-      if { [$iterm getNet] == "NULL" } {
-        continue
-      }
-      lassign [trace_clock [$iterm getNet]] ports behind
-      if { [lsearch $ports $clock] < 0 } {
-        continue
-      }
-      set arrival [get_property [get_pins [$iterm getName /]] arrival_max_rise]
-      if { ![string is double -strict $arrival] || abs($arrival) > 1e6 } {
-        if { [incr untimed] <= 3 } {
-          puts "INFO  no clock arrival at [$iterm getName /]"
-        }
-        continue
-      }
-      set latest [expr { max($latest, $arrival) }]
-      if { $behind } {
-        incr count
-        set earliest [expr { min($earliest, $arrival) }]
-      }
-    }
-    check [expr { $count > 0 && $untimed == 0 }] "$mode $clock: $count sinks behind the OCC timed, $untimed without a clock arrival"
-    check [expr { $latest <= $::env(INSERTION_LIMIT_PS) }] \
-      [format "%s %s insertion delay %.1f ps (limit %s)" $mode $clock $latest $::env(INSERTION_LIMIT_PS)]
-    check [expr { $latest - $earliest <= $::env(SKEW_LIMIT_PS) }] \
-      [format "%s %s skew %.1f ps (limit %s)" $mode $clock [expr { $latest - $earliest }] $::env(SKEW_LIMIT_PS)]
+    clock_spread $mode $clock $::env(INSERTION_LIMIT_PS)
   }
+  if { $mode == "func" } {
+    clock_spread $mode clk_ring ""
+  }
+}
+
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+foreach domain {clk_core clk_pkt clk_ring clk_shift} {
+  clock_spread shift $domain ""
 }
 
 # cells

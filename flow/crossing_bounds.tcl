@@ -46,11 +46,19 @@ lappend paths "gray\[39\]" 300.00 0 \
 lappend paths "start" 300.00 0 \
   [flop "u_ingress.start_request\$*"] [flop "u_align_read.u_start_sync.stage\[0\]*\$*"]
 
-# test inputs at the OCC mode synchronizers, timed only by the flow's constraints, with 4 ns of input delay
+# test inputs at the OCC mode synchronizers and scan_en at the fast domains' scan enables, timed only by the
+# flow's constraints, with 4 ns of input delay
 if { [info exists ::env(CROSSING_OCC)] && $::env(CROSSING_OCC) } {
   foreach occ {u_occ_core u_occ_packet} {
     lappend paths "$occ test_mode" 5000.00 4000 [port test_mode] [flop "$occ.mode_sync.stage\[0\]\[1\]\$*"]
     lappend paths "$occ scan_en" 5000.00 4000 [port scan_en] [flop "$occ.mode_sync.stage\[0\]\[0\]\$*"]
+  }
+  foreach {clock bound} {clk_core 6400.00 clk_pkt 7500.00} {
+    set enable_pins [scan_enable_pins $clock]
+    if { [llength $enable_pins] == 0 } {
+      error "no scan enable pins on $clock"
+    }
+    lappend paths "scan_en at $clock scan enables" $bound 4000 [port scan_en] $enable_pins
   }
 }
 
