@@ -100,11 +100,21 @@ export SLVT_LIMIT = 0.28
 # 60 um, 36 flops of run r08 saw up to 79.5 ps of clock slew at TT at the
 # ends of leaf nets on M2 and M3, so clusters were held to 45 um. Run r12
 # still saw 62.1 ps at 7 pins of 30-flop leaf nets, so they are held to 40.
+# The split clock gates are the tree builder's macro sinks, which it groups
+# in fours within 84 um by default, and those long nets ended at the latest
+# gated flops of run r20. Trial r20t2 grouped them in tens within 40 um and
+# took the latest clk_core flop from 362.9 to 346.1 ps at the tree stage.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -root_buf BUFx16f_ASAP7_75t_SL -tree_buf BUFx16f_ASAP7_75t_SL \
   -sink_clustering_size 30 -sink_clustering_max_diameter 40 \
+  -macro_clustering_size 10 -macro_clustering_max_diameter 40 \
   -buf_list {BUFx16f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
 export CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_SL
+# each root net's west and east groups, split at this x (flow/cts.tcl); the
+# packet domain's sinks thin out between 120 and 140 um, east of the bulk of
+# the ingress and the array, and the core's west group holds the array's read
+# side west of its third channel and the alignment state in the ingress band
+export CLOCK_REGION_SPLIT_UM = core_clock_root 80 packet_clock_root 120
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts.tcl
 export CLOCK_GATE_SPLIT_SIZE = 20
 export CLOCK_GATE_SPLIT_SPAN_UM = 30
