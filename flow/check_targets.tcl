@@ -101,8 +101,16 @@ foreach {mode test_mode scan_en} {func 0 0 capture 1 0} {
   }
 }
 
+# Shift mode holds scan_en at 1, but an ICG whose test enable is held at 1
+# passes no rising edge in OpenSTA, which would leave every gated flop
+# untimed. The OCC muxes are therefore set to clk_shift at their own select
+# pins and scan_en is left free.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
+unset_case_analysis [get_ports scan_en]
+foreach mux {u_occ_core.output_mux.mux u_occ_packet.output_mux.mux} {
+  set_case_analysis 1 [get_pins $mux/A2]
+  set_case_analysis 0 [get_pins $mux/B2]
+}
 foreach domain {clk_core clk_pkt clk_ring clk_shift} {
   clock_spread shift $domain ""
 }
