@@ -78,11 +78,12 @@ source $::env(FLOW_SCRIPTS)/clock_gate_split.tcl
 # global routes then delays the earlier group.
 set region_nets {}
 set root_master [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
-foreach {root_name split_um} $::env(CLOCK_REGION_SPLIT_UM) {
-  set root [$block findNet $root_name]
-  if { $root == "NULL" } {
-    error "cts: no root net $root_name"
+foreach {root_prefix split_um} $::env(CLOCK_REGION_SPLIT_UM) {
+  set root_name [lsearch -all -inline -glob $root_nets ${root_prefix}*]
+  if { [llength $root_name] != 1 } {
+    error "cts: root nets $root_nets hold [llength $root_name] named $root_prefix"
   }
+  set root [$block findNet $root_name]
   lassign [[[$root getFirstOutput] getInst] getLocation] root_x root_y
   set groups [dict create west {} east {}]
   foreach iterm [$root getITerms] {
