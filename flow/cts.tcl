@@ -79,11 +79,17 @@ source $::env(FLOW_SCRIPTS)/clock_gate_split.tcl
 set region_nets {}
 set root_master [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
 foreach {root_prefix split_um} $::env(CLOCK_REGION_SPLIT_UM) {
-  set root_name [lsearch -all -inline -glob $root_nets ${root_prefix}*]
-  if { [llength $root_name] != 1 } {
-    error "cts: root nets $root_nets hold [llength $root_name] named $root_prefix"
+  set root_buffers {}
+  foreach inst [$block getInsts] {
+    if { [string match ${root_prefix}_clock_root_buffer* [$inst getName]] } {
+      lappend root_buffers $inst
+    }
   }
-  set root [$block findNet $root_name]
+  if { [llength $root_buffers] != 1 } {
+    error "cts: [llength $root_buffers] root buffers named ${root_prefix}_clock_root_buffer"
+  }
+  set root [[[lindex $root_buffers 0] findITerm Y] getNet]
+  set root_name [$root getName]
   lassign [[[$root getFirstOutput] getInst] getLocation] root_x root_y
   set groups [dict create west {} east {}]
   foreach iterm [$root getITerms] {
