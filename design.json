@@ -96,6 +96,7 @@
       "+test=delay_ramp",
       "+test=backpressure",
       "+test=channel_toggle",
+      "+test=start_rule",
       "+test=registers_table"
     ]
   },

@@ -79,6 +79,7 @@ LAG_SIGN = 0x800000
 SKEW_ROOM = 25300
 HOLE_SLOTS = 4
 VOTE_CYCLES = 4
+LINK_HOLD = 4
 BUFFER_WORDS = 128
 COUNTER_MAX = 0xFFFF
 
@@ -168,6 +169,7 @@ class PacketDomain:
         self.s4 = None
         self.s6 = None
         self.discarding = 1
+        self.skipping = 0
         self.in_packet = 0
         self.packet_channel = 0
         self.packet_known = 0
@@ -205,8 +207,8 @@ class PacketDomain:
         self.busy = [0] * CHANNELS
         self.ack_sync = [[0, 0] for _ in range(CHANNELS)]
         self.ack_last = [0] * CHANNELS
-        self.latest_first = 0
-        self.latest_valid = 0
+        self.segment_first = [0] * CHANNELS
+        self.segment_loaded = 0
         self.start_sent = 0
         self.header_count = [0] * CHANNELS
         self.floor_valid = [0] * CHANNELS
@@ -247,6 +249,7 @@ class CoreDomain:
         self.first_pending = 0
         self.start_time = (0, 0)
         self.timeline = (0, 0)
+        self.link_hold = 0
         self.link_reset()
         self.seg_open = [0] * CHANNELS
         self.seg_start = [0] * CHANNELS
@@ -318,7 +321,7 @@ class Alignment:
         offered = None
         if self.beat_next < len(self.beats) and self.beats[self.beat_next]["cycle"] <= edge:
             offered = self.beats[self.beat_next]
-        taken = offered is not None and p.ready and lv["packet_reset_n"]
+        taken = offered is not None and p.ready and lv["packet_reset_n"] and not lv["core_in_reset_packet"]
         if taken:
             self.accepted.append(edge)
             self.beat_next += 1
@@ -366,6 +369,7 @@ class Alignment:
 
         # stage 1: discard, stream match, partial products
         discarding = p.discarding
+        skipping = p.skipping
         in_packet = p.in_packet
         discarded = p.discarded_after_reset
         s1 = None
@@ -373,11 +377,13 @@ class Alignment:
             data, keep, user, last = p.s0
             header = not p.in_packet
             in_packet = int(not last)
+            # a packet with a beat ignored while ENABLE is 0 is ignored up to its last beat
+            skipping = int((p.skipping or not enable) and not last)
             if p.discarding:
                 discarded = saturating(discarded, 1)
                 if last:
                     discarding = 0
-            elif enable:
+            elif enable and not p.skipping:
                 identifier = user & 0xFFFFFFFF
                 seconds = (user >> 32) & 0xFFFFFFFF
                 count = (user >> 64) & INDEX_MASK
@@ -432,8 +438,7 @@ class Alignment:
         late = list(p.late)
         early = list(p.early)
         dropped = list(p.dropped_packets)
-        latest_first = p.latest_first
-        latest_valid = p.latest_valid
+        segment_first = list(p.segment_first)
         start_sent = p.start_sent
         earliest_lag = p.earliest_lag
         earliest_valid = p.earliest_valid
@@ -451,12 +456,15 @@ class Alignment:
         header_count = list(p.header_count)
         floor_valid = list(p.floor_valid)
         floor_index = list(p.floor_index)
+        # enabled channels with a present segment, for the start rule and the cut of the spare margin
+        present = [k for k in range(CHANNELS) if (self.channel_enable >> k) & 1 and not p.needs_open[k]]
         write_bus = None
         event = None
         event_channel = None
         start = None
         take_any = False
         last_taken = 0
+        segment_loaded = 0
         if p.s6 is not None:
             q = p.s6
             channel = q["channel"]
@@ -494,9 +502,12 @@ class Alignment:
                     event_channel = channel
                     newest[channel] = last_taken
                     needs_open[channel] = 0
-                    if kind == KIND_OPEN and (not p.latest_valid or signed(first - p.latest_first) > 0):
-                        latest_first = first
-                        latest_valid = 1
+                    # a second unsent hole is sent as a new segment, so it opens one here too
+                    folded = (kind == KIND_GAP and p.pending_valid[channel] and p.busy[channel]
+                              and p.pending[channel].kind != KIND_NEWEST)
+                    if kind == KIND_OPEN or folded:
+                        segment_first[channel] = first
+                        segment_loaded = 1
                 else:
                     needs_open[channel] = int(q["opening"])
                 if take_any and not epoch_change and not link_down:
@@ -516,9 +527,10 @@ class Alignment:
                     header_count[channel] = min(2, p.header_count[channel] + 1)
                 floor_valid[channel] = int(q["floor_valid"])
                 floor_index[channel] = q["floor"]
-                if q["start_ready"] and take0:
-                    distance = (q["preset"] - p.latest_first) & INDEX_MASK
-                    room = 0 if distance >> (INDEX_BITS - 1) else min(distance, 255)
+                # the decision could not see a first index loaded in the cycle before
+                if q["start_ready"] and take0 and not p.segment_loaded:
+                    room = min([min(255, max(0, signed(q["preset"] - p.segment_first[k]))) for k in present]
+                               or [255])
                     start = (q["preset"], channel, q["start_seconds"], q["start_count"], p.epoch_last,
                              min(p.spare, room))
                     start_stage = start
@@ -577,8 +589,9 @@ class Alignment:
             lags = all(
                 ((self.channel_enable >> k) & 1) == 0 or (settled[k] and not slower[k])
                 for k in range(CHANNELS))
-            start_ready = (header and not opening and others and lags and p.latest_valid
-                           and signed(preset - p.latest_first) >= 0 and p.waiting_seen
+            above = all(signed(preset - p.segment_first[k]) >= 0 for k in present)
+            start_ready = (header and not opening and others and lags and bool(present) and above
+                           and p.waiting_seen
                            and not p.running_seen and not p.start_sent and start is None
                            and not (p.s6 is not None and p.s6["live"] and p.s6["opening"])
                            and p.epoch_seen == p.epoch_last)
@@ -653,7 +666,6 @@ class Alignment:
         if epoch_change or link_down:
             needs_open = [1] * CHANNELS
             pending_valid = [0] * CHANNELS
-            latest_valid = 0
             start_sent = 0
             earliest_valid = 0
             top_valid = 0
@@ -671,6 +683,7 @@ class Alignment:
         p.s0, p.s1, p.s2, p.s3, p.s4 = s0, s1, s2, s3, s4
         p.s6 = s6
         p.discarding = discarding
+        p.skipping = skipping
         p.in_packet = in_packet
         p.packet_channel = packet_channel
         p.packet_known = packet_known
@@ -678,8 +691,8 @@ class Alignment:
         p.packet_dropped = packet_dropped
         p.needs_open = needs_open
         p.newest = newest
-        p.latest_first = latest_first
-        p.latest_valid = latest_valid
+        p.segment_first = segment_first
+        p.segment_loaded = segment_loaded
         p.start_sent = start_sent
         p.earliest_lag = earliest_lag
         p.earliest_valid = earliest_valid
@@ -773,6 +786,8 @@ class Alignment:
         enable = int(lv["enable"] and lv["core_config_valid"])
         rise = enable and not c.enable_q
         packet_down = lv["packet_in_reset_core"]
+        # the ingress' requests return to zero in its reset and still pass the synchronizers after it
+        masked = packet_down or c.link_hold > 0
 
         # output stage, after the buffer's repeated reads and vote
         output = None
@@ -955,7 +970,8 @@ class Alignment:
         c.start_time = start_time
         c.timeline_starts = starts
         c.enable_q = enable
-        if packet_down:
+        c.link_hold = LINK_HOLD if packet_down else max(0, c.link_hold - 1)
+        if masked:
             c.link_reset()
         else:
             c.message = message

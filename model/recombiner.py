@@ -100,7 +100,8 @@ def align(beats, config, events, core_cycles):
     if not changes:
         result = alignment.run(offered, settings, levels, core_cycles, CORE_PERIOD_PS, PACKET_PERIOD_PS,
                                CORE_PHASE_PS, PACKET_PHASE_PS)
-        return {"starts": result["starts"], "accepted": result["accepted"], "counters": result["counters"]}
+        return {"starts": result["starts"], "accepted": result["accepted"], "counters": result["counters"],
+                "reads": result["reads"]}
 
     # The alignment model takes CHANNEL_ENABLE as a setting, so its run is repeated here with the register
     # changed between edges.
@@ -142,7 +143,7 @@ def align(beats, config, events, core_cycles):
             starts[-1]["frame"] = []
     for start in starts:
         del start["frame"]
-    return {"starts": starts, "accepted": model.accepted, "counters": model.counters()}
+    return {"starts": starts, "accepted": model.accepted, "counters": model.counters(), "reads": model.reads}
 
 
 def chain(beats, config, events, core_cycles, table=None, taps=synthesis.TAPS_DEFAULT, ready=None,

@@ -20,6 +20,8 @@ module recombiner_tb;
   localparam logic [7:0] OP_NOTE = 8'h0B;
   localparam logic [7:0] OP_CHAIN_LOAD = 8'h0C;
   localparam logic [7:0] OP_CAPTURE = 8'h0D;
+  localparam logic [7:0] OP_RESET_PULSE = 8'h0E;
+  localparam logic [7:0] OP_EGRESS_IDLE = 8'h0F;
 
   logic clk_core;
   logic clk_pkt;
@@ -76,6 +78,7 @@ module recombiner_tb;
   logic         ring_ranged;
   logic         ring_gap;
   logic         ring_alone;
+  logic         ring_rising;
   logic         ring_idle;
   int           ring_errors;
 
@@ -88,6 +91,8 @@ module recombiner_tb;
   int           egress_errors;
   logic         egress_complete;
   int           egress_samples;
+  int           egress_marked;
+  real          egress_marked_at;
 
   recombiner dut (
     .clk_core       (clk_core),
@@ -163,6 +168,7 @@ module recombiner_tb;
     .ranged          (ring_ranged),
     .gap             (ring_gap),
     .alone           (ring_alone),
+    .rising          (ring_rising),
     .idle            (ring_idle),
     .errors          (ring_errors),
     .ring_in_data    (ring_in_data),
@@ -207,7 +213,7 @@ module recombiner_tb;
   // port rules on ingress and the ring
   logic pkt_reset_before;
   logic ring_reset_before;
-  int   core_reset_pkt_cycles;
+  logic core_released;
 
   int   pkt_port_errors;
   int   ring_port_errors;
@@ -215,16 +221,17 @@ module recombiner_tb;
   initial begin
     pkt_port_errors = 0;
     ring_port_errors = 0;
+    core_released = 1'b0;
+  end
+
+  // the power-up reset is left out, because an OCC may hold back the first edges
+  always @(posedge rst_core_n) begin
+    core_released = 1'b1;
   end
 
   always @(posedge clk_pkt) begin
-    if (!rst_core_n) begin
-      core_reset_pkt_cycles <= core_reset_pkt_cycles + 1;
-    end else begin
-      core_reset_pkt_cycles <= 0;
-    end
     pkt_reset_before <= !rst_pkt_n;
-    if (!test_quiet && ing_tready && ((pkt_reset_before && !rst_pkt_n) || core_reset_pkt_cycles > 4)) begin
+    if (!test_quiet && ing_tready && ((pkt_reset_before && !rst_pkt_n) || (core_released && !rst_core_n))) begin
       pkt_port_errors <= pkt_port_errors + 1;
       $display("ing_tready high while a domain behind it is in reset at %0.3f ns", $realtime);
     end
@@ -283,7 +290,7 @@ module recombiner_tb;
   // one frame into the ring master's queue
   task automatic ring_push(input logic write, input logic [15:0] field, input logic [15:0] data,
                            input logic [15:0] expected, input logic [15:0] mask, input logic answer_expected,
-                           input logic ranged, input logic gap, input logic alone);
+                           input logic ranged, input logic gap, input logic alone, input logic rising);
     // the request stands from just after one edge to just after the next, so the master takes it exactly once
     @(posedge clk_ring);
     #0.01;
@@ -295,6 +302,7 @@ module recombiner_tb;
     ring_ranged = ranged;
     ring_gap = gap;
     ring_alone = alone;
+    ring_rising = rising;
     ring_request = 1'b1;
     @(posedge clk_ring);
     #0.01;
@@ -457,11 +465,13 @@ module recombiner_tb;
     ring_ranged = 1'b0;
     ring_gap = 1'b0;
     ring_alone = 1'b0;
+    ring_rising = 1'b0;
     measuring = 1'b0;
     pattern_start = 1'b0;
     errors = 0;
     script_count = 0;
-    core_reset_pkt_cycles = 0;
+    egress_marked = 0;
+    egress_marked_at = 0.0;
     pkt_reset_before = 1'b1;
     ring_reset_before = 1'b1;
     limit_ns = 1.0e9;
@@ -524,15 +534,48 @@ module recombiner_tb;
           endcase
         end
 
+        // a reset pulse placed x ps after a rising edge of the domain's clock, y ps long
+        OP_RESET_PULSE: begin
+          case (flags[1:0])
+            2'd0: @(posedge clk_core);
+            2'd1: @(posedge clk_pkt);
+            default: @(posedge clk_ring);
+          endcase
+          #(real'(x) / 1000.0);
+          case (flags[1:0])
+            2'd0: rst_core_n = 1'b0;
+            2'd1: rst_pkt_n = 1'b0;
+            default: rst_ring_n = 1'b0;
+          endcase
+          #(real'(y) / 1000.0);
+          case (flags[1:0])
+            2'd0: rst_core_n = 1'b1;
+            2'd1: rst_pkt_n = 1'b1;
+            default: rst_ring_n = 1'b1;
+          endcase
+        end
+
+        // no egress beat between the mark and the check
+        OP_EGRESS_IDLE: begin
+          if (!flags[0]) begin
+            egress_marked = egress_received;
+            egress_marked_at = $realtime;
+          end else if (egress_received != egress_marked) begin
+            errors = errors + 1;
+            $display("%0d egress beats between %0.3f ns and %0.3f ns, where none were due",
+                     egress_received - egress_marked, egress_marked_at, $realtime);
+          end
+        end
+
         OP_WRITE: begin
-          ring_push(1'b1, field, x[15:0], 16'h0000, 16'h0000, !flags[1], 1'b0, flags[3], flags[4]);
+          ring_push(1'b1, field, x[15:0], 16'h0000, 16'h0000, !flags[1], 1'b0, flags[3], flags[4], 1'b0);
           if (!flags[0]) begin
             ring_wait_idle();
           end
         end
 
         OP_READ: begin
-          ring_push(1'b0, field, z[15:0], x[15:0], y[15:0], !flags[1], flags[2], flags[3], flags[4]);
+          ring_push(1'b0, field, z[15:0], x[15:0], y[15:0], !flags[1], flags[2], flags[3], flags[4], flags[5]);
           if (!flags[0]) begin
             ring_wait_idle();
           end

@@ -10,6 +10,7 @@ module ring_master (
   input  logic        ranged,
   input  logic        gap,
   input  logic        alone,
+  input  logic        rising,
   output logic        idle,
   output int          errors,
   output logic [15:0] ring_in_data,
@@ -24,8 +25,8 @@ module ring_master (
   localparam int ANSWER_CYCLES = 64;
   localparam int DEPTH = 1024;
 
-  logic [67:0] queue [DEPTH];
-  logic [66:0] flight [DEPTH];
+  logic [68:0] queue [DEPTH];
+  logic [67:0] flight [DEPTH];
   int          queue_head;
   int          queue_tail;
   int          flight_head;
@@ -36,6 +37,9 @@ module ring_master (
   logic        header_seen;
   int          waited;
   logic        listening;
+  logic        rising_valid;
+  logic [15:0] rising_header;
+  logic [15:0] rising_last;
 
   initial begin
     queue_head = 0;
@@ -48,6 +52,9 @@ module ring_master (
     header_seen = 1'b0;
     waited = 0;
     listening = 1'b0;
+    rising_valid = 1'b0;
+    rising_header = '0;
+    rising_last = '0;
     errors = 0;
     ring_in_data = '0;
     ring_in_frame = 1'b0;
@@ -56,13 +63,13 @@ module ring_master (
 
   assign idle = queue_head == queue_tail && flight_head == flight_tail && !sending_data;
 
-  function automatic logic [15:0] header_of(input logic [66:0] entry);
+  function automatic logic [15:0] header_of(input logic [67:0] entry);
     return entry[65:50];
   endfunction
 
   always @(posedge clk) begin
-    logic [67:0] queued;
-    logic [66:0] entry;
+    logic [68:0] queued;
+    logic [67:0] entry;
 
     // sender: header then data, back to back or with an idle word between them, or a header alone
     ring_in_valid <= 1'b0;
@@ -78,17 +85,17 @@ module ring_master (
       queued = queue[queue_head % DEPTH];
       ring_in_valid <= 1'b1;
       ring_in_frame <= 1'b1;
-      ring_in_data <= header_of({queued[67], queued[65:0]});
+      ring_in_data <= header_of({queued[68:67], queued[65:0]});
       data_word <= queued[49:34];
       sending_data <= !queued[67];
       pausing <= queued[66] && !queued[67];
-      flight[flight_tail % DEPTH] <= {queued[67], queued[65:0]};
+      flight[flight_tail % DEPTH] <= {queued[68:67], queued[65:0]};
       flight_tail <= flight_tail + 1;
       queue_head <= queue_head + 1;
     end
 
     if (request) begin
-      queue[queue_tail % DEPTH] <= {alone, gap, header, data, expected, mask, answer_expected, ranged};
+      queue[queue_tail % DEPTH] <= {rising, alone, gap, header, data, expected, mask, answer_expected, ranged};
       queue_tail <= queue_tail + 1;
     end
 
@@ -121,6 +128,17 @@ module ring_master (
           errors <= errors + 1;
           $display("ring read node %0h address %02h: got %04h expected %04h mask %04h at %0.3f ns", entry[64:56],
                    entry[55:50], ring_out_data, entry[33:18], entry[17:2], $realtime);
+        end else if (entry[67] && rising_valid && rising_header == header_of(entry)
+                     && ring_out_data < rising_last) begin
+          errors <= errors + 1;
+          $display("ring read node %0h address %02h: got %0d after %0d at %0.3f ns", entry[64:56], entry[55:50],
+                   ring_out_data, rising_last, $realtime);
+        end
+        // a counter read in a series must not go back, so each read is kept for the next
+        if (entry[67]) begin
+          rising_valid <= 1'b1;
+          rising_header <= header_of(entry);
+          rising_last <= ring_out_data;
         end
         header_seen <= 1'b0;
         waited <= 0;

@@ -47,12 +47,15 @@ OP_RELEASE_AFTER_EDGE = 0x0A
 OP_NOTE = 0x0B
 OP_CHAIN_LOAD = 0x0C
 OP_CAPTURE = 0x0D
+OP_RESET_PULSE = 0x0E
+OP_EGRESS_IDLE = 0x0F
 
 POSTED = 1
 NO_ANSWER = 2
 RANGE = 4
 GAP = 8
 ALONE = 16
+RISING = 32
 CORE, PACKET, RING = 0, 1, 2
 
 # register addresses by node offset
@@ -168,15 +171,16 @@ def packets_for(channel, first_index, last_index, lengths, delay_ns, origin_inde
     return result
 
 
-def schedule(packets, start_cycle=0, quiet=(), exempt=None):
+def schedule(packets, start_cycle=0, quiet=(), exempt=()):
     """Places the packets on the bus in order of readiness, one beat a clk_pkt cycle, each packet's beats back to
-    back. quiet lists (first, last) clk_pkt cycles in which no packet may start or continue, except exempt."""
+    back. quiet lists (first, last) clk_pkt cycles in which no packet may start or continue, except the packets that
+    exempt lists as (channel, first index)."""
     ordered = sorted(packets, key=lambda packet: (packet.ready_ns, packet.channel))
     cycle = start_cycle
     for packet in ordered:
         cycle = max(cycle, pkt_cycle_after(packet.ready_ns))
         beats = (packet.length + 1) // 2
-        windows = () if (packet.channel, packet.first) == exempt else quiet
+        windows = () if (packet.channel, packet.first) in exempt else quiet
         moved = True
         while moved:
             moved = False
@@ -263,6 +267,18 @@ class Case:
     def release_after_edge(self, domain):
         self.step(OP_RELEASE_AFTER_EDGE, domain)
 
+    def reset_pulse(self, domain, after_ps, width_ps):
+        """A reset pulse of width_ps, after_ps after the next rising edge of the domain's clock."""
+        self.step(OP_RESET_PULSE, domain, x=after_ps, y=width_ps)
+        self.clock_ns += RING_PERIOD
+
+    def egress_mark(self):
+        self.step(OP_EGRESS_IDLE, 0)
+
+    def egress_idle(self):
+        """No egress beat since the mark."""
+        self.step(OP_EGRESS_IDLE, 1)
+
     def write(self, node, address, value, flags=0):
         self.step(OP_WRITE, flags, (node << 6) | address, x=value & 0xFFFF)
 
@@ -271,6 +287,10 @@ class Case:
 
     def read_range(self, node, address, low, high, flags=0):
         self.step(OP_READ, RANGE | flags, (node << 6) | address, x=low, y=high)
+
+    def read_rising(self, node, address, low, high):
+        """A read of a counter in a series, within the range and at or above the series' last read."""
+        self.read_range(node, address, low, high, RISING | POSTED)
 
     def read_foreign(self, node_id, address, data):
         """A frame for another node passes the block unchanged."""
@@ -545,7 +565,7 @@ def counter_reads(case, counters, overflows, node0=True):
 
 
 def traffic(origin_index, start_ns, end_ns, delays_ns, lengths, quiet=(), seed=1, placement_only=False, phases=None,
-            faults=None, exempt=None, signal=None):
+            faults=None, exempt=(), signal=None):
     """Packets of every channel that become ready between start_ns and end_ns, placed on the bus, and their beats.
 
     Sample origin_index is produced at time 0. phases moves each channel's packet boundaries by that many samples,
@@ -690,14 +710,18 @@ def spread_for(target_samples, placement, origin, after_ns, skip=()):
     return low
 
 
-def skew_run(name, skew_us, starts, waits=(), rotate=False):
+def skew_run(name, skew_us, starts, waits=(), rotate=False, gaps=()):
     """Eight channels with the longest packets (256 samples) at the stated skew, bursts included. The datapath is
     enabled starts times, each time at another point of the packet cycle, and disabled again after its output has
     been compared. The counters of each timeline are read while it is stopped.
 
     With rotate, the order of the channels moves on by one channel at each stop, so that each channel in turn is the
     slowest. In each timeline the slowest channel's headers well after the start are then held back by waits (ns) in
-    turn, as a bus wait would, and the skew, which counts them, is still held to the target."""
+    turn, as a bus wait would, and the skew, which counts them, is still held to the target.
+
+    gaps lists ENABLE gaps in clk_ring cycles, taken in one more timeline after the others with traffic of its own.
+    CONTROL is written 0 and then 1, so that ENABLE rises inside a packet, and the counters of the timeline after
+    each gap are read while it runs."""
     case = Case(name, limit_us=12 + 13 * starts)
     timing = Timing()
     config = base_config(enable=True, block_beats=0 if starts > 1 else 32)
@@ -775,6 +799,35 @@ def skew_run(name, skew_us, starts, waits=(), rotate=False):
         case.wait_until(stop_ns + 2200.0)
         counter_reads(case, [expected], [0])
         case.ring_result()
+
+    # ENABLE gaps on a busy bus, with the same delays. A packet whose first beats are ignored while ENABLE is 0
+    # must be ignored whole, so the timeline after each gap also holds every counter at zero.
+    if gaps:
+        enable_ns = end_ns + 800.0
+        delays = skewed_delays(spread)
+        extra, _ = traffic(origin, end_ns + 300.0, enable_ns + (settle_ns + 3000.0) * (len(gaps) + 1), delays,
+                           [[length]] * CHANNELS, quiet_around([enable_ns]), placement_only=True,
+                           phases=staggered_phases(length, delays))
+        configure(case, timing, config, enable_ns)
+        time_ns = enable_ns + settle_ns
+        for cycles in gaps:
+            rise_ns = inside_packet(extra, time_ns + cycles * RING_PERIOD, Timing.CONFIG_WINDOW)
+            configure(case, timing, stopped, rise_ns - cycles * RING_PERIOD)
+            configure(case, timing, config, rise_ns)
+            case.notes.append(f"ENABLE gap of {cycles} ring cycles, rise written at {rise_ns:.0f} ns")
+            case.wait_until(rise_ns + settle_ns)
+            counter_reads(case, [expected], [0])
+            case.ring_result()
+            time_ns = case.clock_ns + 300.0
+        configure(case, timing, stopped, time_ns)
+        end_ns = time_ns + 3800.0
+        extra = [packet for packet in extra if packet.ready_ns <= end_ns]
+        first = min(packet.first for packet in extra)
+        last = max(packet.first + packet.length for packet in extra)
+        if extra[0].cycle <= case.beats[-1][0]:
+            raise RuntimeError(f"{name}: the gap traffic overlaps the traffic before it")
+        case.beats += beats_of(extra, mixed_signal(first, last - first, 2), first)
+        case.limit_ns = int(end_ns + 8000.0)
     results = simulate(case.beats, config, timing, end_ns - 1500.0)
 
     for number, timeline in enumerate(results[0]["timelines"]):
@@ -789,7 +842,7 @@ def skew_run(name, skew_us, starts, waits=(), rotate=False):
 
 
 def skew_2us():
-    return skew_run("skew_2us", 2.0, starts=5)
+    return skew_run("skew_2us", 2.0, starts=5, gaps=(40, 100, 200))
 
 
 def skew_3p6us():
@@ -808,45 +861,66 @@ def start_run(case, timing, config, enable_ns=1000.0, release_ns=100.0):
 
 
 def reset_core():
-    """A core reset of 800 ns in the middle of traffic, with egr_tready high in the first cycle after it. The
-    timeline starts again and the first outputs of both runs are compared. The run begins in test mode with every
-    reset asserted, loading the clock-control chain with a count of 2 for OCC A and 0 for OCC B, and ends with three
+    """Two core resets in the middle of packets, with each packet's next beat offered through the reset. The first
+    lasts 800 ns and falls 0.3 ns after a clk_pkt edge, with egr_tready high in the first cycle after it. The second
+    lasts 100 ns and falls 0.18 ns before an edge, while the timeline still waits to start again. The outputs of the
+    timelines before the first reset and after the second are compared. The run begins in test mode with every reset
+    asserted, loading the clock-control chain with a count of 2 for OCC A and 0 for OCC B, and ends with three
     captures that must each move exactly two beats out of the egress FIFO."""
     case = Case("reset_core", limit_us=40)
     timing = Timing()
     config = base_config(enable=True)
     origin = 300 * SAMPLES_PER_SECOND + 70000
-    reset_ns = 4700.0
-    release_ns = reset_ns + 800.0
-    read_ns = 10200.0
-    end_ns = 12000.0
+    read_ns = 15400.0
+    end_ns = 17000.0
+
+    # Each reset falls between two edges of a packet's beats, and the rest of that packet waits at the port. The bus
+    # is otherwise quiet until well after ing_tready can have risen again.
+    quiet = quiet_around([1000.0], 40.0, 150.0)
+    exempt = []
+    resets = []
+    for near_ns, beat, phase_ns, length_ns in ((4600.0, 10, 0.3, 800.0), (9600.0, 20, 1.1, 100.0)):
+        packets, _ = traffic(origin, 400.0, end_ns, moderate_delays(), [[64]] * CHANNELS, quiet, placement_only=True,
+                             exempt=exempt)
+        packet = [packet for packet in packets if pkt_edge(packet.cycle) > near_ns][0]
+        fall_ns = pkt_edge(packet.cycle + beat) + phase_ns
+        resets.append((fall_ns, fall_ns + length_ns, packet.cycle))
+        quiet = quiet + [(packet.cycle + beat + 1, pkt_cycle_after(fall_ns + length_ns + 300.0))]
+        exempt = exempt + [(packet.channel, packet.first)]
+        case.notes.append(f"core reset from {fall_ns:.2f} ns for {length_ns:.0f} ns, packet of channel "
+                          f"{packet.channel} at index {packet.first} cut after {beat + 1} beats")
 
     case.chain_load(0b1001, 0b1000)
     start_run(case, timing, config, release_ns=250.0)
-    packets, case.beats = traffic(origin, 400.0, end_ns, moderate_delays(), [[64]] * CHANNELS,
-                                  quiet_around([1000.0, reset_ns], 40.0, 150.0))
+    packets, case.beats = traffic(origin, 400.0, end_ns, moderate_delays(), [[64]] * CHANNELS, quiet, exempt=exempt)
+    if [packet.cycle for packet in packets if (packet.channel, packet.first) in exempt] != [r[2] for r in resets]:
+        raise RuntimeError("reset_core: a cut packet moved on the bus")
 
-    case.wait_until(reset_ns)
-    case.reset(CORE, 0)
-    timing.level("core_reset_n", 0, reset_ns)
-    timing.level("core_config_valid", 0, reset_ns)
-    timing.level("core_in_reset_packet", 1, reset_ns, Timing.RESET_SEEN_WINDOW)
+    cut = {}
+    for number, (reset_ns, release_ns, _) in enumerate(resets):
+        case.wait_until(reset_ns)
+        case.reset(CORE, 0)
+        timing.level("core_reset_n", 0, reset_ns)
+        timing.level("core_config_valid", 0, reset_ns)
+        timing.level("core_in_reset_packet", 1, reset_ns)
+        cut[number] = int(np.ceil(reset_ns / CORE_PERIOD - 0.5))
 
-    # in reset: status shows it and a table access is refused
-    case.wait_until(reset_ns + 60.0)
-    case.read(0, STATUS, 0x0002, 0x0002)
-    case.write(0, TABLE_ADDRESS, 0x0011)
-    case.read(0, TABLE_STATUS, 0x0002, 0x0003)
-    case.write(0, TABLE_STATUS, 0x0002)
-    case.read(0, TABLE_STATUS, 0x0000, 0x0002)
+        # in reset: status shows it and a table access is refused
+        if number == 0:
+            case.wait_until(reset_ns + 60.0)
+            case.read(0, STATUS, 0x0002, 0x0002)
+            case.write(0, TABLE_ADDRESS, 0x0011)
+            case.read(0, TABLE_STATUS, 0x0002, 0x0003)
+            case.write(0, TABLE_STATUS, 0x0002)
+            case.read(0, TABLE_STATUS, 0x0000, 0x0002)
 
-    case.wait_until(release_ns - 2.0)
-    case.release_after_edge(CORE)
-    released = release_time(release_ns, CORE_PERIOD)
-    timing.level("core_reset_n", 1, released)
-    timing.level("core_in_reset_packet", 0, released, Timing.RESET_SEEN_WINDOW)
-    timing.level("core_config_valid", 1, released, Timing.REPLAY_WINDOW)
-    case.note()
+        case.wait_until(release_ns - 2.0)
+        case.release_after_edge(CORE)
+        released = release_time(release_ns, CORE_PERIOD)
+        timing.level("core_reset_n", 1, released)
+        timing.level("core_in_reset_packet", 0, released, Timing.RESET_SEEN_WINDOW)
+        timing.level("core_config_valid", 1, released, Timing.REPLAY_WINDOW)
+        case.note()
 
     results = simulate(case.beats, config, timing, read_ns + 1200.0)
     case.wait_until(read_ns)
@@ -854,8 +928,7 @@ def reset_core():
     counter_reads(case, [result["counters"] for result in results],
                   [result["timelines"][-1]["overflows"] for result in results])
     case.ring_result()
-    reset_edge = int(np.ceil(reset_ns / CORE_PERIOD - 0.5))
-    timeline_phases(case, results, cut={0: reset_edge})
+    timeline_phases(case, results, cut=cut)
     case.capture(3, 2)
     case.end()
     return case
@@ -863,7 +936,8 @@ def reset_core():
 
 def reset_packet():
     """A packet domain reset asserted in the middle of a packet, with the packet's next beat offered through the
-    reset and in the first clk_pkt cycle after it."""
+    reset and in the first clk_pkt cycle after it. Later, with the bus quiet and the epoch of the last start, a reset
+    pulse of 250 ps, 40 ps after a clk_pkt edge, must neither start the timeline nor send a beat."""
     case = Case("reset_packet", limit_us=40)
     timing = Timing()
     config = base_config(enable=True)
@@ -883,7 +957,7 @@ def reset_packet():
     release_ns = reset_ns + 240.0
     quiet = first_quiet + [(middle.cycle + 11, pkt_cycle_after(release_ns + 300.0))]
     packets, case.beats = traffic(origin, 400.0, end_ns, moderate_delays(), [[64]] * CHANNELS, quiet,
-                                  exempt=(middle.channel, middle.first))
+                                  exempt=[(middle.channel, middle.first)])
     case.notes.append(f"packet of channel {middle.channel} at index {middle.first} cut after 11 beats")
 
     case.wait_until(reset_ns)
@@ -909,6 +983,43 @@ def reset_packet():
                   [result["timelines"][-1]["overflows"] for result in results])
     case.ring_result()
     timeline_phases(case, results)
+
+    # A new start toggles the start request to 1, and two rises of ENABLE without traffic bring the epoch back to
+    # that start's. A reset pulse of 250 ps then returns the ingress' requests to zero only after the core's own view
+    # of the reset has ended. The core must take no start from it and send no beat.
+    stopped = dict(config, enable=False)
+    configure(case, timing, stopped, end_ns + 400.0)
+    again_ns = end_ns + 1000.0
+    packets, beats = traffic(origin, end_ns + 600.0, again_ns + 2000.0, moderate_delays(), [[64]] * CHANNELS,
+                             quiet_around([again_ns], 40.0, 150.0))
+    case.beats += beats
+    configure(case, timing, config, again_ns)
+    for number, time_ns in enumerate(again_ns + 2800.0 + 1000.0 * step for step in range(4)):
+        configure(case, timing, config if number % 2 else stopped, time_ns)
+    pulse_cycle = pkt_cycle_after(again_ns + 7000.0)
+    fall_ns = pkt_edge(pulse_cycle) + 0.040
+    rise_ns = fall_ns + 0.250
+    case.wait_until(pkt_edge(pulse_cycle) - 0.3)
+    case.egress_mark()
+    case.reset_pulse(PACKET, 40, 250)
+    timing.level("packet_reset_n", 0, fall_ns)
+    timing.level("packet_config_valid", 0, fall_ns)
+    timing.level("packet_in_reset_core", 1, fall_ns)
+    timing.level("packet_reset_n", 1, release_time(rise_ns, PKT_PERIOD))
+    timing.level("packet_in_reset_core", 0, release_time(rise_ns, CORE_PERIOD))
+    timing.level("packet_config_valid", 1, release_time(rise_ns, PKT_PERIOD), Timing.REPLAY_WINDOW)
+    check_ns = fall_ns + 2500.0
+    cycles = int((check_ns + 500.0) / CORE_PERIOD)
+    counters = [recombiner.align(case.beats, config, timing.events(point), cycles)["counters"]
+                for point in Timing.POINTS]
+    case.wait_until(check_ns)
+    case.egress_idle()
+    case.read(0, STATUS, 0x0000, 0x0001)
+    counter_reads(case, counters, [0])
+    case.ring_result()
+    case.notes.append(f"packet domain reset from {fall_ns:.3f} to {rise_ns:.3f} ns, "
+                      f"{max(counter['timeline_starts'] for counter in counters)} starts after it")
+    case.limit_ns = int(check_ns + 6000.0)
     case.end()
     return case
 
@@ -1284,6 +1395,17 @@ def backpressure():
     return case
 
 
+def inside_packet(packets, near_ns, window, margin_ns=12.0):
+    """A time near near_ns whose window lies inside the beats of one packet, margin_ns from either end, so that a
+    level change within the window lands in the middle of that packet."""
+    spans = [(pkt_edge(packet.cycle) + margin_ns, pkt_edge(packet.cycle + (packet.length + 1) // 2 - 1) - margin_ns)
+             for packet in packets]
+    time_ns = near_ns
+    while not any(low <= time_ns + window[0] and time_ns + window[1] <= high for low, high in spans):
+        time_ns += 5.0
+    return time_ns
+
+
 def clear_of(packets, channel, near_ns, window=(0.0, 130.0)):
     """A time near near_ns at which no header of the channel reaches the port within the window after it, so that
     the two fast domains, which take a register write at different moments, see the same packets."""
@@ -1347,7 +1469,103 @@ def channel_toggle():
     return case
 
 
+def start_rule():
+    """The start rule over the present segments of the enabled channels. Channels 0 to 2 are enabled with channel 2
+    2000 samples ahead of the others, so the start waits for it, until CHANNEL_ENABLE drops channel 2 and the run
+    starts within a packet. Then, with channels 0 and 1 and 16-sample packets, channel 1 jumps 700 samples ahead for
+    two packets and returns, two segment restarts, before channel 0 begins. The start comes at channel 0's second
+    header. Last, channel 2 is enabled without traffic, which holds the start, until CHANNEL_ENABLE drops it 2 us
+    after the segments of channels 0 and 1 have opened. The spare margin is then cut by no segment."""
+    case = Case("start_rule", limit_us=32)
+    timing = Timing()
+    config = base_config(enable=True, channel_enable=0x07, block_beats=16)
+    stopped = dict(config, enable=False)
+    origin = 308 * SAMPLES_PER_SECOND + 60000
+    ahead = 2000
+    jump = 700
+    delays = {0: 400.0, 1: 300.0, 2: 350.0 - ahead * SAMPLE_PERIOD}
+    first_enable_ns = 1000.0
+    first_stop_ns = 4400.0
+    second_enable_ns = 8600.0
+    second_stop_ns = 11200.0
+    third_enable_ns = 15400.0
+    third_stop_ns = 19400.0
+    first = origin + int(200.0 / SAMPLE_PERIOD) - 600
+    last = origin + int(second_stop_ns / SAMPLE_PERIOD) + ahead + jump + 64
+
+    def channel_packets(channel, shift, low_ns, high_ns, length):
+        packets = packets_for(channel, first + shift, last, [length], delays[channel], origin)
+        return [packet for packet in packets if low_ns <= packet.ready_ns <= high_ns]
+
+    # channel 2 leads by 2000 samples while the timeline waits
+    packets = []
+    for channel in (0, 1, 2):
+        packets += channel_packets(channel, ahead if channel == 2 else 0, 400.0, first_stop_ns, 64)
+
+    # channel 1 from index x on, with x + 48 and x + 64 sent in their slots 700 samples ahead, and channel 0 from
+    # x + 96 on
+    later = channel_packets(1, 0, second_enable_ns + 300.0, second_stop_ns, 16)
+    x = later[0].first
+    for packet in later:
+        if packet.first in (x + 48, x + 64):
+            packet.first += jump
+    packets += later
+    packets += [packet for packet in channel_packets(0, 0, second_enable_ns, second_stop_ns, 16)
+                if packet.first >= x + 96]
+    for channel in (0, 1):
+        packets += channel_packets(channel, 0, third_enable_ns - 400.0, third_stop_ns, 64)
+
+    ordered = schedule(packets, pkt_cycle_after(400.0),
+                       quiet_around([first_enable_ns, second_enable_ns, third_enable_ns]))
+    case.beats = beats_of(ordered, mixed_signal(first, last - first, 3), first)
+    case.notes.append(f"second timeline: channel 1 from index {x}, jump of {jump} samples, channel 0 from {x + 96}")
+
+    # channel 2 is dropped while no header of channel 0 arrives, so every alternative starts on the same header
+    drop_ns = clear_of(ordered, 0, 2600.0)
+    case.notes.append(f"CHANNEL_ENABLE 0x03 at {drop_ns:.0f} ns")
+
+    start_run(case, timing, config, first_enable_ns)
+    case.wait_until(drop_ns)
+    case.write(0, CHANNEL_ENABLE, 0x03)
+    timing.level("channel_enable", 0x03, drop_ns, Timing.CONFIG_WINDOW)
+    configure(case, timing, stopped, first_stop_ns)
+    first_results = simulate(case.beats, config, timing, first_stop_ns + 1200.0)
+    case.wait_until(first_stop_ns + 2200.0)
+    case.read(0, STATUS, 0x0000, 0x0001)
+    counter_reads(case, [result["counters"] for result in first_results], [0])
+    case.ring_result()
+
+    configure(case, timing, config, second_enable_ns)
+    configure(case, timing, stopped, second_stop_ns)
+    second_results = simulate(case.beats, config, timing, second_stop_ns + 1200.0)
+    case.wait_until(second_stop_ns + 2200.0)
+    case.read(0, STATUS, 0x0000, 0x0001)
+    counter_reads(case, [result["counters"] for result in second_results], [0])
+    case.ring_result()
+
+    # With the skew of two channels E is over 200 samples, and the segments lie more than 255 below the header
+    case.wait_until(third_enable_ns - 400.0)
+    case.write(0, CHANNEL_ENABLE, 0x07)
+    timing.level("channel_enable", 0x07, third_enable_ns - 400.0, Timing.CONFIG_WINDOW)
+    configure(case, timing, config, third_enable_ns)
+    third_drop_ns = clear_of(ordered, 0, third_enable_ns + 2100.0)
+    case.notes.append(f"CHANNEL_ENABLE 0x03 at {third_drop_ns:.0f} ns")
+    case.wait_until(third_drop_ns)
+    case.write(0, CHANNEL_ENABLE, 0x03)
+    timing.level("channel_enable", 0x03, third_drop_ns, Timing.CONFIG_WINDOW)
+    configure(case, timing, stopped, third_stop_ns)
+    results = simulate(case.beats, config, timing, third_stop_ns + 1200.0)
+    case.wait_until(third_stop_ns + 2200.0)
+    case.read(0, STATUS, 0x0000, 0x0001)
+    counter_reads(case, [result["counters"] for result in results], [0])
+    case.ring_result()
+    timeline_phases(case, results, running=False, config=config)
+    case.end()
+    return case
+
+
 TABLE_CHECKS = (0, 1, 2, 63, 64, 127, 128, 129, 191, 200, 254, 255)
+SERIES_CHANNEL = 2
 
 
 def registers_table():
@@ -1357,7 +1575,8 @@ def registers_table():
 
     It is disabled and enabled again with the largest delay gain and a phase gain high enough to keep the band edge of
     channels 0 and 1 within the detector's range while the delay moves. Channel 1 now arrives two samples ahead of
-    channel 0 on that edge, and its delay accumulator reaches its positive limit about 2 us after the start."""
+    channel 0 on that edge, and its delay accumulator reaches its positive limit about 2 us after the start. Once the
+    traffic has ended, a zero-fill counter is read back to back while it counts."""
     case = Case("registers_table", limit_us=100)
     timing = Timing()
     table = recombiner.correction.sine_table()
@@ -1553,6 +1772,29 @@ def registers_table():
         second = recombiner.chain(case.beats, limited, (), cycles, table, aligned=result["aligned"])
         both.append({"timelines": [result["timelines"][0], second["timelines"][1]]})
     timeline_phases(case, both, config=config)
+
+    # Once the traffic has ended every channel is read as zeros, so ZERO_FILLED counts every frame. It is read back
+    # to back, each read at or above the one before and never above the count when its answer leaves the block.
+    series_ns = ring_edge(int(np.ceil((end_ns + 2500.0) / RING_PERIOD))) - 2.0
+    series = [series_ns + 2.0 + 2 * RING_PERIOD * number for number in range(250)]
+    cycles = int((series[-1] + 2000.0) / CORE_PERIOD)
+    filled = []
+    for point in Timing.POINTS:
+        aligned = recombiner.align(case.beats, config, timing.events(point), cycles)
+        after = aligned["starts"][-1]["edge"]
+        filled.append(sorted(edge for edge, channel, _, _, _, flag, _ in aligned["reads"]
+                             if channel == SERIES_CHANNEL and flag and edge > after))
+
+    def count(time_ns, pick):
+        edge = int(np.floor(time_ns / CORE_PERIOD - 0.5))
+        return pick(int(np.searchsorted(edges, edge, side="right")) for edges in filled)
+
+    case.wait_until(series_ns)
+    for time_ns in series:
+        case.read_rising(2, ZERO_FILLED + SERIES_CHANNEL, count(time_ns - 2300.0, min), count(time_ns + 100.0, max))
+    case.ring_result()
+    case.notes.append(f"ZERO_FILLED[{SERIES_CHANNEL}] read {len(series)} times from {series[0]:.0f} ns, "
+                      f"{count(series[0], min)} to {count(series[-1], max)}")
     case.end()
     return case
 
@@ -1568,6 +1810,7 @@ RUNS = {
     "delay_ramp": delay_ramp,
     "backpressure": backpressure,
     "channel_toggle": channel_toggle,
+    "start_rule": start_rule,
     "registers_table": registers_table,
 }
 
