@@ -110,11 +110,6 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -macro_clustering_size 10 -macro_clustering_max_diameter 40 \
   -buf_list {BUFx16f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
 export CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_SL
-# each root net's west and east groups, split at this x (flow/cts.tcl); the
-# packet domain's sinks thin out between 120 and 140 um, east of the bulk of
-# the ingress and the array, and the core's west group holds the array's read
-# side west of its third channel and the alignment state in the ingress band
-export CLOCK_REGION_SPLIT_UM = core 80 packet 120
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts.tcl
 export CLOCK_GATE_SPLIT_SIZE = 20
 export CLOCK_GATE_SPLIT_SPAN_UM = 30

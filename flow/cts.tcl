@@ -65,67 +65,11 @@ set ::clock_root_nets $root_nets
 
 source $::env(FLOW_SCRIPTS)/clock_gate_split.tcl
 
-# regional roots
-# Both clock ports sit at mid-south, and the tree builder centres one tree
-# on all of a net's sinks. On the placement of release 1.2 the bundle
-# registers of the alignment crossings lie on the far side of the array from
-# the rest of their domain: the packet domain's message registers east near
-# its root, reached through the tree's centre in the west, and the core's
-# receivers and channel state in the ingress band. Those sinks were the
-# latest of both clocks, behind last tree nets of 60 to 75 um. Each root net
-# is therefore split by location into a west and an east group, each driven
-# by a buffer beside the root and given a tree of its own. The balance on
-# global routes then delays the earlier group.
-set region_nets {}
-set root_master [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
-foreach {root_prefix split_um} $::env(CLOCK_REGION_SPLIT_UM) {
-  set root_buffers {}
-  foreach inst [$block getInsts] {
-    if { [string match ${root_prefix}_clock_root_buffer* [$inst getName]] } {
-      lappend root_buffers $inst
-    }
-  }
-  if { [llength $root_buffers] != 1 } {
-    error "cts: [llength $root_buffers] root buffers named ${root_prefix}_clock_root_buffer"
-  }
-  set root [[[lindex $root_buffers 0] findITerm Y] getNet]
-  set root_name [$root getName]
-  lassign [[[$root getFirstOutput] getInst] getLocation] root_x root_y
-  set groups [dict create west {} east {}]
-  foreach iterm [$root getITerms] {
-    if { ![$iterm isInputSignal] } {
-      continue
-    }
-    lassign [[$iterm getInst] getLocation] x y
-    dict lappend groups [expr { $x < $split_um * $dbu ? "west" : "east" }] $iterm
-  }
-  foreach side {west east} offset {-3.0 3.0} {
-    set loads [dict get $groups $side]
-    if { [llength $loads] == 0 } {
-      error "cts: no sinks of $root_name on the $side side of $split_um um"
-    }
-    set buffer [odb::dbInst_create $block $root_master ${root_name}_${side}_buffer]
-    set net [odb::dbNet_create $block ${root_name}_${side}]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $root
-    [$buffer findITerm Y] connect $net
-    foreach iterm $loads {
-      $iterm disconnect
-      $iterm connect $net
-    }
-    $buffer setLocation [expr { $root_x + round($offset * $dbu) }] $root_y
-    $buffer setPlacementStatus PLACED
-    lappend region_nets [$net getName]
-    puts "cts: $root_name $side of $split_um um, [llength $loads] sinks"
-  }
-}
-global_connect
-
 # nets to build
 # The clock ports are left out, so each port reaches its OCC's gate and
 # flops unbuffered. The split clock gates drive their flops directly, so
 # their outputs are left out too.
-set clock_nets $region_nets
+set clock_nets $root_nets
 foreach inst [$block getInsts] {
   if { [string match u_ring_clock_mux.* [$inst getName]] && [string match AO22* [[$inst getMaster] getName]] } {
     lappend clock_nets [[[$inst findITerm Y] getNet] getName]
