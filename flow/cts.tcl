@@ -24,6 +24,21 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $::macro_clock_pins] macro clock pins taken off their nets"
 
+# OCC cells
+# The RTL instantiates each OCC's gate and mux in LVT, and the plan allows
+# LVT or SLVT there. In SLVT they took 9.3 ps off the latest sink of both
+# clocks at the tree stage (trial r21e: 357.0 to 347.7 ps on clk_core, 330.7
+# to 321.3 ps on clk_pkt).
+foreach name {u_occ_core.output_mux.mux u_occ_packet.output_mux.mux u_occ_core.pulse_gate.gate u_occ_packet.pulse_gate.gate} {
+  set inst [$block findInst $name]
+  if { $inst == "NULL" } {
+    error "cts: no OCC cell $name"
+  }
+  set master [[ord::get_db] findMaster [regsub {_L$} [[$inst getMaster] getName] _SL]]
+  $inst swapMaster $master
+  puts "cts: $name now [$master getName]"
+}
+
 # root buffers
 # Each OCC mux drives one buffer in the row above it, fixed there, so that
 # the weak AO22 sees no trunk wire. The buffer is not in the tree's buffer
