@@ -79,6 +79,11 @@ t1      6b9cbcb      global route; tree on   -54.2 ps      -0.27 ns      in the 
         (tree only)  r12's placement         (all groups)  (all groups)                ps                            route
 t3      d801c9f      global route; tree on   -49.4 ps      -0.25 ns      in the WNS    -33.0      not run  0         134,179 at global
         (tree only)  r12's placement         (all groups)  (all groups)                ps                            route
+r21     c013973,     global route of a       -251.8 ps     -38.8 ns      -169.5 ps     not        not run  0         142,637 at global
+        439ca5c      fresh build with the    (placement    (placement    (placement    recorded                      route
+        (fresh       RTL mends; setup and    repair)       repair)       repair)
+        build)       clk_core insertion
+                     miss
 ======  ===========  ======================  ============  ============  ============  =========  =======  ========  ======================
 
 Records: :doc:`r01_first_placement`, :doc:`r02_retimed_placement` (r02 and r02b), :doc:`r02c_clock_tree`,
@@ -87,4 +92,5 @@ Records: :doc:`r01_first_placement`, :doc:`r02_retimed_placement` (r02 and r02b)
 trials g2 and c1), :doc:`r09_clock_layers` (r09 and trial r09b),
 :doc:`r10_farrow_stage`, :doc:`r12_signoff` (r12 and the tree trials t1 to t3), :doc:`r13_signoff`, :doc:`r14_signoff`, :doc:`r15_signoff`,
 :doc:`r16_clock_balance`, :doc:`r17_tree_balance` (r17a and r17b), :doc:`r18_closing`, :doc:`r19_targeted_eco`,
-:doc:`r20_release_1_2` (r20 with the tree trials r20t1 to r20t4 and the route memory trials).
+:doc:`r20_release_1_2` (r20 with the tree trials r20t1 to r20t4 and the route memory trials),
+:doc:`r21_mends_through_global_route` (r21 with the tree trials r21a to r21e).

@@ -22,32 +22,36 @@ SIGNOFF PASS in func, shift and capture, with 28 checks passing and every own sc
 --release` on the same database gave SIGNOFF PASS with 29 checks. The figures in the tables below are r19's unless a
 row names another run.
 
-**Release 1.2 is in progress and not signed off.** Its constraints bound each bit of the Gray count of R and the
-start request at 300 ps, as the alignment budget takes them, and `test_mode` and `scan_en` at the OCC mode
-synchronizers at 1 ns of wire, as the tester's waits need (doc/design_review.rst, rows C1 and C6). Run r20
-(runs/r20_release_1_2.rst), a fresh clone into an empty build folder with the constraints of commit 9203921,
-reached global route. The
-new bounds reshaped the timing-driven placement, and the clock tree on it misses the insertion limit after the
-balance on global routes: 384.3 ps on `clk_core` and 401.5 ps on `clk_pkt`, against 350 ps. Detailed route, the
-ECO rounds, `make signoff`, the views and the release check have not run on release 1.2. The tree is the next work;
-signoff/pending lists it.
+**Release 1.2 is in progress and not signed off.** It carries the bounds of the alignment crossings (each bit of
+the Gray count of R and the start request at 300 ps, `test_mode` and `scan_en` at the OCC mode synchronizers at
+1 ns of wire, doc/design_review.rst rows C1 and C6) and now also five RTL mends, the bound of `scan_en` at the fast
+scan enables, skew targets for `clk_ring` and `clk_shift`, and a placement check that catches one unconstrained
+endpoint. Run r21 (runs/r21_mends_through_global_route.rst), a fresh clone of commits c013973 to 439ca5c, reached
+global route and misses three targets there: setup after placement (-251.8 ps on a Farrow path that the one-pass
+mapping of the flat block reshaped, though its RTL did not change), `clk_core` insertion (394.8 ps after the balance
+on global routes, against 350 ps) and `clk_core` skew (82.7 ps). Detailed route, the ECO rounds, `make signoff`,
+the views and the release check have not run on the present RTL. signoff/pending lists each miss.
 
 The RTL is complete at full size with all 19 macros and every bench run passes. **RTL freeze** is declared at
-commit b3bdd79. Three RTL changes have followed, each with its reason. Commit cbfccac gates `ing_tready`,
-`egr_tvalid` and `ring_out_valid` with their domains' synchronized resets, because gate-level simulation from a
-random start found them high for the first edges after power-up. Commit 6ea1955 registers the Farrow's last product
-sum ahead of its saturation, because run r09 missed setup there by 110.9 ps (correction latency 15 to 16 cycles,
-loop lengths unchanged). Commit 4f08b9f steps the egress block time in the cycle after each beat, because run r12
-missed setup by 62.6 ps on the egress seconds counter; the egress output is unchanged. Release 1.2 changes no RTL.
+commit b3bdd79. The RTL changes since, each with its reason:
+
+| Commit | Change | Reason |
+|---|---|---|
+| cbfccac | `ing_tready`, `egr_tvalid` and `ring_out_valid` gated with their domains' synchronized resets | gate-level simulation from a random start found them high for the first edges after power-up |
+| 6ea1955 | the Farrow's last product sum registered ahead of its saturation | run r09 missed setup there by 110.9 ps (correction latency 15 to 16 cycles, loop lengths unchanged) |
+| 4f08b9f | the egress block time stepped in the cycle after each beat | run r12 missed setup by 62.6 ps on the egress seconds counter; the egress output is unchanged |
+| a833e8a, 212d5b1 | the rest of a packet ignored after a beat ignored while ENABLE is 0; the start rule and the spare margin's cut over the present segments of the enabled channels; every 16-bit status register in one word of its crossing; the core's message and start receivers masked four cycles after a packet reset; `ing_tready` and the ingress's acceptance gated by the core reset | five defects, each with a bench test that fails on commit e157698 and passes now (runs/r21_mends_through_global_route.rst) |
 
 Closed:
 
 - Every unit of the plan in RTL, with the project's own models of the three macros.
-- Bench: 17 of 17 items pass on the RTL, bit-exact against the model, and the workload meets both throughput goals
-  (r19 `signoff`).
-- Coverage and mutants pass, and both run in CI. The mutant check caught 27 of 30, 18 of 20 in control logic; every
-  survivor (10, 14, 30, 97, 98) is named in [doc/verification.rst](doc/verification.rst), with the bench case that
-  was extended or the reason it is equivalent. Survivor 14, a lost synchronizer stage, cannot be seen at the ports.
+- Bench: the twelve runs pass on the present RTL, bit-exact against the model, and the workload meets both
+  throughput goals (`make bench`, commit 35642ff). Each of the five RTL defects mended in commits a833e8a and 212d5b1
+  has a test that fails on commit e157698 (runs/r21_mends_through_global_route.rst).
+- Coverage and mutants pass, and both run in CI. On the present RTL coverage reached 98.1% of the lines and 96.7% of
+  the branches, and the mutant check caught 28 of 30, 18 of 20 in control logic; every survivor (10, 14, 97, 98) is
+  named in [doc/verification.rst](doc/verification.rst), with the bench case that was extended or the reason it is
+  equivalent. Survivor 14, a lost synchronizer stage, cannot be seen at the ports.
   It is planted as a fault in the sign-off configuration, and the crossings check fails on it
   (`tests/faults/lost_synchronizer_stage.patch`, seen in run r20).
 - Release 1.1: `signoff run --release` on r19's database gave SIGNOFF PASS, 29 checks, lock and record among them
@@ -57,8 +61,15 @@ Closed:
   constraints bound (doc/design_review.rst, rows C1 to C7). The alignment budget now leaves 506.39 samples in the
   worst channel order with the two 300 ps bounds, and would leave 506.17 without them. `make crossing_bounds`
   (in `make signoff`) reads each bounded path's bound and delay at both corners, and it failed on a copy with one
-  bit loosened to 1280 ps (r20). On r20's tree the worst bit took 168.1 ps at SS with placement estimates; the
-  figures of a signed-off database are still to come.
+  bit loosened to 1280 ps (r20). It also reads `scan_en` at the scan enables of each fast domain against its new
+  bound (2.4 ns of wire in the core domain, 3.5 ns in the packet domain, below three fast periods), and failed on a
+  copy with the core bound at 6 ns (r21). On r21's global route the worst bit of the Gray count took 146.0 ps and
+  `scan_en` 1,347.6 ps at SS; the figures of a signed-off database are still to come.
+- Placement check: one unconstrained endpoint now fails it; the earlier pattern let OpenROAD's singular line pass
+  (shown on a copy of the constraints, r21).
+- Skew of every domain: `make check_targets` holds `clk_ring` in func and `clk_shift` in shift mode at each
+  domain's flops to 80 ps, beside the fast clocks (r21 at global route: 27.3 ps on `clk_ring`; `clk_shift` follows
+  each domain's own tree).
 - OCC simulation, the four-state run and the scan shift simulation through all 63 chains pass on r19.
 - The outline is fixed at RTL freeze: core 260.658 x 173.88 um, die 47,219.1 um2 against the specification's goal
   of at most 47,220 um2, held by the floorplan check (r17).
@@ -80,11 +91,13 @@ Open:
 
 | Item | Figure | Cause or state |
 |---|---|---|
-| Clock insertion on release 1.2's placement | 384.3 ps `clk_core`, 401.5 ps `clk_pkt` after the balance on global routes (r20); best trial 373.4 and 355.6 ps (r20t6) | the last tree nets run over 100 um to clusters of split clock gates, and the `clk_pkt` trunk detours around the alignment array, whose M6 and M7 are largely taken; global route moves the latest sinks by 40 to 70 ps between trials; no trial setting is in the flow |
-| Detailed route, ECO rounds, `make signoff`, views and release check of release 1.2 | not run | wait for the tree; the stepped route's violations and time are not yet known |
-| Bounded crossing paths on a signed-off database | r20 tree stage only, 168.1 ps worst at SS | wait for the routed database; the alignment budget then takes the measured figures |
+| Setup after placement on the present RTL | -251.8 ps `clk_core`, -169.5 ps `clk_pkt` after placement repair (r21), against -14.5 and 0.0 ps on commit e157698's RTL | a Farrow path whose RTL did not change came out of the one ABC pass over the flat block as a chain of 30 majority gates (1,079.2 ps, 852.3 ps before); mapping each unit alone is the next attempt, and its first version left 262 port bits undriven |
+| Clock insertion and skew of `clk_core` | 394.8 ps and 82.7 ps after the balance on global routes (r21); `clk_pkt` 343.0 and 66.1 ps | global route added about 40 ps to the core tree over its placement estimate (357.0 ps); the latest sinks sit behind a cloned branch buffer whose two wires take 52.6 and 30.2 ps; the SLVT OCC cells of commit c677e77 (-9.3 ps at the tree stage) have not run to global route |
+| Instances on the present RTL | 142,637 at global route (r21) against the plan's 136,500 within 2% | the mends add 3,181 cells at synthesis; the plan is corrected once a placement meets setup |
+| Detailed route, ECO rounds, `make signoff`, views and release check of the present RTL | not run | wait for setup and the tree; the stepped route's violations and time are not yet known |
+| Bounded crossing paths on a signed-off database | r21 global route only, 146.0 ps worst at SS | wait for the routed database; the alignment budget then takes the measured figures |
 | Timing views at an external load | clock-to-output 0.35 to 3.79 ps below the block's own timing at 5.76 fF (`scan_out[0]` the most), r19 views | the model lumps the port net's capacitance at its driver and leaves out the wire resistance in front of the load; the top should add about 4 ps or time such ports flat |
-| Surviving mutants | 10, 14 and 30 of the 30 drawn from all modules, 97 and 98 of the 20 drawn from control logic (r19 `signoff`) | each listed in doc/verification.rst with its argument; four are argued equivalent, and 14 is caught by the crossings check as a fault, not by the bench |
+| Surviving mutants | 10 and 14 of the 30 drawn from all modules, 97 and 98 of the 20 drawn from control logic (present RTL, `signoff --only lock,design,bench,coverage,mutants -j 4`) | each listed in doc/verification.rst with its argument; three are argued equivalent, and 14 is caught by the crossings check as a fault, not by the bench |
 
 A clean `make signoff` rebuilds every stage from the committed files. Run r20's stages took 54 min from an empty build
 folder to global route, at most 4.7 GB (4 threads to the tree, 12 for routing). From r17 to r19 the later stages took
@@ -105,7 +118,7 @@ inputs changed, whatever the file dates.
 | Skew absorbed by the alignment buffer | 3.6 us (506.25 samples) | 506.39 samples in the worst channel order (budget); bench run `skew_3p6us` passes | alignment document |
 | Phase path of the loop | at most 24 cycles | 24 cycles | correction document |
 | Insertion delay, fast clocks | at most 350 ps | 346.2 ps `clk_core`, 335.0 ps `clk_pkt`, func and capture, flow extraction | run r19 |
-| Skew per domain | at most 80 ps | 64.6 ps `clk_core`, 74.7 ps `clk_pkt`, func and capture, flow extraction | run r19 |
+| Skew per domain | at most 80 ps | 64.6 ps `clk_core`, 74.7 ps `clk_pkt`, func and capture, flow extraction (r19, where `clk_ring` and `clk_shift` were not measured); on the present RTL at global route 82.7 ps `clk_core` (a miss), 66.1 ps `clk_pkt`, 27.3 ps `clk_ring`, and `clk_shift` in shift mode as each domain's own tree (r21) | runs r19, r21 |
 | SLVT share | at most 28% | 3.8% | run r19 |
 | Utilization | 53% at start | 52.8% after global placement (r08), 57.3% after the third ECO round (r19) | runs r08, r19 |
 | Scan chains | at most 400 flops, no mixed domains | 62 chains of 376 to 400 flops, one domain each, and the clock-control chain; the shift simulation passes through all 63 | run r19 |
