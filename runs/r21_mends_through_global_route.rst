@@ -101,7 +101,8 @@ Clock and sinks                 Skew       Latest sink    Result
 ==============================  =========  =============  ====================
 
 In shift mode each domain's flops see ``clk_shift`` through the same tree as their functional clock, so its skew
-follows that tree.
+follows that tree. On commit ``e157698``'s placement, which has no tree, the new checks fail (``clk_ring`` skew
+221.7 ps, ``clk_shift`` at the ring flops 221.7 ps).
 
 Placement
 ---------
