@@ -42,6 +42,19 @@ opt
 setundef -zero
 
 # logic
+# ABC maps each unit's logic alone, then what is left. Mapped in one pass,
+# the flat block's deepest paths moved with any change elsewhere: the RTL
+# change of commit a833e8a, in the ingress and the ring node only, took the
+# Farrow's worst path from 852 to 1079 ps at placement (a carry chain of 30
+# majority gates), and repair left it at -252 ps. A unit's logic is its
+# cone of gates back from its flops, clock gates and macros. Logic shared
+# with a later unit is mapped with the first.
+set sequential [list t:DFFHQNx1_ASAP7_75t_L t:$::env(CLOCK_GATE_CELL) %u t:ICGx2_ASAP7_75t_L %u t:fake* %u]
+foreach unit $::env(SYNTH_UNITS) {
+  select -set ${unit}_state {*}$sequential $::env(DESIGN_NAME)/${unit}.* %i
+  select -set ${unit}_logic @${unit}_state %ci %cie* @${unit}_state %d t:* %i
+  log_cmd abc {*}$abc_args @${unit}_logic
+}
 log_cmd abc {*}$abc_args
 splitnets
 opt_clean -purge
