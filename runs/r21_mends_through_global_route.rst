@@ -123,10 +123,26 @@ Cells after repair             128,244             134,690
 The worst path of both ends at ``u_correction.farrow.component[1].interpolated[19]``, and the Farrow's RTL is the
 same in both. In the base build its path holds 26 cells with 852.3 ps of arrival, in r21 a chain of 30 majority
 gates with 1,079.2 ps. ABC maps the flat block in one pass, so a change anywhere can reshape the deepest paths of
-another unit, which run r05 already showed. Mapping each unit alone was tried: each unit's logic, from its flops,
-clock gates and macros back to the flops ahead of them, was cut into a module of its own ahead of ABC and flattened
-again. The first try selected nothing, and the second left 262 port bits undriven after flattening (``check
--assert`` stopped synthesis), so it is not in the flow and its effect on the Farrow path is not known.
+another unit, which run r05 already showed. Each unit's logic, its cone of gates back from its flops, clock gates
+and macros, is now given to ABC as a selection of its own, and the rest goes last (commit ``c5adcb6``). Two earlier
+tries cut the cones into modules with ``submod``: the first selected nothing, because ``%cie`` does not expand from a
+flop, and the second left 262 port bits undriven after flattening where the netlist aliases two wires
+(``s1_seconds`` with ``s1_product``), so ``check -assert`` stopped synthesis. Trial r21f ran the per-unit mapping on
+r21's RTL through placement:
+
+=============================  ==================  ==================  ==================
+Synthesis of r21's RTL         one pass (r21)      per unit (r21f)     e157698, one pass
+=============================  ==================  ==================  ==================
+Cells after synthesis          138,447             142,141             135,266
+Synthesis time                 5 min 39 s          5 min 35 s          4 min 44 s (r20)
+Worst slack before repair      -441.4 ps           -212.5 ps           -170.6 ps
+Worst slack after repair       -251.8 ps           +2.4 ps, none       -14.5 ps
+                                                   violating
+Cells after placement          134,690             136,803             128,244
+=============================  ==================  ==================  ==================
+
+The worst path of r21f before repair ends at ``u_ingress.start_extra[3]``, the cut of the spare margin that the
+start rule mend widened to a comparison per channel, and repair meets it.
 
 Clock tree
 ----------

@@ -84,6 +84,15 @@ r21     c013973,     global route of a       -251.8 ps     -38.8 ns      -169.5 
         (fresh       RTL mends; setup and    repair)       repair)       repair)
         build)       clk_core insertion
                      miss
+r22     c5adcb6      global route of a       -0.17 ps      not recorded  in the WNS    -74.8 ps   not run  0         136,803 after
+        (fresh       fresh build with        (the tree's   (all groups)  (all groups)  (the                          placement
+        build)       per-unit mapping;       repair)                                   tree's
+                     clk_core insertion                                                repair)
+                     381.3 ps
+r22b    dde8bc4      r22's tree routed       -56.8 ps      not recorded  in the WNS    not        not run  0         144,198 at global
+                     again on M6 and M7;     (global                                   recorded                      route
+                     clk_core insertion      route, all
+                     358.5 ps                groups)
 ======  ===========  ======================  ============  ============  ============  =========  =======  ========  ======================
 
 Records: :doc:`r01_first_placement`, :doc:`r02_retimed_placement` (r02 and r02b), :doc:`r02c_clock_tree`,
@@ -93,4 +102,5 @@ trials g2 and c1), :doc:`r09_clock_layers` (r09 and trial r09b),
 :doc:`r10_farrow_stage`, :doc:`r12_signoff` (r12 and the tree trials t1 to t3), :doc:`r13_signoff`, :doc:`r14_signoff`, :doc:`r15_signoff`,
 :doc:`r16_clock_balance`, :doc:`r17_tree_balance` (r17a and r17b), :doc:`r18_closing`, :doc:`r19_targeted_eco`,
 :doc:`r20_release_1_2` (r20 with the tree trials r20t1 to r20t4 and the route memory trials),
-:doc:`r21_mends_through_global_route` (r21 with the tree trials r21a to r21e).
+:doc:`r21_mends_through_global_route` (r21 with the tree trials r21a to r21e and the synthesis trial r21f),
+:doc:`r22_per_unit_mapping` (r22 and r22b).

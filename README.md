@@ -26,11 +26,14 @@ row names another run.
 the Gray count of R and the start request at 300 ps, `test_mode` and `scan_en` at the OCC mode synchronizers at
 1 ns of wire, doc/design_review.rst rows C1 and C6) and now also five RTL mends, the bound of `scan_en` at the fast
 scan enables, skew targets for `clk_ring` and `clk_shift`, and a placement check that catches one unconstrained
-endpoint. Run r21 (runs/r21_mends_through_global_route.rst), a fresh clone of commits c013973 to 439ca5c, reached
-global route and misses three targets there: setup after placement (-251.8 ps on a Farrow path that the one-pass
-mapping of the flat block reshaped, though its RTL did not change), `clk_core` insertion (394.8 ps after the balance
-on global routes, against 350 ps) and `clk_core` skew (82.7 ps). Detailed route, the ECO rounds, `make signoff`,
-the views and the release check have not run on the present RTL. signoff/pending lists each miss.
+endpoint. Run r21 (runs/r21_mends_through_global_route.rst) reached global route with setup missed by 251.8 ps
+after placement, on a Farrow path that one ABC pass over the flat block had reshaped though its RTL did not change.
+Synthesis now maps each unit alone, and run r22 (runs/r22_per_unit_mapping.rst), a fresh clone of commit c5adcb6,
+met setup after placement and after the tree's repair (-0.17 ps). Routed again globally with the tree's nets on M6
+and M7 (r22b, commit dde8bc4), its tree misses the insertion limit on `clk_core` by 8.5 ps (358.5 ps after the
+balance on global routes); skew meets in every domain (73.4 ps on `clk_core`). Detailed route of r22b was started;
+the ECO rounds, `make signoff`, the views and the release check have not run on the present RTL. signoff/pending
+lists each miss.
 
 The RTL is complete at full size with all 19 macros and every bench run passes. **RTL freeze** is declared at
 commit b3bdd79. The RTL changes since, each with its reason:
@@ -91,10 +94,9 @@ Open:
 
 | Item | Figure | Cause or state |
 |---|---|---|
-| Setup after placement on the present RTL | -251.8 ps `clk_core`, -169.5 ps `clk_pkt` after placement repair (r21), against -14.5 and 0.0 ps on commit e157698's RTL | a Farrow path whose RTL did not change came out of the one ABC pass over the flat block as a chain of 30 majority gates (1,079.2 ps, 852.3 ps before); mapping each unit alone is the next attempt, and its first version left 262 port bits undriven |
-| Clock insertion and skew of `clk_core` | 394.8 ps and 82.7 ps after the balance on global routes (r21); `clk_pkt` 343.0 and 66.1 ps | global route added about 40 ps to the core tree over its placement estimate (357.0 ps); the latest sinks sit behind a cloned branch buffer whose two wires take 52.6 and 30.2 ps; the SLVT OCC cells of commit c677e77 (-9.3 ps at the tree stage) have not run to global route |
-| Instances on the present RTL | 142,637 at global route (r21) against the plan's 136,500 within 2% | the mends add 3,181 cells at synthesis; the plan is corrected once a placement meets setup |
-| Detailed route, ECO rounds, `make signoff`, views and release check of the present RTL | not run | wait for setup and the tree; the stepped route's violations and time are not yet known |
+| Clock insertion of `clk_core` | 358.5 ps after the balance on global routes (r22b), against 350 ps; `clk_pkt` 336.4 ps | the tree builder treats the split clock gates as macro sinks and stops dividing at 15 sinks, so the gates' last nets are wide where they are sparse (in r22 a net of 20 pins over 107 x 70 um with 90.6 ps of wire); trials r21b to r21d and the M5 allowance at global route were worse and are out of the flow |
+| Instances on the present RTL | 144,198 at global route (r22b) against the plan's 136,500 within 2% | the mends add 3,181 cells at synthesis and the per-unit mapping 3,694 more; the plan's unit counts are not yet corrected for them |
+| Detailed route, ECO rounds, `make signoff`, views and release check of the present RTL | r22b's detailed route started, nothing after it | the stepped route's violations, time and memory on a database of the flow are not yet known |
 | Bounded crossing paths on a signed-off database | r21 global route only, 146.0 ps worst at SS | wait for the routed database; the alignment budget then takes the measured figures |
 | Timing views at an external load | clock-to-output 0.35 to 3.79 ps below the block's own timing at 5.76 fF (`scan_out[0]` the most), r19 views | the model lumps the port net's capacitance at its driver and leaves out the wire resistance in front of the load; the top should add about 4 ps or time such ports flat |
 | Surviving mutants | 10 and 14 of the 30 drawn from all modules, 97 and 98 of the 20 drawn from control logic (present RTL, `signoff --only lock,design,bench,coverage,mutants -j 4`) | each listed in doc/verification.rst with its argument; three are argued equivalent, and 14 is caught by the crossings check as a fault, not by the bench |
@@ -118,7 +120,7 @@ inputs changed, whatever the file dates.
 | Skew absorbed by the alignment buffer | 3.6 us (506.25 samples) | 506.39 samples in the worst channel order (budget); bench run `skew_3p6us` passes | alignment document |
 | Phase path of the loop | at most 24 cycles | 24 cycles | correction document |
 | Insertion delay, fast clocks | at most 350 ps | 346.2 ps `clk_core`, 335.0 ps `clk_pkt`, func and capture, flow extraction | run r19 |
-| Skew per domain | at most 80 ps | 64.6 ps `clk_core`, 74.7 ps `clk_pkt`, func and capture, flow extraction (r19, where `clk_ring` and `clk_shift` were not measured); on the present RTL at global route 82.7 ps `clk_core` (a miss), 66.1 ps `clk_pkt`, 27.3 ps `clk_ring`, and `clk_shift` in shift mode as each domain's own tree (r21) | runs r19, r21 |
+| Skew per domain | at most 80 ps | 64.6 ps `clk_core`, 74.7 ps `clk_pkt`, func and capture, flow extraction (r19, where `clk_ring` and `clk_shift` were not measured); on the present RTL at global route 73.4 ps `clk_core`, 67.7 ps `clk_pkt`, 16.8 ps `clk_ring`, and `clk_shift` in shift mode 73.4, 67.7, 16.8 and 0.2 ps at the core, packet and ring flops and the clock-control chain (r22b) | runs r19, r22b |
 | SLVT share | at most 28% | 3.8% | run r19 |
 | Utilization | 53% at start | 52.8% after global placement (r08), 57.3% after the third ECO round (r19) | runs r08, r19 |
 | Scan chains | at most 400 flops, no mixed domains | 62 chains of 376 to 400 flops, one domain each, and the clock-control chain; the shift simulation passes through all 63 | run r19 |
