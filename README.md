@@ -31,9 +31,10 @@ after placement, on a Farrow path that one ABC pass over the flat block had resh
 Synthesis now maps each unit alone, and run r22 (runs/r22_per_unit_mapping.rst), a fresh clone of commit c5adcb6,
 met setup after placement and after the tree's repair (-0.17 ps). Routed again globally with the tree's nets on M6
 and M7 (r22b, commit dde8bc4), its tree misses the insertion limit on `clk_core` by 8.5 ps (358.5 ps after the
-balance on global routes); skew meets in every domain (73.4 ps on `clk_core`). Detailed route of r22b was started;
-the ECO rounds, `make signoff`, the views and the release check have not run on the present RTL. signoff/pending
-lists each miss.
+balance on global routes); skew meets in every domain (73.4 ps on `clk_core`). The per-unit mapping also raises
+the utilization at the floorplan to 54.7%, outside the 53% target's band of 1 point. Detailed route of r22b ran
+its first pass and was stopped; the ECO rounds, `make signoff`, the views and the release check have not run on
+the present RTL. signoff/pending lists each miss.
 
 The RTL is complete at full size with all 19 macros and every bench run passes. **RTL freeze** is declared at
 commit b3bdd79. The RTL changes since, each with its reason:
@@ -97,7 +98,7 @@ Open:
 | Clock insertion of `clk_core` | 358.5 ps after the balance on global routes (r22b), against 350 ps; `clk_pkt` 336.4 ps | the tree builder treats the split clock gates as macro sinks and stops dividing at 15 sinks, so the gates' last nets are wide where they are sparse (in r22 a net of 20 pins over 107 x 70 um with 90.6 ps of wire); trials r21b to r21d and the M5 allowance at global route were worse and are out of the flow |
 | Utilization at the floorplan | 54.7% (r22), against 53% within 1 point | the RTL mends took it to 53.9% and the per-unit mapping, which closes setup, to 54.7% (54.4% with the correction unit alone); the outline is the specification's die area goal, so cell area must come down; `flow/check_floorplan.py` prints the miss as open while signoff/pending lists it, and CI failed on it before the row was added |
 | Instances on the present RTL | 144,198 at global route (r22b) against the plan's 136,500 within 2% | the mends add 3,181 cells at synthesis and the per-unit mapping 3,694 more; the plan's unit counts are not yet corrected for them |
-| Detailed route, ECO rounds, `make signoff`, views and release check of the present RTL | r22b's detailed route started, nothing after it | the stepped route's violations, time and memory on a database of the flow are not yet known |
+| Detailed route, ECO rounds, `make signoff`, views and release check of the present RTL | r22b's stepped route ran its first pass (19 min 50 s, 31,064 violations, 23.3 GB) and was stopped | the stepped route's end, time and memory on a database of the flow are not yet known |
 | Bounded crossing paths on a signed-off database | r21 global route only, 146.0 ps worst at SS | wait for the routed database; the alignment budget then takes the measured figures |
 | Timing views at an external load | clock-to-output 0.35 to 3.79 ps below the block's own timing at 5.76 fF (`scan_out[0]` the most), r19 views | the model lumps the port net's capacitance at its driver and leaves out the wire resistance in front of the load; the top should add about 4 ps or time such ports flat |
 | Surviving mutants | 10 and 14 of the 30 drawn from all modules, 97 and 98 of the 20 drawn from control logic (present RTL, `signoff --only lock,design,bench,coverage,mutants -j 4`) | each listed in doc/verification.rst with its argument; three are argued equivalent, and 14 is caught by the crossings check as a fault, not by the bench |
