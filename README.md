@@ -79,9 +79,10 @@ Closed:
   of at most 47,220 um2, held by the floorplan check (r17).
 - Constraints for func, shift and capture: sdc, constrained and exceptions pass in every mode, in the early check on
   r20's placed database with the release 1.2 bounds.
-- CI within its 20-minute aim: 18 min 3 s on a clean clone of commit aa4ff55 with an empty HOME, of which the flow
-  through global placement took 14 min 39 s and its checks and the early sign-off 3 min 24 s after it; the checks
-  that need no layout ran beside it and ended after 4 min 18 s.
+- CI: 20 min 9 s on a clean clone of commit ab44cf1 with an empty HOME, 9 s over its 20-minute aim, of which the
+  flow through global placement took 16 min 15 s and its checks and the early sign-off 3 min 54 s after it; the
+  checks that need no layout ran beside it and ended after 4 min 15 s (18 min 3 s on commit aa4ff55 before the RTL
+  mends and the per-unit mapping).
 - Flow through global placement in CI, with its checks of unconstrained endpoints, unmatched constraints, macro
   legality, supplies, scan enables, floorplan, pin sides, macro orientation, regions and scan chains.
 - Detailed routing memory: the router keeps each worker of a checkerboard group with its checker's copy of its tile
