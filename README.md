@@ -168,7 +168,7 @@ Verilator 5, Icarus Verilog 13, KLayout and Python 3 with numpy.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI subset, in two jobs side by side (18 min 3 s on a clean clone of aa4ff55 with an empty HOME): model checks, `signoff --only lock,design,bench,coverage,mutants`, OCC simulation, four-state run, flow through global placement with its checks, early `signoff` on the placed database, floorplan and scan checks |
+| `make test` | the CI subset, in two jobs side by side (20 min 9 s on a clean clone of ab44cf1 with an empty HOME): model checks, `signoff --only lock,design,bench,coverage,mutants`, OCC simulation, four-state run, flow through global placement with its checks, early `signoff` on the placed database, floorplan and scan checks |
 | `make bench` | the testbench on the RTL through `signoff` |
 | `make model` | the tone check of the synthesis filter and the loop analysis |
 | `make occ`, `make xprop` | the OCC simulation and the four-state run |
