@@ -265,10 +265,12 @@ With ``egr_tready`` given the specification's egress budget of 360 ps, its worst
 pointers and the two counts) and ``egr_tvalid``. Whether the FIFO holds a beat is kept in a register of its own, so
 no count decode follows the port.
 
-These figures hold only while ABC maps the block against a worst path near the period. The flow maps the whole
-block flat, and ABC recovers area on every path up to the delay of the block's worst path, whichever unit it lies
-in. The placed run r02b of the whole block therefore showed paths of these three modules at -240 ps (the IFFT's rounding
-add, the egress timestamp increment) that have more than +200 ps when the module is mapped alone. ``ifft8`` mapped
-together with an unrelated register path of about 1.4 ns loses its own slack in the same way, to -148 ps, with its
-rounding add rebuilt as a 31-cell carry chain. The placed slack of these modules follows the block's worst path, so
-it can only be judged once that path is closed or the flow maps the units separately.
+These figures hold only while ABC maps the block against a worst path near the period. Mapped flat in one pass,
+ABC recovers area on every path up to the delay of the block's worst path, whichever unit it lies in. The placed
+run r02b of the whole block therefore showed paths of these three modules at -240 ps (the IFFT's rounding add, the
+egress timestamp increment) that have more than +200 ps when the module is mapped alone. The flow therefore maps
+each unit's logic in a pass of its own (``SYNTH_UNITS``). Every unit but the ingress takes ABC's own script, which
+maps for delay and then recovers area. The ingress takes the speed script, which restructures the logic for depth
+five times over. The speed script on every unit put 54.7% of the core under cells and macros at the floorplan in
+run r22, and ABC's own script on every unit left the ingress' start rule 199 ps short after placement (trial
+r24e).

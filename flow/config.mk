@@ -37,6 +37,8 @@ export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_L
 export CLOCK_GATE_MIN_FLOPS = 8
 # units whose logic ABC maps one at a time, in this order (flow/synth.tcl)
 export SYNTH_UNITS = u_correction u_ifft u_polyphase u_egress u_align_read u_ingress u_align_buffer u_ring
+# units that ABC maps with the flow's speed script, the rest with its own
+export SYNTH_SPEED_UNITS = u_ingress
 
 # scan
 export SCAN_CLOCK = clk_shift

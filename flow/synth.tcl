@@ -49,11 +49,22 @@ setundef -zero
 # majority gates), and repair left it at -252 ps. A unit's logic is its
 # cone of gates back from its flops, clock gates and macros. Logic shared
 # with a later unit is mapped with the first.
+# ABC's own script maps a unit for delay and then recovers area. The flow's
+# speed script restructures it five times over for depth, which in run r22
+# put 54.7% of the core under cells and macros at the floorplan, against the
+# specification's 53%. Only the units of SYNTH_SPEED_UNITS take it: the
+# ingress' start rule missed by 199 ps after placement without it (trial
+# r24e).
 set sequential [list t:DFFHQNx1_ASAP7_75t_L t:$::env(CLOCK_GATE_CELL) %u t:ICGx2_ASAP7_75t_L %u t:fake* %u]
+set default_abc_args [lrange $abc_args 2 end]
 foreach unit $::env(SYNTH_UNITS) {
   select -set ${unit}_state {*}$sequential $::env(DESIGN_NAME)/${unit}.* %i
   select -set ${unit}_logic @${unit}_state %ci %cie* @${unit}_state %d t:* %i
-  log_cmd abc {*}$abc_args @${unit}_logic
+  if { $unit in $::env(SYNTH_SPEED_UNITS) } {
+    log_cmd abc {*}$abc_args @${unit}_logic
+  } else {
+    log_cmd abc {*}$default_abc_args @${unit}_logic
+  }
 }
 log_cmd abc {*}$abc_args
 splitnets
