@@ -31,8 +31,9 @@ after placement, on a Farrow path that one ABC pass over the flat block had resh
 Synthesis now maps each unit alone, and run r22 (runs/r22_per_unit_mapping.rst), a fresh clone of commit c5adcb6,
 met setup after placement and after the tree's repair (-0.17 ps). Routed again globally with the tree's nets on M6
 and M7 (r22b, commit dde8bc4), its tree misses the insertion limit on `clk_core` by 8.5 ps (358.5 ps after the
-balance on global routes); skew meets in every domain (73.4 ps on `clk_core`). The per-unit mapping also raises
-the utilization at the floorplan to 54.7%, outside the 53% target's band of 1 point. Detailed route of r22b ran
+balance on global routes); skew meets in every domain (73.4 ps on `clk_core`). The per-unit mapping also raised
+the utilization at the floorplan to 54.7%, outside the 53% target's band of 1 point; with ABC's own script on every
+unit but the ingress (commit c2e5e43) it is 52.1% (run r24). Detailed route of r22b ran
 its first pass and was stopped; the ECO rounds, `make signoff`, the views and the release check have not run on
 the present RTL. signoff/pending lists each miss.
 
@@ -97,7 +98,6 @@ Open:
 | Item | Figure | Cause or state |
 |---|---|---|
 | Clock insertion of `clk_core` | 358.5 ps after the balance on global routes (r22b), against 350 ps; `clk_pkt` 336.4 ps | the tree builder treats the split clock gates as macro sinks and stops dividing at 15 sinks, so the gates' last nets are wide where they are sparse (in r22 a net of 20 pins over 107 x 70 um with 90.6 ps of wire); trials r21b to r21d and the M5 allowance at global route were worse and are out of the flow |
-| Utilization at the floorplan | 54.7% (r22), against 53% within 1 point | the RTL mends took it to 53.9% and the per-unit mapping, which closes setup, to 54.7% (54.4% with the correction unit alone); the outline is the specification's die area goal, so cell area must come down; `flow/check_floorplan.py` prints the miss as open while signoff/pending lists it, and CI failed on it before the row was added |
 | Instances on the present RTL | 144,198 at global route (r22b) against the plan's 136,500 within 2% | the mends add 3,181 cells at synthesis and the per-unit mapping 3,694 more; the plan's unit counts are not yet corrected for them |
 | Detailed route, ECO rounds, `make signoff`, views and release check of the present RTL | r22b's stepped route ran its first pass (19 min 50 s, 31,064 violations, 23.3 GB) and was stopped | the stepped route's end, time and memory on a database of the flow are not yet known |
 | Bounded crossing paths on a signed-off database | r21 global route only, 146.0 ps worst at SS | wait for the routed database; the alignment budget then takes the measured figures |
@@ -125,7 +125,7 @@ inputs changed, whatever the file dates.
 | Insertion delay, fast clocks | at most 350 ps | 346.2 ps `clk_core`, 335.0 ps `clk_pkt`, func and capture, flow extraction | run r19 |
 | Skew per domain | at most 80 ps | 64.6 ps `clk_core`, 74.7 ps `clk_pkt`, func and capture, flow extraction (r19, where `clk_ring` and `clk_shift` were not measured); on the present RTL at global route 73.4 ps `clk_core`, 67.7 ps `clk_pkt`, 16.8 ps `clk_ring`, and `clk_shift` in shift mode 73.4, 67.7, 16.8 and 0.2 ps at the core, packet and ring flops and the clock-control chain (r22b) | runs r19, r22b |
 | SLVT share | at most 28% | 3.8% | run r19 |
-| Utilization | 53% at start | 52.8% after global placement (r08), 57.3% after the third ECO round (r19); on the present RTL and flow 54.7% at the floorplan, a miss of the check's band of 1 point (r22) | runs r08, r19, r22 |
+| Utilization | 53% at start | 52.8% after global placement (r08), 57.3% after the third ECO round (r19); on the present RTL and flow 52.1% at the floorplan and 53.8% after global placement (r24) | runs r08, r19, r24 |
 | Scan chains | at most 400 flops, no mixed domains | 62 chains of 376 to 400 flops, one domain each, and the clock-control chain; the shift simulation passes through all 63 | run r19 |
 | Instances | 136,500 routed and 128,200 placed, within 2% (the plan corrected unit by unit from the customer's estimate of about 50,000) | 139,170 after the third ECO round (r19), 139,027 after the second ECO round (r18), 128,219 after placement with repair (r17) | runs r17, r18, r19 |
 | Routing | no overflow, no violation | global route: no overflow; detailed route: 0 violations, and 0 after each ECO round; `signoff` routing and drc pass | runs r17b, r19 |
