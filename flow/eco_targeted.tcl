@@ -107,6 +107,76 @@ dict for {cell_name pin_names} $late_buffers {
 unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_ports scan_en]
 
+# early sinks of the fast clocks
+# In run r23 the first round sized up a split clock gate of the ingress for
+# the slew at two of its sinks (157.6 ps at TT against 60), and they then
+# arrived 10 ps before the rest of the clk_pkt tree, which took its skew
+# from 73.3 to 83.9 ps. Where a fast clock's skew in functional mode is over
+# SKEW_LIMIT_PS, the sinks that arrive more than early_window_ps before its
+# latest sink get one buffer among them for each net, placed at their
+# centre, which delays them by that buffer and keeps their slew. A clock
+# within its limit is left alone: on r23's first round the same edit on
+# clk_core's 271 sinks under the window moved other sinks earlier.
+set early_window_ps 76.0
+set early_buffers 0
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+source $::env(FLOW_SCRIPTS)/clock_trace.tcl
+foreach clock {clk_core clk_pkt} {
+  set arrivals [dict create]
+  set latest -1e9
+  set earliest 1e9
+  foreach iterm $sinks {
+    if { [$iterm getNet] == "NULL" } {
+      continue
+    }
+    lassign [trace_clock [$iterm getNet]] ports behind
+    if { [lsearch $ports $clock] < 0 || !$behind } {
+      continue
+    }
+    set arrival [get_property [get_pins [$iterm getName /]] arrival_max_rise]
+    if { ![string is double -strict $arrival] || abs($arrival) > 1e6 } {
+      continue
+    }
+    dict set arrivals [$iterm getName /] $arrival
+    set latest [expr { max($latest, $arrival) }]
+    set earliest [expr { min($earliest, $arrival) }]
+  }
+  if { $latest - $earliest <= $::env(SKEW_LIMIT_PS) } {
+    continue
+  }
+  set early [dict create]
+  dict for {pin_name arrival} $arrivals {
+    if { $arrival < $latest - $early_window_ps } {
+      dict lappend early [get_full_name [get_nets -of_objects [get_pins $pin_name]]] $pin_name
+    }
+  }
+  dict for {net_name pin_names} $early {
+    set x_sum 0
+    set y_sum 0
+    foreach pin_name $pin_names {
+      lassign [[sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin_name]]] getLocation] x y
+      set x_sum [expr { $x_sum + $x }]
+      set y_sum [expr { $y_sum + $y }]
+    }
+    set count [llength $pin_names]
+    insert_buffer -buffer_cell $::env(ECO_CLOCK_BUFFER) -load_pins $pin_names \
+      -location [list [expr { double($x_sum) / $count / $dbu }] [expr { double($y_sum) / $count / $dbu }]] \
+      -buffer_name ${prefix}_early_$early_buffers -net_name ${prefix}_early_net_$early_buffers
+    set sink [get_pins [lindex $pin_names 0]]
+    set sink_inst [sta::sta_to_db_inst [get_cells -of_objects $sink]]
+    [[$sink_inst findITerm [get_property $sink lib_pin_name]] getNet] setSigType CLOCK
+    foreach pin_name $pin_names {
+      puts [format "eco: %s clock from %.1f to %.1f ps, latest %s sink %.1f ps" $pin_name \
+        [dict get $arrivals $pin_name] [get_property [get_pins $pin_name] arrival_max_rise] $clock $latest]
+    }
+    incr early_buffers
+  }
+}
+unset_case_analysis [get_ports test_mode]
+unset_case_analysis [get_ports scan_en]
+puts "eco: $early_buffers buffers before early clock sinks"
+
 # delay at the clock pins of the worst setup endpoints
 # In run r18 the last setup misses (-3.1 ps) were the loop filter's delay
 # integrators of channel 0, launched from leaves behind the clock balance's
