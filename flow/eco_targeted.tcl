@@ -112,12 +112,13 @@ unset_case_analysis [get_ports scan_en]
 # the slew at two of its sinks (157.6 ps at TT against 60), and they then
 # arrived 10 ps before the rest of the clk_pkt tree, which took its skew
 # from 73.3 to 83.9 ps. Where a fast clock's skew in functional mode is over
-# SKEW_LIMIT_PS, the sinks that arrive more than early_window_ps before its
-# latest sink get one buffer among them for each net, placed at their
-# centre, which delays them by that buffer and keeps their slew. A clock
-# within its limit is left alone: on r23's first round the same edit on
-# clk_core's 271 sinks under the window moved other sinks earlier.
-set early_window_ps 76.0
+# SKEW_LIMIT_PS, the sinks that arrive more than 1 ps less than the limit
+# before its latest sink get one buffer among them for each net, placed at
+# their centre, which delays them by that buffer and keeps their slew. The
+# window is kept that narrow, and a clock within its limit is left alone,
+# because buffering clk_core's 271 sinks within 76 ps of r23's first round
+# unloaded their leaf buffers and moved other sinks earlier.
+set early_window_ps [expr { $::env(SKEW_LIMIT_PS) - 1.0 }]
 set early_buffers 0
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
