@@ -93,6 +93,21 @@ r22b    dde8bc4      r22's tree routed       -56.8 ps      not recorded  in the 
                      again on M6 and M7;     (global                                   recorded                      route
                      clk_core insertion      route, all
                      358.5 ps                groups)
+r23     4356134      detailed route and two  -9.0 ps       -40.6 ps      -9.0 ps, the  +4.3 ps    0 (DRT)  0         147,402 after the
+        (r22b's      ECO rounds; signoff     (signoff, SS, (signoff, all  worst path    (signoff)                    second ECO round,
+        global       FAIL on setup and       all groups,   groups)                                                   21,521 um2
+        route)       slew; third round's     second ECO
+                     route cut off           round)
+r24e    4356134      placement; ABC's own    0.0 ps        0.0 ps        -198.9 ps     not run    not run  not run   120,568, 18,879 um2
+        (synthesis   script on every unit;   (placement    (placement    (placement                                  after placement
+        trial)       utilization 0.518       repair)       repair)       repair)
+r24f    4356134      placement; the ingress  -2.9 ps       -6.2 ps       -14.8 ps      not run    not run  not run   122,687, 19,067 um2
+        (synthesis   on the speed script;    (placement    (placement    (placement                                  after placement
+        trial)       utilization 0.521       repair)       repair)       repair)
+r24     c2e5e43      global route of a       -61.83 ps     not recorded  in the WNS    -41.79 ps  not run  0         129,591 at global
+        (fresh       fresh build; clk_core   (global                                   (the                          route
+        build)       insertion 350.0 ps      route, all                                tree's
+                                             groups)                                   repair)
 ======  ===========  ======================  ============  ============  ============  =========  =======  ========  ======================
 
 Records: :doc:`r01_first_placement`, :doc:`r02_retimed_placement` (r02 and r02b), :doc:`r02c_clock_tree`,
@@ -103,4 +118,5 @@ trials g2 and c1), :doc:`r09_clock_layers` (r09 and trial r09b),
 :doc:`r16_clock_balance`, :doc:`r17_tree_balance` (r17a and r17b), :doc:`r18_closing`, :doc:`r19_targeted_eco`,
 :doc:`r20_release_1_2` (r20 with the tree trials r20t1 to r20t4 and the route memory trials),
 :doc:`r21_mends_through_global_route` (r21 with the tree trials r21a to r21e and the synthesis trial r21f),
-:doc:`r22_per_unit_mapping` (r22 and r22b).
+:doc:`r22_per_unit_mapping` (r22 and r22b), :doc:`r23_route_and_eco`,
+:doc:`r24_area_recovery` (r24 and the synthesis trials r24a to r24h).

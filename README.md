@@ -26,16 +26,30 @@ row names another run.
 the Gray count of R and the start request at 300 ps, `test_mode` and `scan_en` at the OCC mode synchronizers at
 1 ns of wire, doc/design_review.rst rows C1 and C6) and now also five RTL mends, the bound of `scan_en` at the fast
 scan enables, skew targets for `clk_ring` and `clk_shift`, and a placement check that catches one unconstrained
-endpoint. Run r21 (runs/r21_mends_through_global_route.rst) reached global route with setup missed by 251.8 ps
-after placement, on a Farrow path that one ABC pass over the flat block had reshaped though its RTL did not change.
-Synthesis now maps each unit alone, and run r22 (runs/r22_per_unit_mapping.rst), a fresh clone of commit c5adcb6,
-met setup after placement and after the tree's repair (-0.17 ps). Routed again globally with the tree's nets on M6
-and M7 (r22b, commit dde8bc4), its tree misses the insertion limit on `clk_core` by 8.5 ps (358.5 ps after the
-balance on global routes); skew meets in every domain (73.4 ps on `clk_core`). The per-unit mapping also raised
-the utilization at the floorplan to 54.7%, outside the 53% target's band of 1 point; with ABC's own script on every
-unit but the ingress (commit c2e5e43) it is 52.1% (run r24). Detailed route of r22b ran
-its first pass and was stopped; the ECO rounds, `make signoff`, the views and the release check have not run on
-the present RTL. signoff/pending lists each miss.
+endpoint. Run r21 (runs/r21_mends_through_global_route.rst) missed setup by 251.8 ps after placement, on a Farrow
+path that one ABC pass over the flat block had reshaped though its RTL did not change, so synthesis maps each unit
+alone since commit c5adcb6 (run r22, runs/r22_per_unit_mapping.rst).
+
+Run r23 (runs/r23_route_and_eco.rst) took r22's tree, routed globally on M6 and M7 (r22b, commit dde8bc4), through
+the stepped detailed route (70 min, 32.7 GB, no violation), fill, GDS and the three ECO rounds, with the flow of
+commit 4356134 and the third round of commit 1a26bd8. It is the first routed database of the present RTL.
+Sign-off on its second ECO round's database (`signoff run -D variant=eco2`) gave SIGNOFF FAIL with 26 checks
+passing: hold meets in every mode and corner (+4.3 ps), and lvs, drc, routing, crossings, clocks, equivalence,
+gate-level simulation, power and IR pass, but setup misses by 9.0 ps at SS on the ingress' start rule (5 endpoints)
+and slew by up to 179 ps at 10 pins on one 226 um net. The faults check fails there only because the variant was
+overridden (the planted netlist goes to the third round's place), and the record check compares with release
+1.1's figures. The OCC simulation, the four-state run, the scan shift simulation through all 63 chains, the
+array's IR drop (1.35% VDD, 1.04% VSS) and `make crossing_bounds` pass on it. `make check_targets` on it reads
+`clk_core` insertion 350.6 ps, skew 80.4 ps on `clk_core` and 84.0 ps on `clk_pkt`. The third, targeted round is written for each of these misses, but
+its route stopped twice on DRT-1231 and had not ended when the session that ran it closed, so r23 is not signed
+off and `make signoff` has not run as one command on the present RTL.
+
+Run r24 (runs/r24_area_recovery.rst), a fresh clone of commit c2e5e43, gives every unit but the ingress ABC's own
+script, which brings the utilization at the floorplan from r22's 54.7% back into the specification's band (52.1%)
+and the instances at global route from 144,198 to 129,591. It reached global route with `clk_core` at the
+insertion limit (350.0 ps after the balance, skew 68.9 ps) and setup at -61.8 ps on global routes. Its detailed
+route, ECO rounds and sign-off have not run, so the present flow has no routed database yet. signoff/pending lists
+each miss.
 
 The RTL is complete at full size with all 19 macros and every bench run passes. **RTL freeze** is declared at
 commit b3bdd79. The RTL changes since, each with its reason:
@@ -80,16 +94,16 @@ Closed:
   of at most 47,220 um2, held by the floorplan check (r17).
 - Constraints for func, shift and capture: sdc, constrained and exceptions pass in every mode, in the early check on
   r20's placed database with the release 1.2 bounds.
-- CI: 20 min 9 s on a clean clone of commit ab44cf1 with an empty HOME, 9 s over its 20-minute aim, of which the
-  flow through global placement took 16 min 15 s and its checks and the early sign-off 3 min 54 s after it; the
-  checks that need no layout ran beside it and ended after 4 min 15 s (18 min 3 s on commit aa4ff55 before the RTL
-  mends and the per-unit mapping).
+- CI: passed on a clean clone of commit 1a26bd8 (the synthesis of commit c2e5e43) with an empty HOME in 29 min 15 s,
+  beside r23's third ECO round and a sign-off run on the same machine; the flow through global placement ended after
+  22 min 25 s. Unloaded, it took 20 min 9 s on commit ab44cf1, 9 s over its 20-minute aim.
 - Flow through global placement in CI, with its checks of unconstrained endpoints, unmatched constraints, macro
   legality, supplies, scan enables, floorplan, pin sides, macro orientation, regions and scan chains.
 - Detailed routing memory: the router keeps each worker of a checkerboard group with its checker's copy of its tile
   and a 2 um halo until the group is written back, so the thread count is not the lever (6 threads saved 1.2 GB of
   47.0 GB). The flow now routes the passes that set up every tile on tiles of 14 GCells, which held the first four
-  passes to 32.0 GB at 12 threads on r20's global route. The stepped route has not yet run to the end.
+  passes to 32.0 GB at 12 threads on r20's global route. On r22b's global route it ran to the end in five passes and
+  70 min with no violation, the router at 32.7 GB at 12 threads (r23).
 - Hand-off views of r19's final database from `make views` (release 1.1), listed in
   [doc/integration.rst](doc/integration.rst).
 
@@ -97,10 +111,10 @@ Open:
 
 | Item | Figure | Cause or state |
 |---|---|---|
-| Clock insertion of `clk_core` | 358.5 ps after the balance on global routes (r22b), against 350 ps; `clk_pkt` 336.4 ps | the tree builder treats the split clock gates as macro sinks and stops dividing at 15 sinks, so the gates' last nets are wide where they are sparse (in r22 a net of 20 pins over 107 x 70 um with 90.6 ps of wire); trials r21b to r21d and the M5 allowance at global route were worse and are out of the flow |
-| Instances on the present RTL | 144,198 at global route (r22b) against the plan's 136,500 within 2% | the mends add 3,181 cells at synthesis and the per-unit mapping 3,694 more; the plan's unit counts are not yet corrected for them |
-| Detailed route, ECO rounds, `make signoff`, views and release check of the present RTL | r22b's stepped route ran its first pass (19 min 50 s, 31,064 violations, 23.3 GB) and was stopped | the stepped route's end, time and memory on a database of the flow are not yet known |
-| Bounded crossing paths on a signed-off database | r21 global route only, 146.0 ps worst at SS | wait for the routed database; the alignment budget then takes the measured figures |
+| Setup, slew, clock insertion and skew of r23 | setup -9.0 ps at SS (5 endpoints), slew 499 ps at 10 pins of one net (`signoff` on the second ECO round); `clk_core` insertion 350.6 ps, skew 80.4 ps on `clk_core` and 84.0 ps on `clk_pkt` (`make check_targets`) | the targeted third round gives each a fix (delay buffers at the clock pins of the start rule's endpoints, a repeater on the net, buffers before early sinks), but its route stopped twice on DRT-1231 and was cut off by the session's end; the latest `clk_core` sinks sit behind split gates already at ICGx4 in SLVT |
+| Instances | 147,402 on r23's second ECO round; 129,591 at global route in r24, against the plan's 136,500 within 2% | r23 carries the mends (3,181 cells at synthesis) and the per-unit speed mapping (3,694 more); commit c2e5e43 takes about 14,000 off; the plan is to be corrected unit by unit from r24's routed count |
+| Routed database of the present flow | r24 (commit c2e5e43) reached global route: setup -61.8 ps on global routes, `clk_core` insertion 350.0 ps after the balance | detailed route, the ECO rounds, `make signoff`, the views and the release check of r24 have not run; r23, the routed database of the present RTL, was synthesized before commit c2e5e43 |
+| Bounded crossing paths on a signed-off database | r23's second ECO round: the 41 bounded paths of func and capture hold their bounds, worst 158.8 ps at SS, and the 47 of the flow's constraints, `scan_en` worst at 1,394.5 ps | the figures of a signed-off database are still to come; the alignment budget takes the measured figures then |
 | Timing views at an external load | clock-to-output 0.35 to 3.79 ps below the block's own timing at 5.76 fF (`scan_out[0]` the most), r19 views | the model lumps the port net's capacitance at its driver and leaves out the wire resistance in front of the load; the top should add about 4 ps or time such ports flat |
 | Surviving mutants | 10 and 14 of the 30 drawn from all modules, 97 and 98 of the 20 drawn from control logic (present RTL, `signoff --only lock,design,bench,coverage,mutants -j 4`) | each listed in doc/verification.rst with its argument; three are argued equivalent, and 14 is caught by the crossings check as a fault, not by the bench |
 
@@ -108,7 +122,8 @@ A clean `make signoff` rebuilds every stage from the committed files. Run r20's 
 folder to global route, at most 4.7 GB (4 threads to the tree, 12 for routing). From r17 to r19 the later stages took
 about 1 h for detailed route, 1 h to 3 h for each of the three ECO rounds (most of it in their routes, which
 peaked at 46 to 47 GB with the router's own tiles) and 48 min for sign-off, about 8 h in all; detailed route and the
-ECO routes now take the stepped route, measured at 32 GB in its first four passes. Each stage keeps the hash of its
+ECO routes now take the stepped route, which took 70 min and 32.7 GB on r23, whose first two ECO rounds took 1 h
+27 min and 1 h 9 min (26.7 GB). Each stage keeps the hash of its
 inputs' content, so `make signoff` after an interrupted session redoes the stage that was cut short and those whose
 inputs changed, whatever the file dates.
 
@@ -116,21 +131,21 @@ inputs changed, whatever the file dates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup, `clk_core` and `clk_pkt` | 1.125 GHz and 781.25 MHz, SS 0.63 V 100 C, 5% OCV, 25 and 35 ps | met, worst +5.0 ps at SS in func and capture (`signoff`); -3.1 ps in r18 before the third ECO round | run r19 |
-| Hold | met, at SS and FF | met in every mode and corner, worst +8.7 ps at FF (`signoff`) | run r19 |
+| Setup, `clk_core` and `clk_pkt` | 1.125 GHz and 781.25 MHz, SS 0.63 V 100 C, 5% OCV, 25 and 35 ps | met, worst +5.0 ps at SS in func and capture (`signoff`); -3.1 ps in r18 before the third ECO round; on the present RTL -9.0 ps at SS in func and capture, 5 endpoints (r23, second ECO round) | runs r19, r23 |
+| Hold | met, at SS and FF | met in every mode and corner, worst +8.7 ps at FF (`signoff`); on the present RTL met, worst +4.3 ps (r23, second ECO round) | runs r19, r23 |
 | Channel samples into the core | 1000 per 1000 core cycles | 1000 | bench workload (r19 `signoff`) |
 | Wideband samples out | 500 per 1000 core cycles | 500 | bench workload (r19 `signoff`) |
 | Skew absorbed by the alignment buffer | 3.6 us (506.25 samples) | 506.39 samples in the worst channel order (budget); bench run `skew_3p6us` passes | alignment document |
 | Phase path of the loop | at most 24 cycles | 24 cycles | correction document |
-| Insertion delay, fast clocks | at most 350 ps | 346.2 ps `clk_core`, 335.0 ps `clk_pkt`, func and capture, flow extraction | run r19 |
-| Skew per domain | at most 80 ps | 64.6 ps `clk_core`, 74.7 ps `clk_pkt`, func and capture, flow extraction (r19, where `clk_ring` and `clk_shift` were not measured); on the present RTL at global route 73.4 ps `clk_core`, 67.7 ps `clk_pkt`, 16.8 ps `clk_ring`, and `clk_shift` in shift mode 73.4, 67.7, 16.8 and 0.2 ps at the core, packet and ring flops and the clock-control chain (r22b) | runs r19, r22b |
+| Insertion delay, fast clocks | at most 350 ps | 346.2 ps `clk_core`, 335.0 ps `clk_pkt`, func and capture, flow extraction; on the present RTL 350.6 ps `clk_core` (a miss) and 330.0 ps `clk_pkt` after r23's second ECO round, 350.0 ps at r24's global route | runs r19, r23, r24 |
+| Skew per domain | at most 80 ps | 64.6 ps `clk_core`, 74.7 ps `clk_pkt`, func and capture, flow extraction (r19, where `clk_ring` and `clk_shift` were not measured); on the present RTL at global route 73.4 ps `clk_core`, 67.7 ps `clk_pkt`, 16.8 ps `clk_ring`, and `clk_shift` in shift mode 73.4, 67.7, 16.8 and 0.2 ps at the core, packet and ring flops and the clock-control chain (r22b); after r23's second ECO round 80.4 ps `clk_core` and 84.0 ps `clk_pkt` (misses), 17.3 ps `clk_ring` | runs r19, r22b, r23 |
 | SLVT share | at most 28% | 3.8% | run r19 |
 | Utilization | 53% at start | 52.8% after global placement (r08), 57.3% after the third ECO round (r19); on the present RTL and flow 52.1% at the floorplan and 53.8% after global placement (r24) | runs r08, r19, r24 |
 | Scan chains | at most 400 flops, no mixed domains | 62 chains of 376 to 400 flops, one domain each, and the clock-control chain; the shift simulation passes through all 63 | run r19 |
-| Instances | 136,500 routed and 128,200 placed, within 2% (the plan corrected unit by unit from the customer's estimate of about 50,000) | 139,170 after the third ECO round (r19), 139,027 after the second ECO round (r18), 128,219 after placement with repair (r17) | runs r17, r18, r19 |
-| Routing | no overflow, no violation | global route: no overflow; detailed route: 0 violations, and 0 after each ECO round; `signoff` routing and drc pass | runs r17b, r19 |
-| Static IR drop | at most 3% a rail, SRAMs at 2 mW | 2.28% VDD, 1.89% VSS (`signoff` ir and the array script) | run r19 |
-| Power | | 214.4 mW from the workload's activity (`signoff` power) | run r19 |
+| Instances | 136,500 routed and 128,200 placed, within 2% (the plan corrected unit by unit from the customer's estimate of about 50,000) | 139,170 after the third ECO round (r19), 139,027 after the second ECO round (r18), 128,219 after placement with repair (r17); 147,402 after r23's second ECO round and 129,591 at r24's global route, both outside the band | runs r17, r18, r19, r23, r24 |
+| Routing | no overflow, no violation | global route: no overflow; detailed route: 0 violations, and 0 after each ECO round; `signoff` routing and drc pass; r23: no violation after the stepped route and after the first two ECO rounds, `signoff` routing and drc pass | runs r17b, r19, r23 |
+| Static IR drop | at most 3% a rail, SRAMs at 2 mW | 2.28% VDD, 1.89% VSS (`signoff` ir and the array script); r23's second ECO round 1.35% VDD, 1.04% VSS | runs r19, r23 |
+| Power | | 214.4 mW from the workload's activity (`signoff` power) | runs r19, r23 |; 213.8 mW on r23's second ECO round
 | LVS | `signoff` | pass | run r19 |
 
 ## Release 1.1
