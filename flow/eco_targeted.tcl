@@ -256,14 +256,20 @@ report_tns
 # output slew is small. On every signal net whose loads read more than
 # wire_slew_fraction of the cells' limit, and at least wire_slew_ps more than
 # the driver's own output, the loads above half the limit get a repeater at
-# their centre. Nets whose slew comes from a weak driver are left alone. Macro pins are left to the earlier rounds'
-# repair, which holds them to their own limit.
+# their centre. Macro pins are left to the earlier rounds' repair, which
+# holds them to their own limit.
+# Where the driver's own output is slow, a repeater among the loads would
+# leave it as slow, so a net over the limit gets one beside its driver that
+# takes every load. In run r23 a scan flop (SDFHx1) drove 45 um to two loads
+# and read 431 ps there at sign-off. The earlier rounds' repair_design times
+# changed nets on their Steiner estimate and had left it.
 set wire_slew_fraction 0.75
 set cell_slew_limit 320.0
 set wire_slew_ps 100.0
 set repeaters 0
+set driver_repeaters 0
 foreach net [$block getNets] {
-  if { [$net getSigType] != "SIGNAL" || [llength [$net getITerms]] < 3 } {
+  if { [$net getSigType] != "SIGNAL" || [llength [$net getITerms]] < 2 } {
     continue
   }
   set sta_net [get_nets -quiet [$net getName]]
@@ -275,6 +281,7 @@ foreach net [$block getNets] {
     continue
   }
   set far {}
+  set loads {}
   set worst 0
   foreach pin [get_pins -of_objects $sta_net -filter "direction == input"] {
     if { [[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock] } {
@@ -284,6 +291,7 @@ foreach net [$block getNets] {
     if { ![string is double -strict $slew] } {
       continue
     }
+    lappend loads [get_full_name $pin]
     set worst [expr { max($worst, $slew) }]
     if { $slew > 0.5 * $cell_slew_limit } {
       lappend far [get_full_name $pin]
@@ -293,7 +301,22 @@ foreach net [$block getNets] {
     continue
   }
   set driver_slew [get_property $driver slew_max]
-  if { ![string is double -strict $driver_slew] || $worst - $driver_slew < $wire_slew_ps } {
+  if { ![string is double -strict $driver_slew] } {
+    continue
+  }
+  if { $worst - $driver_slew < $wire_slew_ps } {
+    if { $worst <= $cell_slew_limit || [llength $loads] != [llength [get_pins -of_objects $sta_net -filter "direction == input"]] } {
+      continue
+    }
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation] x y
+    puts "eco: [$net getName] reads [format %.1f $worst] ps behind [get_full_name $driver] at [format %.1f $driver_slew] ps, a repeater beside the driver"
+    insert_buffer -buffer_cell $::env(ECO_REPEATER) -load_pins $loads \
+      -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
+      -buffer_name ${prefix}_driver_$driver_repeaters -net_name ${prefix}_driver_net_$driver_repeaters
+    incr driver_repeaters
+    continue
+  }
+  if { [llength [$net getITerms]] < 3 } {
     continue
   }
   set x_sum 0
@@ -310,7 +333,7 @@ foreach net [$block getNets] {
     -buffer_name ${prefix}_slew_$repeaters -net_name ${prefix}_slew_net_$repeaters
   incr repeaters
 }
-puts "eco: $repeaters repeaters on wire-dominated nets"
+puts "eco: $repeaters repeaters on wire-dominated nets, $driver_repeaters beside weak drivers"
 report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 1
 
 # hold endpoints inside the margin
