@@ -52,6 +52,7 @@ FLOW_SETTINGS_END_cts := global route
 FLOW_SETTINGS_END_grt := detailed route
 FLOW_SETTINGS_END_route := finish
 FLOW_SETTINGS_END_finish := reports
+FLOW_SETTINGS_END_eco := targets
 
 $(FLOW_BUILD)/%_settings.mk: FORCE
 	@mkdir -p $(FLOW_BUILD)
@@ -162,7 +163,7 @@ eco: $(FLOW_BUILD)/$(ECO_VARIANT).stamp
 # In run r15 both rounds' routers stopped on the same pins, and each such stop
 # costs an attempt of about 30 minutes at this size.
 define eco_round
-$(FLOW_BUILD)/$(1).hash: $(FLOW_BUILD)/$(3).stamp $(FLOW_CONFIG) FORCE
+$(FLOW_BUILD)/$(1).hash: $(FLOW_BUILD)/$(3).stamp $(FLOW_BUILD)/eco_settings.mk FORCE
 	$$(call flow_hash,$(5) flow/eco_route.tcl flow/route_steps.tcl)
 
 $(FLOW_BUILD)/$(1).stamp: $(FLOW_BUILD)/$(1).hash
