@@ -3,7 +3,7 @@ Wideband recombiner
 
 The recombiner joins eight timestamp-aligned VITA-49 channels into one wideband stream with a 2x-oversampled
 synthesis filter bank. It is a hardened block of the digital-IF gateway chip, which holds four of them, one for each
-50G port. The block is implemented flat in ASAP7 at 1.125 GHz with 19 SRAM macros and about 136,500 instances,
+50G port. The block is implemented flat in ASAP7 at 1.125 GHz with 19 SRAM macros and about 132,800 instances,
 against the customer's estimate of about 50,000.
 
 Channel samples arrive on an AXI4-Stream bus on ``clk_pkt`` and are written into a per-channel alignment buffer.
@@ -205,7 +205,7 @@ Size
 ----
 
 The customer's size of about 50,000 instances is an estimate, and the unit figures that the plan first gave were
-estimates that added up to it. The block as built is near 136,500 instances, so the planned size is corrected to the
+estimates that added up to it. The block as built is near 132,800 instances, so the planned size is corrected to the
 measured count unit by unit. The design is neither padded nor cut to meet the estimate, and TAPS stays at 24, the
 lowest accepted. Instances are counted as the customer counts them, in the placed and repaired netlist without
 taps, fill and decap. Buffers, scan flops and hold cells count, and the 19 macros are counted apart.
@@ -214,95 +214,90 @@ Flat synthesis keeps hierarchical names only on registers and on a few hand-plac
 ``flow/unit_count.py`` gives each named cell to its unit and each unnamed cell to the unit of the nearest named
 cell that it feeds. Clock gates join the unit of the flops that they gate, and unnamed buffers that lead to clock
 pins are counted as the clock tree. It reads any database of the flow (``openroad -python -exit
-flow/unit_count.py DB``). The table gives its counts for run r17, whose RTL is that of runs r13 to r16. Synthesis is
-counted in the floorplan database, after scan replacement and with the synthesis buffers removed, placement after
-its repair, and the tree after the clock tree and its setup and hold repair (``4_1_cts.odb``, ahead of the clock
-balance). Flops are the same at every stage. The planned figure of each unit is its count after the tree, rounded
-to 100, and the ECO's cells are taken from run r15.
+flow/unit_count.py DB``). The table gives its counts for run r24, the RTL with the five mends of release 1.2 and
+the synthesis of commit ``c2e5e43``. Synthesis is counted in the floorplan database, after scan replacement and with
+the synthesis buffers removed, placement after its repair, and the routed database ahead of the ECO rounds, after
+the clock tree, its setup and hold repair and the clock balance. Flops are the same at every stage. The planned
+figure of each unit is its routed count, rounded to 100, and the ECO's cells are taken from run r23.
 
 =====================  ========  ======  =========  =======  =======  =======  =======================================
-Unit                   Estimate  Flops   Synthesis  Placed   Tree     Planned  Difference from the estimate
+Unit                   Estimate  Flops   Synthesis  Placed   Routed   Planned  Difference from the estimate
 =====================  ========  ======  =========  =======  =======  =======  =======================================
-Ring node              3,000     2,611   13,066     13,682   13,796   13,800   status mirrored into the ring domain
+Ring node              3,000     2,611   11,855     12,471   12,627   12,600   status mirrored into the ring domain
                                                                                (1,097 flops) and configuration copied
                                                                                into the core and packet domains (577)
-Ingress                4,000     5,050   20,657     21,744   23,383   23,400   40-bit sample indices of each channel
+Ingress                4,000     5,331   24,113     27,933   29,762   29,800   40-bit sample indices of each channel
                                                                                (1,280 flops), crossing messages (736),
                                                                                status counters (384), seven 64-bit
                                                                                data registers (448), 104 bits of
-                                                                               ing_tuser, and 1,040 cells of the hold
-                                                                               repair
-Alignment buffer       macros    1,413   7,190      7,990    8,508    8,500    registers at the macros, left out of
+                                                                               ing_tuser, the hold repair, and the
+                                                                               flow's speed script, which the other
+                                                                               units do without
+Alignment buffer       macros    1,413   6,853      7,897    8,857    8,900    registers at the macros, left out of
                                                                                the estimate: write data and mask (544
                                                                                flops), read data (512) and addresses
-                                                                               (168), and 474 cells of the hold repair
-Alignment read         4,000     4,416   15,449     16,586   17,265   17,300   segment, newest index and four holes of
+                                                                               (168), and the hold repair at the
+                                                                               macro inputs
+Alignment read         4,000     4,420   14,830     16,050   17,226   17,200   segment, newest index and four holes of
                                                                                each channel (2,248 flops), crossing
                                                                                messages (736) and status counters
                                                                                (384)
-Farrow                 10,000    3,287   17,569     18,528   19,065   19,100   the six-sample history, 42 words of 33
+Farrow                 10,000    3,287   14,346     14,813   15,075   15,100   the six-sample history, 42 words of 33
                                                                                bits (1,386 flops), 8-deep delay state
                                                                                (256) and the registers of its two-
                                                                                stage multipliers (381)
-NCO and rotator        6,000     1,077   8,796      9,292    9,531    9,500    8-deep phase state (256), readback
+NCO and rotator        6,000     1,077   7,194      7,467    7,636    7,600    8-deep phase state (256), readback
                                                                                (128) and four two-stage 18x16
                                                                                multipliers (252 flops between the
                                                                                stages)
-Edge detector          6,000     1,860   15,619     16,948   17,169   17,200   ten two-stage multipliers with their
+Edge detector          6,000     1,860   12,992     13,430   13,713   13,700   ten two-stage multipliers with their
                                                                                Booth trees (426 flops between the
                                                                                stages), correlation sums of every edge
                                                                                (672) and recent samples (368)
-Loop filter            3,000     914     4,947      5,385    5,583    5,600    8-deep phase and delay integrators (512
+Loop filter            3,000     914     4,670      4,848    4,937    4,900    8-deep phase and delay integrators (512
                                                                                flops) and delay values (128)
-IFFT                   3,000     1,006   4,869      5,266    5,376    5,400    frame and input buffers (528 flops)
+IFFT                   3,000     1,006   5,098      5,204    5,297    5,300    frame and input buffers (528 flops)
                                                                                ahead of the butterflies
-Polyphase filter       8,000     933     7,991      8,364    8,719    8,700    close to the estimate at TAPS 24, with
+Polyphase filter       8,000     933     7,881      8,295    8,600    8,600    close to the estimate at TAPS 24, with
                                                                                six multipliers
-Egress                 2,500     1,733   3,915      4,295    4,622    4,600    skid FIFO data in flops (960) and the
+Egress                 2,500     1,733   3,776      4,139    4,482    4,500    skid FIFO data in flops (960) and the
                                                                                queue of block timestamps (248)
-Clock control, resets  500       28      96         102      115      100      below the estimate, because each
+Clock control, resets  500       28      94         103      116      100      below the estimate, because each
                                                                                functional clock gate is counted with
                                                                                its flops
-Clock tree                               2          2        1,498    1,500    tree, delay and macro clock buffers and
-                                                                               dummy loads, and the two clock port
-                                                                               buffers
+Clock tree                               2          2        1,228    1,200    tree, balance, delay and macro clock
+                                                                               buffers and dummy loads, and the two
+                                                                               clock port buffers
 Ties on output ports                     97         35       35                scan outputs until stitching, and
                                                                                constant egr_tuser bits
-ECO                                                                   1,800    run r15's two rounds (1,846 cells)
-Total                  50,000    24,328  120,263    128,219  134,665  136,500
+ECO                                                                   3,300    run r23's three rounds (3,300 cells)
+Total                  50,000    24,613  113,801    122,687  129,591  132,800
 =====================  ========  ======  =========  =======  =======  =======  =======================================
 
 Scan replacement swaps each flop for a scan flop one for one and adds area but no instances. All flops but 28 are
-scan flops (24,300), and the 28 are the reset synchronizers, the OCCs' own flops and the clock-control chain. The
-synthesized netlist itself holds 135,247 cells, of which the floorplan removes 15,225 synthesis buffers. Placement
-adds 7,956 cells, and all but a few of them are buffers and inverters from the repair of ports, slew, capacitance,
-long wires and timing. Each unit gains between 5% and 11% from synthesis to placement.
-
-The tree stage adds 6,446 cells. Of these, 1,496 form the clock tree, 3,841 come from the hold repair, 745 are
-copies of the split clock gates, which join the units of their flops, and the rest are buffers of the setup and
-slew repair. Its count of 134,665 is the one that run r14 routed and that run r15's two ECO rounds took to 136,511
-with 1,846 cells. The clock balance that follows the tree in run r17 adds 1,272 delay buffers to the clock tree
-(135,937 in ``4_cts.odb``). With an ECO of the same size, the routed count would come to about 137,800, which is 1%
-above the plan and within its tolerance. Run r18 routed it and its two ECO rounds added 3,365 cells, twice r15's
-ECO because the first round repaired hold from -68.8 ps, so it counts 139,027, 1.9% above the plan and inside its
-tolerance with about 200 instances to spare. Run r19's third, targeted ECO round added 143 cells, to 139,170, 1.96%
-above the plan.
+scan flops (24,585), and the 28 are the reset synchronizers, the OCCs' own flops and the clock-control chain.
+Placement adds 8,886 cells, and all but a few of them are buffers and inverters from the repair of ports, slew,
+capacitance, long wires and timing. The ingress gains 16% from synthesis to placement, and every other unit 2% to
+15%. The clock tree and its repair add 6,672 cells (129,359 in ``4_1_cts.odb``), of which 996 form the clock tree and
+4,392 are hold buffers, and the clock balance adds 232 delay buffers. Routing adds no cell. Run r23, whose RTL is
+the same and whose synthesis maps every unit with the speed script, added 3,204 cells in its first two ECO rounds
+and 96 in its third.
 
 =================================  =========  ===================================================
 Stage                              Planned    Derivation
 =================================  =========  ===================================================
-Placed with repair                 128,200    run r17, 128,219
-Clock tree and its repair          6,500      run r17, 134,665 after the tree
-ECO                                1,800      run r15, 1,846 cells in two rounds
-Routed, after the ECO              136,500    run r15, 136,511
+Placed with repair                 122,700    run r24, 122,687
+Clock tree, its repair, balance    6,800      run r24, 129,591 routed, ahead of the ECO
+ECO                                3,300      run r23, 3,300 cells in three rounds
+Routed, after the ECO              132,800    the sum of the units' planned figures
 =================================  =========  ===================================================
 
-``make check_targets`` holds a placed database (``3_place.odb``) to 128,200 and any later one to 136,500, each
+``make check_targets`` holds a placed database (``3_place.odb``) to 122,700 and any later one to 132,800, each
 within 2% either way (``INSTANCE_PLAN_PLACED``, ``INSTANCE_PLAN`` and ``INSTANCE_TOLERANCE`` in the flow settings).
-The customer's estimate is printed beside the result. The tolerance covers the spread of the routed count of the
-same RTL, which moved by under 2% across runs r13 to r16: 136,723 (r13), 136,486 (r14) and 136,511 (r15) after the
-ECO, 134,665 routed before the ECO in run r14, and 137,774 after the two further ECO rounds of run r16. A count
-outside the band means that a unit has gained or lost logic, or that a stage repairs far more than before.
+The customer's estimate is printed beside the result. The tolerance covers the spread of the ECO rounds, which
+added 1,846 cells in run r15, 3,365 in run r18 and 3,300 in run r23, about 1% to 2.5% of the block. A count outside
+the band means that a unit has gained or lost logic, or that a stage repairs far more than before. A routed
+database ahead of its ECO lies below the band by about the ECO's cells.
 
 The largest candidates for area recovery are listed below as later work. None of them has been tried, and each
 would change the frozen RTL.
