@@ -112,66 +112,87 @@ unset_case_analysis [get_ports scan_en]
 # the slew at two of its sinks (157.6 ps at TT against 60), and they then
 # arrived 10 ps before the rest of the clk_pkt tree, which took its skew
 # from 73.3 to 83.9 ps. Where a fast clock's skew in functional mode is over
-# SKEW_LIMIT_PS, the sinks that arrive more than 1 ps less than the limit
-# before its latest sink get one buffer among them for each net, placed at
-# their centre, which delays them by that buffer and keeps their slew. The
-# window is kept that narrow, and a clock within its limit is left alone,
-# because buffering clk_core's 271 sinks within 76 ps of r23's first round
-# unloaded their leaf buffers and moved other sinks earlier.
+# SKEW_LIMIT_PS, each net with a sink that arrives more than 1 ps less than
+# the limit before its latest sink gets one buffer before all its sinks,
+# placed at their centre and of its driver's size where that is a buffer,
+# which delays them by that buffer and keeps their slew. Every sink of the net
+# moves, because a buffer before only the early ones unloads the net: in
+# r23's third round 41 clk_core sinks went from 271 to 295 ps, and others on
+# their leaf nets then came at 266.7 ps (skew 83.3 ps from 80.4). The window
+# is kept that narrow, and a clock within its limit is left alone, so that as
+# few sinks as possible move. The arrivals are read again after each buffered
+# pass, up to three.
 set early_window_ps [expr { $::env(SKEW_LIMIT_PS) - 1.0 }]
 set early_buffers 0
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 source $::env(FLOW_SCRIPTS)/clock_trace.tcl
 foreach clock {clk_core clk_pkt} {
-  set arrivals [dict create]
-  set latest -1e9
-  set earliest 1e9
-  foreach iterm $sinks {
-    if { [$iterm getNet] == "NULL" } {
-      continue
+  for { set pass 1 } { $pass <= 4 } { incr pass } {
+    set arrivals [dict create]
+    set latest -1e9
+    set earliest 1e9
+    foreach iterm $sinks {
+      if { [$iterm getNet] == "NULL" } {
+        continue
+      }
+      lassign [trace_clock [$iterm getNet]] ports behind
+      if { [lsearch $ports $clock] < 0 || !$behind } {
+        continue
+      }
+      set arrival [get_property [get_pins [$iterm getName /]] arrival_max_rise]
+      if { ![string is double -strict $arrival] || abs($arrival) > 1e6 } {
+        continue
+      }
+      dict set arrivals [$iterm getName /] $arrival
+      set latest [expr { max($latest, $arrival) }]
+      set earliest [expr { min($earliest, $arrival) }]
     }
-    lassign [trace_clock [$iterm getNet]] ports behind
-    if { [lsearch $ports $clock] < 0 || !$behind } {
-      continue
+    puts [format "eco: %s pass %d, skew %.1f ps" $clock $pass [expr { $latest - $earliest }]]
+    if { $latest - $earliest <= $::env(SKEW_LIMIT_PS) || $pass > 3 } {
+      break
     }
-    set arrival [get_property [get_pins [$iterm getName /]] arrival_max_rise]
-    if { ![string is double -strict $arrival] || abs($arrival) > 1e6 } {
-      continue
+    set early [dict create]
+    dict for {pin_name arrival} $arrivals {
+      if { $arrival < $latest - $early_window_ps } {
+        dict lappend early [get_full_name [get_nets -of_objects [get_pins $pin_name]]] $pin_name
+      }
     }
-    dict set arrivals [$iterm getName /] $arrival
-    set latest [expr { max($latest, $arrival) }]
-    set earliest [expr { min($earliest, $arrival) }]
-  }
-  if { $latest - $earliest <= $::env(SKEW_LIMIT_PS) } {
-    continue
-  }
-  set early [dict create]
-  dict for {pin_name arrival} $arrivals {
-    if { $arrival < $latest - $early_window_ps } {
-      dict lappend early [get_full_name [get_nets -of_objects [get_pins $pin_name]]] $pin_name
+    if { [dict size $early] == 0 } {
+      break
     }
-  }
-  dict for {net_name pin_names} $early {
-    set x_sum 0
-    set y_sum 0
-    foreach pin_name $pin_names {
-      lassign [[sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin_name]]] getLocation] x y
-      set x_sum [expr { $x_sum + $x }]
-      set y_sum [expr { $y_sum + $y }]
+    dict for {net_name early_pins} $early {
+      set net [get_nets -of_objects [get_pins [lindex $early_pins 0]]]
+      set pin_names {}
+      foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+        lappend pin_names [get_full_name $pin]
+      }
+      set buffer_cell $::env(ECO_CLOCK_BUFFER)
+      set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+      if { $driver != "" && [string match BUF* [get_property [get_cells -of_objects $driver] ref_name]] } {
+        set buffer_cell [get_property [get_cells -of_objects $driver] ref_name]
+      }
+      set x_sum 0
+      set y_sum 0
+      foreach pin_name $pin_names {
+        lassign [[sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin_name]]] getLocation] x y
+        set x_sum [expr { $x_sum + $x }]
+        set y_sum [expr { $y_sum + $y }]
+      }
+      set count [llength $pin_names]
+      insert_buffer -buffer_cell $buffer_cell -load_pins $pin_names \
+        -location [list [expr { double($x_sum) / $count / $dbu }] [expr { double($y_sum) / $count / $dbu }]] \
+        -buffer_name ${prefix}_early_$early_buffers -net_name ${prefix}_early_net_$early_buffers
+      set sink [get_pins [lindex $pin_names 0]]
+      set sink_inst [sta::sta_to_db_inst [get_cells -of_objects $sink]]
+      [[$sink_inst findITerm [get_property $sink lib_pin_name]] getNet] setSigType CLOCK
+      foreach pin_name $early_pins {
+        puts [format "eco: %s clock from %.1f to %.1f ps, latest %s sink %.1f ps" $pin_name \
+          [dict get $arrivals $pin_name] [get_property [get_pins $pin_name] arrival_max_rise] $clock $latest]
+      }
+      puts "eco: $net_name, [llength $early_pins] early of $count sinks, behind $buffer_cell"
+      incr early_buffers
     }
-    set count [llength $pin_names]
-    insert_buffer -buffer_cell $::env(ECO_CLOCK_BUFFER) -load_pins $pin_names \
-      -location [list [expr { double($x_sum) / $count / $dbu }] [expr { double($y_sum) / $count / $dbu }]] \
-      -buffer_name ${prefix}_early_$early_buffers -net_name ${prefix}_early_net_$early_buffers
-    set sink [get_pins [lindex $pin_names 0]]
-    set sink_inst [sta::sta_to_db_inst [get_cells -of_objects $sink]]
-    [[$sink_inst findITerm [get_property $sink lib_pin_name]] getNet] setSigType CLOCK
-    foreach pin_name $pin_names {
-      puts [format "eco: %s clock from %.1f to %.1f ps, latest %s sink %.1f ps" $pin_name \
-        [dict get $arrivals $pin_name] [get_property [get_pins $pin_name] arrival_max_rise] $clock $latest]
-    }
-    incr early_buffers
   }
 }
 unset_case_analysis [get_ports test_mode]
