@@ -123,9 +123,43 @@ two ``clk_pkt`` sinks of the ingress from 246.0 and 246.3 ps to 266.4 ps. It gav
 delay buffer at their clock pin (the ingress' ``start_extra`` register from -8.5 ps), and a repeater to every net
 whose loads read over 240 ps of slew behind a driver of small slew.
 
-Its route stopped on DRT-1231 twice, at ``u_egress.beat_data[38]`` and ``u_egress.entry_data[12][43]``, each after two passes
-(about 25 min an attempt), and the third attempt, with those nets cleared, had not ended when the session that ran
-r23 closed. The third round's database was therefore not routed, checked or signed off.
+Its route stopped on DRT-1231 twice, at ``u_egress.beat_data[38]`` and ``u_egress.entry_data[12][43]``, each after
+two passes (about 25 min an attempt). The third attempt, with those nets cleared, was cut off when the session that
+started it closed, and was run again from the same edited database in the next session: six passes, no violation,
+34 min with the report and GDS, 27.0 GB.
+
+``make signoff`` in the clone (no variant override, 1 h 21 min) gave SIGNOFF FAIL with 28 checks passing, faults
+among them. Setup now meets (+5.0 ps at SS) and hold too (+7.9 ps). Two checks fail::
+
+  fail slew/func/SS: 7 pins over; worst _194535_/A 0.4296 ns (at most 0.32), u_align_read.message[84]$_DFFE_PP_/SI 0.4294 ns (at most 0.32)
+  fail cell_area_um2: 21532, recorded as 20658 (within 413)
+  figures: ... cell_area_um2=21532 wire_length_um=8.5909e+05 power_mw=213.91 period_ns=0.8889 setup_slack_ns=0.005028 hold_slack_ns=0.007869 ...
+
+The record compares with release 1.1's figures (six of them moved with the RTL mends and the per-unit synthesis), and
+is written anew by ``SIGNOFF_ARGS=--record`` on the database of a release. The 7 slew pins are on four nets whose
+drivers are scan flops at x1 (``u_align_read.message[86]`` reads 362 ps at its own output, 45 um from its two
+loads). The wire-dominated step passes over such nets by design, and the earlier rounds' repair_design times
+changed nets on Steiner estimates and did not see them. The flow's own report at the end of the round lists the
+same 7 pins. The targeted round now puts a repeater beside such a driver (commit ``10c3364``); run alone on this
+database the step placed 4 and left no pin over the limit in the flow's view.
+
+``make check_targets`` read ``clk_core`` at 350.0 ps and its skew at 83.3 ps, worse than the 80.4 ps before the
+round: the early-sink buffers took 41 sinks from 271 to 295 ps, which unloaded their leaf nets, and other sinks on
+those nets then came at 266.7 ps. Reading the arrivals again and buffering the new early sinks did not converge in
+three passes (80.4, 84.3 and 84.0 ps on the estimates), so the step now buffers every sink of such a net (commit
+``071fc53``). The own checks on the third round:
+
+===========================================  ==========================================================
+Check                                        Result
+===========================================  ==========================================================
+OCC simulation, four-state run               pass
+Scan shift simulation                        pass: 63 chains, 24,589 flops, 928 shift cycles
+IR drop over the alignment array             1.35% VDD, 1.04% VSS (limit 3%)
+``make crossing_bounds``                     pass: func and capture 41 bounded paths, worst 158.8 ps at
+                                             SS; the flow's constraints 47, worst 1,391.9 ps
+``make check_targets``                       ``clk_core`` insertion 350.0 ps, skew 83.3 ps; ``clk_pkt``
+                                             328.7 ps, skew 73.3 ps; 147,498 instances: fail
+===========================================  ==========================================================
 
 Sign-off on the second round
 ----------------------------
@@ -154,20 +188,20 @@ IR drop over the alignment array             1.35% VDD, 1.04% VSS (limit 3%)
                                              skew 84.0 ps; 147,402 instances: fail
 ===========================================  ==========================================================
 
-==================================  ==============  ==============  ==============
-Figure                              Routed          First round     Second round
-==================================  ==============  ==============  ==============
-Setup at SS (signoff)               -25.8 ps        -10.5 ps        -9.0 ps
-Hold, worst corner (signoff)        -80.9 ps        +3.3 ps         +4.3 ps
-Slew pins over the limit at SS      178             10              10
-Clock slew pins over 60 ps at TT    22              0               0
-``clk_core`` insertion, skew        349.8, 79.7 ps  350.0, 79.9 ps  350.6, 80.4 ps
-``clk_pkt`` insertion, skew         327.8, 73.3 ps  327.8, 83.9 ps  330.0, 84.0 ps
-Instances                           144,198         147,349         147,402
-==================================  ==============  ==============  ==============
+==================================  ==============  ==============  ==============  ==============
+Figure                              Routed          First round     Second round    Third round
+==================================  ==============  ==============  ==============  ==============
+Setup at SS (signoff)               -25.8 ps        -10.5 ps        -9.0 ps         +5.0 ps
+Hold, worst corner (signoff)        -80.9 ps        +3.3 ps         +4.3 ps         +7.9 ps
+Slew pins over the limit at SS      178             10              10              7
+Clock slew pins over 60 ps at TT    22              0               0               0
+``clk_core`` insertion, skew        349.8, 79.7 ps  350.0, 79.9 ps  350.6, 80.4 ps  350.0, 83.3 ps
+``clk_pkt`` insertion, skew         327.8, 73.3 ps  327.8, 83.9 ps  330.0, 84.0 ps  328.7, 73.3 ps
+Instances                           144,198         147,349         147,402         147,498
+==================================  ==============  ==============  ==============  ==============
 
 Not run
 -------
 
-The third round's route, its sign-off and own checks, ``make signoff`` as one command, the views and the release
-check. Each miss above stands in signoff/pending.
+The views and the release check. r23 was synthesized before commit ``c2e5e43``, so the present flow does not
+rebuild it, and run r24 takes the mends of the third round instead. Each miss above stands in signoff/pending.

@@ -93,11 +93,11 @@ r22b    dde8bc4      r22's tree routed       -56.8 ps      not recorded  in the 
                      again on M6 and M7;     (global                                   recorded                      route
                      clk_core insertion      route, all
                      358.5 ps                groups)
-r23     4356134      detailed route and two  -9.0 ps       -40.6 ps      -9.0 ps, the  +4.3 ps    0 (DRT)  0         147,402 after the
-        (r22b's      ECO rounds; signoff     (signoff, SS, (signoff, all  worst path    (signoff)                    second ECO round,
-        global       FAIL on setup and       all groups,   groups)                                                   21,521 um2
-        route)       slew; third round's     second ECO
-                     route cut off           round)
+r23     4356134      detailed route and      +5.0 ps       0             in the WNS    +7.9 ps    0 (DRT)  0         147,498 after the
+        (r22b's      three ECO rounds;       (signoff, SS, (signoff, all  (all groups)  (signoff)                    third ECO round,
+        global       make signoff FAIL on    all groups,   groups)                                                   21,532 um2
+        route)       slew (7 pins) and the   third round)
+                     record
 r24e    4356134      placement; ABC's own    0.0 ps        0.0 ps        -198.9 ps     not run    not run  not run   120,568, 18,879 um2
         (synthesis   script on every unit;   (placement    (placement    (placement                                  after placement
         trial)       utilization 0.518       repair)       repair)       repair)
