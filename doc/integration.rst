@@ -237,16 +237,16 @@ as the block.
 =========  =======  =============  ===========  =======  ===
 Clock      Mode     Earliest sink  Latest sink  Skew     Run
 =========  =======  =============  ===========  =======  ===
-clk_core   func     281.6 ps       346.2 ps     64.6 ps  r19
-clk_core   capture  281.6 ps       346.2 ps     64.6 ps  r19
-clk_pkt    func     260.3 ps       335.0 ps     74.7 ps  r19
-clk_pkt    capture  260.3 ps       335.0 ps     74.7 ps  r19
+clk_core   func     264.6 ps       322.5 ps     57.9 ps  r24
+clk_core   capture  264.6 ps       322.5 ps     57.9 ps  r24
+clk_pkt    func     244.3 ps       320.8 ps     76.5 ps  r24
+clk_pkt    capture  244.3 ps       320.8 ps     76.5 ps  r24
 =========  =======  =============  ===========  =======  ===
 
-The latest ``clk_core`` sinks are flops of the alignment read's message register behind split clock gates. In run
-r18 one sink (``u_align_read.channel_state[885]``) read 353.9 ps behind a BUFx8 that the first ECO round had placed
-for its clock slew, and the third round gave that buffer the faster BUFx6f. The earliest sink is the latest less
-the skew.
+The latest ``clk_core`` sinks are flops of the alignment read and the alignment buffer's read address beside the
+array's east end, behind a BUFx8 that the first ECO round placed among 11 sinks of their leaf net for clock slew.
+The latest sink of the routed database read 342.8 ps before that round. The latest ``clk_pkt`` sinks are the alignment buffer's write data
+registers. The earliest sink is the latest less the skew.
 
 Resets
 ------
@@ -328,17 +328,18 @@ of the chip's grid and of the block's add, so the chip must leave the block its 
 ==================================================  ========  ====
 Figure                                              Value     Run
 ==================================================  ========  ====
-Block power from the workload's activity            214.4 mW  r19
-Static IR drop on ``VDD``, worst in the block       2.28%     r19
-Static IR drop on ``VSS``, worst in the block       1.89%     r19
-Static IR drop on ``VDD`` over the alignment array  2.28%     r19
-Static IR drop on ``VSS`` over the alignment array  1.89%     r19
+Block power from the workload's activity            207.2 mW  r24
+Static IR drop on ``VDD``, worst in the block       1.51%     r24
+Static IR drop on ``VSS``, worst in the block       1.58%     r24
+Static IR drop on ``VDD`` over the alignment array  1.23%     r24
+Static IR drop on ``VSS`` over the alignment array  1.09%     r24
 ``VDD`` pins, straps on M8 and on M9                18, 27    r17b
 ``VSS`` pins, straps on M8 and on M9                18, 27    r17b
 ==================================================  ========  ====
 
 Power is ``signoff``'s, from the bench workload's activity at TT, and the drops are ``signoff``'s (worst in the block,
-13.2 mV and 16 mV at ``clkbuf_3_2_0_core_clk``, beside the array) and the project's array script, with ideal supplies
+10.6 mV on ``VDD`` at ``clkbuf_leaf_378_core_clk_regs`` and 11.1 mV on ``VSS`` at ``clkbuf_5_18_0_core_clk_regs``,
+east of the array) and the project's array script, with ideal supplies
 on the 27 M9 straps of each net. The SRAMs' power is the 2 mW a macro of the specification, so both are estimates.
 The strap counts are read from run r17b's routed DEF, whose grid the ECO rounds do not change.
 
@@ -347,7 +348,7 @@ Views
 
 ``make views`` writes every view into ``build/views/`` from one database of a flow run, by default the final
 database of the third ECO round (``build/flow/results/asap7/recombiner/eco3/6_final.odb``). The views handed over
-are those of run r19.
+are those of run r24.
 
 ============================  ===================================================  ======  =======
 File                          Content                                              Corner  Mode
@@ -424,7 +425,7 @@ clock in OpenSTA, and the shift models of runs r18 and r19 as first written had 
 each of its other loads (24,306 pins: the scan flops' SE pins, the four gates that join it with ``test_mode`` for the OCC selects and
 the clock-control chain, and the two OCC mode synchronizers) and
 leaves it free at the 886 clock gate SE pins, whose timing arcs it disables, so the gates pass ``clk_shift`` as they
-do in silicon. The shift models of run r19 were built again in this way and have an arc on every chain's
+do in silicon. The shift models of runs r19 and r24 were built in this way and have an arc on every chain's
 ports. ``scan_en`` itself then carries a setup and a hold arc in the shift models (973 ps setup at the slow corner),
 which the func and capture models do not have. ``scan_in[62]`` and ``scan_out[62]`` are a spare pair with no
 chain: the input is not read and the output is tied low, so neither has an arc in any mode. The handed-over shift
@@ -444,40 +445,40 @@ its setup slack, its hold value the negative hold slack, and the clock-to-output
 setup slack. Each output is timed with no external load, and again with 5.76 fF on every output after the SPEF has
 been read again. The view's table, whose index is the net's total capacitance, is read at the output pin's own
 capacitance (the port net inside the block) and at that plus 5.76 fF. The figures below are those of the views of
-run r19 with the script of the release commit (ps).
+run r24's third ECO round (ps).
 
 =======  ==============  =========  ============================  =======  =======
 Mode     Port            Clock      Arc                           View     Own
 =======  ==============  =========  ============================  =======  =======
-func     ing_tvalid      clk_pkt    setup, rise                   -26.24   -26.24
-func     ing_tvalid      clk_pkt    hold, fall                    121.91   121.91
-func     ing_tdata[0]    clk_pkt    setup, rise                   -117.02  -117.02
-func     egr_tready      clk_core   setup, rise                   163.88   163.88
-func     egr_tvalid      clk_core   clock-to-output, rise         577.10   577.10
-func     egr_tvalid      clk_core   same, with 5.76 fF            593.58   593.93
-func     ing_tready      clk_pkt    clock-to-output, rise         516.88   516.88
-func     ing_tready      clk_pkt    same, with 5.76 fF            532.57   533.81
-func     ring_out_valid  clk_ring   clock-to-output, rise         417.02   417.02
-shift    scan_in[0]      clk_shift  setup, rise                   -134.34  -134.34
-shift    scan_in[0]      clk_shift  hold, rise                    173.44   173.44
-shift    scan_out[0]     clk_shift  clock-to-output, rise         455.31   455.31
-shift    scan_out[0]     clk_shift  same, with 5.76 fF            469.98   473.77
-shift    scan_in[6]      clk_shift  setup, rise                   -98.59   -98.59
-shift    scan_out[5]     clk_shift  clock-to-output, rise         623.82   623.82
-shift    scan_out[5]     clk_shift  same, with 5.76 fF            639.83   641.11
-capture  ing_tvalid      clk_pkt    setup, rise                   -26.24   -26.24
-capture  egr_tvalid      clk_core   clock-to-output, rise         577.10   577.10
+func     ing_tvalid      clk_pkt    setup, rise                   -17.75   -17.75
+func     ing_tvalid      clk_pkt    hold, fall                    131.50   131.50
+func     ing_tdata[0]    clk_pkt    setup, rise                   -95.06   -95.06
+func     egr_tready      clk_core   setup, rise                   166.54   166.54
+func     egr_tvalid      clk_core   clock-to-output, rise         533.79   533.79
+func     egr_tvalid      clk_core   same, with 5.76 fF            550.56   551.12
+func     ing_tready      clk_pkt    clock-to-output, rise         602.22   602.22
+func     ing_tready      clk_pkt    same, with 5.76 fF            618.36   618.68
+func     ring_out_valid  clk_ring   clock-to-output, rise         388.81   388.81
+shift    scan_in[0]      clk_shift  setup, rise                   -86.63   -86.63
+shift    scan_in[0]      clk_shift  hold, rise                    128.96   128.96
+shift    scan_out[0]     clk_shift  clock-to-output, rise         549.08   549.08
+shift    scan_out[0]     clk_shift  same, with 5.76 fF            563.71   568.11
+shift    scan_in[6]      clk_shift  setup, rise                   -133.13  -133.13
+shift    scan_out[5]     clk_shift  clock-to-output, rise         410.80   410.80
+shift    scan_out[5]     clk_shift  same, with 5.76 fF            425.57   429.79
+capture  ing_tvalid      clk_pkt    setup, rise                   -17.75   -17.75
+capture  egr_tvalid      clk_core   clock-to-output, rise         533.79   533.79
 =======  ==============  =========  ============================  =======  =======
 
 Of the 48 compared values (rise and fall of each arc, in ``build/views/liberty_compare.csv``), the 36 without an
-external load agree to 0.01 ps. With 5.76 fF the view is faster than the block by 0.35 to 3.79 ps, the most on
-``scan_out[0]``, whose port net holds 10.4 fF and 11 ps of wire delay. The model lumps the port net's capacitance
-at the driver, so it leaves out the wire resistance between the driver and the external load. A top analysis
-should add about 4 ps to the block's clock-to-output at such loads, or time these ports flat. Because view and own
-figures both come from OpenSTA, the comparison shows that the view holds what the block's timing gives, not that
-either is right. The view also leaves out what the top must add: 5% OCV and the 10% SRAM derate, clock
-uncertainty, the real input and clock slews, and a minimum clock-to-output, so a hold check against an output at
-the top is optimistic by the spread of its launching registers.
+external load agree to 0.01 ps. With 5.76 fF the view is faster than the block by 0.31 to 4.40 ps, the most on
+``scan_out[0]``. The model lumps the port net's capacitance at the driver, so it leaves out the wire resistance
+between the driver and the external load. A top analysis should add about 5 ps to the block's clock-to-output at
+such loads, or time these ports flat. Because view and own figures both come from OpenSTA, the comparison shows
+that the view holds what the block's timing gives, not that either is right. The view also leaves out what the top
+must add: 5% OCV and the 10% SRAM derate, clock uncertainty, the real input and clock slews, and a minimum
+clock-to-output, so a hold check against an output at the top is optimistic by the spread of its launching
+registers.
 
 The comparison of runs r18 and r19 as first recorded read the loaded table at 5.76 fF alone and timed the loaded
 outputs without reading the SPEF again. OpenSTA keeps a driver's reduced parasitics once it has timed it, and a

@@ -1,5 +1,5 @@
-r24: ABC's own script for every unit but the ingress, through global route
-========================================================================
+r24: ABC's own script for every unit but the ingress, to sign-off
+=================================================================
 
 Run r22's per-unit mapping met setup after placement but put 54.7% of the core under cells and macros at the
 floorplan, against the specification's 53% within 1 point. Flops are 45% of the cell area (24,585 scan flops, 8,961
@@ -97,8 +97,127 @@ Global route and balance       26 min 35 s   4.3 GB
 
 The stages ran beside r23's ECO rounds and sign-off, so their times are longer than r22's.
 
+Detailed route and ECO rounds
+-----------------------------
+
+The global route of commit ``c2e5e43`` was taken through detailed route, fill and GDS in the same clone, which was
+brought up to commit ``db198b0`` and later ``cddc72a`` (only scripts of the ECO rounds and the checks changed, so every
+stage hash to the finish matched). The stepped route ended after seven passes with no violation, in 81 min 42 s at
+12 threads and a process peak of 28.1 GB; it ran beside r23's third ECO round and sign-off.
+
+========  ============  ==========
+Pass      Violations    Wall time
+========  ============  ==========
+1         26,377        20 min 53 s
+2         4,714         28 min 17 s
+3         4,209         15 min 48 s
+4         133           6 min 54 s
+5         3             38 s
+6, 7      0             1 min 2 s
+========  ============  ==========
+
+``make check_targets CHECK_VARIANT=base`` on the routed extraction, ahead of the ECO::
+
+  PASS  func clk_core insertion delay 342.8 ps (limit 350)
+  PASS  func clk_core skew 73.2 ps (limit 80)
+  PASS  func clk_pkt insertion delay 321.2 ps (limit 350)
+  PASS  func clk_pkt skew 77.2 ps (limit 80)
+  PASS  func clk_ring skew 16.9 ps (limit 80)
+  PASS  SLVT 3960 of 129591 cells (3.1%, limit 28%)
+  FAIL  129591 instances (plan 136500 within 2%)
+
+The routed tree reads ``clk_core`` 7.2 ps inside the limit, where the global-route estimate had read 350.0 ps. Every
+clock target meets, also in capture and shift mode. The instance count is the one from which the plan is now
+corrected (122,700 placed and 132,800 after the ECO, commits ``cddc72a`` and ``b325ca7``), and routing adds no cell.
+
+The ECO rounds read the routed extraction at -46.7 ps of setup (TNS -214.9 ps) and -40.8 ps of hold.
+
+=======================  ===========================  ==========================  ================================
+Round                    Edits                        Route                       Slack on the next round's reading
+=======================  ===========================  ==========================  ================================
+First (``eco``)          2,833 cells added, 105       three attempts: DRT-1231    setup -30.0 ps (TNS -68.7 ps),
+                         resized; the hold repair     at two pins after 8 min,    hold +4.2 ps
+                         reported 1,072 buffers and   at a third after 21 min,
+                         112 delay cells from         then clean in 21 min
+                         -40.8 ps, the slew repair    (26.2 GB); 1 h 10 min in
+                         28 buffers, the setup        all
+                         repair 11
+Second (``eco2``)        39 cells added, 72 resized   one attempt, 20 min         setup -2.0 ps (TNS -2.1 ps),
+                                                      (25.9 GB); 39 min in all    hold +9.3 ps
+=======================  ===========================  ==========================  ================================
+
+The first round's setup repair stopped at -26.4 ps on its own estimates, on the ingress' start rule
+(``u_ingress.s6_start_ready``), the path that r24f's placement had left at -14.8 ps; the second round met it on
+estimates (+0.05 ps). The targeted third round then found every skew within its limit (``clk_core`` 57.2 ps and
+``clk_pkt`` 76.6 ps on the ECO's own reading, so no early-sink buffer), gave 31 of the 32 setup endpoints under
+5 ps a delay buffer at their clock pin (``u_ingress.s6_early0`` was left, its outgoing paths at 37.0 ps), 18
+repeaters on wire-dominated nets, none beside a weak driver, and 16 hold cells: 65 cells and 50 nets routed again.
+
+The third round's route took one attempt of 19 min (26.2 GB), and the round 44 min in all. The three rounds took
+2 h 32 min, from 10:32 to 13:04 on a machine that ran nothing else beside them after r23's sign-off had ended.
+
+``make check_targets CHECK_VARIANT=eco3`` on the third round's extraction passes every item::
+
+  PASS  func clk_core insertion delay 322.5 ps (limit 350)
+  PASS  func clk_core skew 57.9 ps (limit 80)
+  PASS  func clk_pkt insertion delay 320.8 ps (limit 350)
+  PASS  func clk_pkt skew 76.5 ps (limit 80)
+  PASS  func clk_ring skew 16.8 ps (limit 80)
+  PASS  shift clk_shift at the clk_pkt flops skew 76.5 ps (limit 80)
+  PASS  SLVT 4161 of 132528 cells (3.1%, limit 28%)
+  INFO  utilization 56.4% (cells 20241 um2 and macros 5314 um2 over a core of 45323 um2; 53% at the floorplan)
+  PASS  132528 instances (plan 132800 within 2%)
+
+Capture mode reads the same insertion and skew as func, and ``clk_shift`` in shift mode 57.9, 76.5, 16.8 and
+0.4 ps of skew at the core, packet and ring flops and the clock-control chain. The latest ``clk_core`` sink moved
+from 342.8 ps on the routed database to 321.7 ps after the first round (skew 57.0 ps, 132,424 instances). That
+round's clock-slew step put a buffer before 11 sinks of ``clknet_leaf_410_core_clk_regs``, the leaf net whose sinks
+were the latest on the global routes; the sinks of the routed database were not traced one by one.
+
+The database after the third round (``make floorplan_picture``): cell density, the 19 macros, the OCCs and clock
+roots, pin sides.
+
+.. image:: r24_floorplan.png
+   :alt: floorplan of run r24 after the third ECO round
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_ARGS=--record`` ran in the clone at commit ``175b718`` (every stage hash matched, so it went
+straight to the sign-off command), beside ``make views``. The command took 58 min, and gave::
+
+  fail pending/*: nothing fails under the pending row recombiner:slack: remove the row
+  fail pending/*: nothing fails under the pending row recombiner:electrical: remove the row
+  figures: ... synth_cells=1.229e+05 die_area_um2=47219 core_area_um2=45323 cell_area_um2=20241 wire_length_um=8.1747e+05 power_mw=207.24 period_ns=0.8889 setup_slack_ns=0.003803 hold_slack_ns=0.003907 ...
+  SIGNOFF FAIL recombiner (not signed off): 27 passed; failed: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, record
+
+Every item of slack and electrical passed but the pending rows, which signoff/pending still carried from run r23:
+setup +3.8 ps at SS in func and capture (``u_ingress.forward`` to ``u_ingress.s6_early0``, the one endpoint the third
+round left), hold +3.9 ps at FF, slew at most 287.4 ps against 320 and capacitance at most 14.4 fF against 23.0.
+Bench, coverage, mutants, equivalence, gate-level simulation, crossings, clocks, sdc, constrained, exceptions,
+routing, drc, lvs, grid, ir (1.51% VDD, 1.58% VSS), power (207.2 mW) and faults pass. The record check wrote the
+17 figures to the clone's ``runs/signoff.csv`` without comparing them; that row is not committed, since the run did
+not sign the block off. signoff/pending is empty since, and ``make signoff`` has to be run again on that checkout
+for the verdict.
+
+The project's own checks in the same ``make signoff`` all pass; with them the target took 1 h 9 min.
+
+===========================================  ==========================================================
+Check                                        Result
+===========================================  ==========================================================
+OCC simulation                               pass, both OCCs, three seeds each
+Four-state run                               pass: 2,749 core cycles checked
+Scan shift simulation                        pass: 63 chains, 24,589 flops, 928 shift cycles
+IR drop over the alignment array             1.23% VDD, 1.09% VSS (limit 3%)
+``make check_targets``                       pass, every item (figures above)
+``make crossing_bounds``                     pass: func and capture 41 bounded paths, worst 142.0 ps at
+                                             SS; the flow's constraints 47, worst 1,253.4 ps
+===========================================  ==========================================================
+
+``make views`` built every hand-off view of the third round's database beside the sign-off (29 min), and ``make
+liberty_compare`` read the 36 values without an external load equal to the block's own timing within 0.01 ps.
+
 Not run
 -------
 
-Detailed route, the ECO rounds and sign-off of r24 did not fit in the session that ran it, and neither did the
-correction of the plan's instance count.
+The second ``make signoff`` with the empty pending list, ``signoff run --release`` and the tag of release 1.2.

@@ -94,10 +94,10 @@ r22b    dde8bc4      r22's tree routed       -56.8 ps      not recorded  in the 
                      clk_core insertion      route, all
                      358.5 ps                groups)
 r23     4356134      detailed route and      +5.0 ps       0             in the WNS    +7.9 ps    0 (DRT)  0         147,498 after the
-        (r22b's      three ECO rounds;       (signoff, SS, (signoff, all  (all groups)  (signoff)                    third ECO round,
-        global       make signoff FAIL on    all groups,   groups)                                                   21,532 um2
-        route)       slew (7 pins) and the   third round)
-                     record
+        (r22b's      three ECO rounds;       (signoff,     (signoff,     (all groups)  (signoff)                     third ECO round,
+        global       make signoff FAIL on    SS, all       all groups)                                               21,532 um2
+        route)       slew (7 pins) and the   groups,
+                     record                  third round)
 r24e    4356134      placement; ABC's own    0.0 ps        0.0 ps        -198.9 ps     not run    not run  not run   120,568, 18,879 um2
         (synthesis   script on every unit;   (placement    (placement    (placement                                  after placement
         trial)       utilization 0.518       repair)       repair)       repair)
@@ -108,6 +108,11 @@ r24     c2e5e43      global route of a       -61.83 ps     not recorded  in the 
         (fresh       fresh build; clk_core   (global                                   (the                          route
         build)       insertion 350.0 ps      route, all                                tree's
                                              groups)                                   repair)
+r24     175b718      detailed route and      +3.8 ps       0             in the WNS    +3.9 ps    0        0         132,528 after the
+        (ECO         three ECO rounds;       (signoff,     (signoff,     (all groups)  (signoff,                     third ECO round,
+        scripts of   make signoff FAIL       SS, all       all groups)                 FF)                           20,241 um2
+        071fc53)     only on two stale       groups,
+                     pending rows            third round)
 ======  ===========  ======================  ============  ============  ============  =========  =======  ========  ======================
 
 Records: :doc:`r01_first_placement`, :doc:`r02_retimed_placement` (r02 and r02b), :doc:`r02c_clock_tree`,

@@ -7,7 +7,7 @@ Channel samples arrive on a 64-bit AXI4-Stream bus on `clk_pkt`, are aligned in 
 channel, corrected for fractional delay and phase by a phase-continuity loop, and recombined by an 8-point IFFT and
 a polyphase filter into 562.5 MS/s complex samples on `clk_core`. A register ring on `clk_ring` configures it.
 
-![floorplan of run r19 after the third ECO round (commit c2385c3): cell density, the 19 macros, the OCCs and clock roots, pin sides](runs/r19_floorplan.png)
+![floorplan of run r24 after the third ECO round (commit 175b718): cell density, the 19 macros, the OCCs and clock roots, pin sides](runs/r24_floorplan.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), with the ports and registers in
 [doc/interface.rst](doc/interface.rst), the design review in [doc/design_review.rst](doc/design_review.rst), the
@@ -19,8 +19,8 @@ and the hand-off views in [doc/integration.rst](doc/integration.rst).
 Release 1.1 (tag `v1.1`, run r19) is **signed off** with the constraints of its release. `make signoff
 SIGNOFF_ARGS=--record` on r19 (runs/r19_targeted_eco.rst, flow scripts and constraints of commit fb743b1) gave
 SIGNOFF PASS in func, shift and capture, with 28 checks passing and every own script passing, and `signoff run
---release` on the same database gave SIGNOFF PASS with 29 checks. The figures in the tables below are r19's unless a
-row names another run.
+--release` on the same database gave SIGNOFF PASS with 29 checks. The figures in the tables below are those of run
+r24 (the present RTL and flow, checkout 175b718) unless a row names another run.
 
 **Release 1.2 is in progress and not signed off.** It carries the bounds of the alignment crossings (each bit of
 the Gray count of R and the start request at 300 ps, `test_mode` and `scan_en` at the OCC mode synchronizers at
@@ -30,26 +30,23 @@ endpoint. Run r21 (runs/r21_mends_through_global_route.rst) missed setup by 251.
 path that one ABC pass over the flat block had reshaped though its RTL did not change, so synthesis maps each unit
 alone since commit c5adcb6 (run r22, runs/r22_per_unit_mapping.rst).
 
-Run r23 (runs/r23_route_and_eco.rst) took r22's tree, routed globally on M6 and M7 (r22b, commit dde8bc4), through
-the stepped detailed route (70 min, 32.7 GB, no violation), fill, GDS and the three ECO rounds, with the flow of
-commit 4356134 and the third round of commit 1a26bd8. It is the first routed database of the present RTL.
-Sign-off on its second ECO round's database (`signoff run -D variant=eco2`) gave SIGNOFF FAIL with 26 checks
-passing: hold meets in every mode and corner (+4.3 ps), and lvs, drc, routing, crossings, clocks, equivalence,
-gate-level simulation, power and IR pass, but setup misses by 9.0 ps at SS on the ingress' start rule (5 endpoints)
-and slew by up to 179 ps at 10 pins on one 226 um net. The faults check fails there only because the variant was
-overridden (the planted netlist goes to the third round's place), and the record check compares with release
-1.1's figures. The OCC simulation, the four-state run, the scan shift simulation through all 63 chains, the
-array's IR drop (1.35% VDD, 1.04% VSS) and `make crossing_bounds` pass on it. `make check_targets` on it reads
-`clk_core` insertion 350.6 ps, skew 80.4 ps on `clk_core` and 84.0 ps on `clk_pkt`. The third, targeted round is written for each of these misses, but
-its route stopped twice on DRT-1231 and had not ended when the session that ran it closed, so r23 is not signed
-off and `make signoff` has not run as one command on the present RTL.
+Run r24 (runs/r24_area_recovery.rst) is the first routed database of the present flow: a fresh clone of commit
+c2e5e43 (every unit but the ingress on ABC's own script, 52.1% at the floorplan), routed in 82 min with no violation,
+and taken through the three ECO rounds in 2 h 32 min with the ECO scripts of commit 071fc53. `make signoff
+SIGNOFF_ARGS=--record` on it, at commit 175b718, passed every check of the sign-off command in func, shift and
+capture but slack and electrical, and those two failed only because signoff/pending still listed their misses of run
+r23: "nothing fails under the pending row ... remove the row". Setup meets at SS (+3.8 ps), hold in every mode and
+corner (+3.9 ps at FF), and slew, capacitance, clocks, crossings, equivalence, gate-level simulation, lvs, drc,
+routing, IR and power pass. The OCC simulation, the four-state run, the scan shift simulation through all 63 chains,
+the array's IR drop (1.23% VDD, 1.09% VSS), `make check_targets` and `make crossing_bounds` pass on it.
+signoff/pending is empty since, and **release 1.2 is not signed off until `make signoff` has given SIGNOFF PASS on
+that checkout**; the rerun has not been made.
 
-Run r24 (runs/r24_area_recovery.rst), a fresh clone of commit c2e5e43, gives every unit but the ingress ABC's own
-script, which brings the utilization at the floorplan from r22's 54.7% back into the specification's band (52.1%)
-and the instances at global route from 144,198 to 129,591. It reached global route with `clk_core` at the
-insertion limit (350.0 ps after the balance, skew 68.9 ps) and setup at -61.8 ps on global routes. Its detailed
-route, ECO rounds and sign-off have not run, so the present flow has no routed database yet. signoff/pending lists
-each miss.
+Run r23 (runs/r23_route_and_eco.rst), the same RTL synthesized with the speed script on every unit, was routed with
+all three ECO rounds. `make signoff` on its third round met setup (+5.0 ps) and hold (+7.9 ps), and failed on slew at
+7 pins behind x1 scan flops, on the record of release 1.1, and in `make check_targets` on `clk_core` skew (83.3 ps),
+which the targeted round itself caused, and on the instance count. The targeted round mends both of its own misses
+since commits 10c3364 and 071fc53, which r24 ran.
 
 The RTL is complete at full size with all 19 macros and every bench run passes. **RTL freeze** is declared at
 commit b3bdd79. The RTL changes since, each with its reason:
@@ -82,21 +79,23 @@ Closed:
   (in `make signoff`) reads each bounded path's bound and delay at both corners, and it failed on a copy with one
   bit loosened to 1280 ps (r20). It also reads `scan_en` at the scan enables of each fast domain against its new
   bound (2.4 ns of wire in the core domain, 3.5 ns in the packet domain, below three fast periods), and failed on a
-  copy with the core bound at 6 ns (r21). On r21's global route the worst bit of the Gray count took 146.0 ps and
-  `scan_en` 1,347.6 ps at SS; the figures of a signed-off database are still to come.
+  copy with the core bound at 6 ns (r21). On r24's third ECO round the worst bounded path of func and capture took
+  142.0 ps and `scan_en` 1,253.4 ps at SS.
 - Placement check: one unconstrained endpoint now fails it; the earlier pattern let OpenROAD's singular line pass
   (shown on a copy of the constraints, r21).
-- Skew of every domain: `make check_targets` holds `clk_ring` in func and `clk_shift` in shift mode at each
-  domain's flops to 80 ps, beside the fast clocks (r21 at global route: 27.3 ps on `clk_ring`; `clk_shift` follows
-  each domain's own tree).
-- OCC simulation, the four-state run and the scan shift simulation through all 63 chains pass on r19.
+- Clock targets and instances on the present flow: `make check_targets` on r24's third ECO round passes every
+  item: `clk_core` 322.5 ps of insertion and 57.9 ps of skew, `clk_pkt` 320.8 and 76.5 ps, in func and capture,
+  `clk_ring` 16.8 ps of skew, `clk_shift` in shift mode 57.9, 76.5, 16.8 and 0.4 ps at the core, packet and ring
+  flops and the clock-control chain, SLVT 3.1%, and 132,528 instances against the plan of 132,800 within 2%, which
+  doc/plan.rst now derives unit by unit from r24's routed counts.
+- OCC simulation, the four-state run and the scan shift simulation through all 63 chains pass on r24 (and on r19).
 - The outline is fixed at RTL freeze: core 260.658 x 173.88 um, die 47,219.1 um2 against the specification's goal
   of at most 47,220 um2, held by the floorplan check (r17).
 - Constraints for func, shift and capture: sdc, constrained and exceptions pass in every mode, in the early check on
   r20's placed database with the release 1.2 bounds.
-- CI: passed on a clean clone of commit 1a26bd8 (the synthesis of commit c2e5e43) with an empty HOME in 29 min 15 s,
-  beside r23's third ECO round and a sign-off run on the same machine; the flow through global placement ended after
-  22 min 25 s. Unloaded, it took 20 min 9 s on commit ab44cf1, 9 s over its 20-minute aim.
+- CI: passed on the landing of commit db198b0 in 19 min 1 s. On a clean clone of commit 1a26bd8 with an empty HOME
+  it took 29 min 15 s beside r23's third ECO round and a sign-off run on the same machine, and unloaded, 20 min 9 s
+  on commit ab44cf1, 9 s over its 20-minute aim.
 - Flow through global placement in CI, with its checks of unconstrained endpoints, unmatched constraints, macro
   legality, supplies, scan enables, floorplan, pin sides, macro orientation, regions and scan chains.
 - Detailed routing memory: the router keeps each worker of a checkerboard group with its checker's copy of its tile
@@ -104,49 +103,48 @@ Closed:
   47.0 GB). The flow now routes the passes that set up every tile on tiles of 14 GCells, which held the first four
   passes to 32.0 GB at 12 threads on r20's global route. On r22b's global route it ran to the end in five passes and
   70 min with no violation, the router at 32.7 GB at 12 threads (r23).
-- Hand-off views of r19's final database from `make views` (release 1.1), listed in
-  [doc/integration.rst](doc/integration.rst).
+- Hand-off views of r24's third ECO round from `make views` (29 min beside the sign-off), and `make
+  liberty_compare` on them: the 36 values without an external load agree to 0.01 ps. The views are listed in
+  [doc/integration.rst](doc/integration.rst); those of release 1.1 were r19's.
 
 Open:
 
 | Item | Figure | Cause or state |
 |---|---|---|
-| Setup, slew, clock insertion and skew of r23 | setup -9.0 ps at SS (5 endpoints), slew 499 ps at 10 pins of one net (`signoff` on the second ECO round); `clk_core` insertion 350.6 ps, skew 80.4 ps on `clk_core` and 84.0 ps on `clk_pkt` (`make check_targets`) | the targeted third round gives each a fix (delay buffers at the clock pins of the start rule's endpoints, a repeater on the net, buffers before early sinks), but its route stopped twice on DRT-1231 and was cut off by the session's end; the latest `clk_core` sinks sit behind split gates already at ICGx4 in SLVT |
-| Instances | 147,402 on r23's second ECO round; 129,591 at global route in r24, against the plan's 136,500 within 2% | r23 carries the mends (3,181 cells at synthesis) and the per-unit speed mapping (3,694 more); commit c2e5e43 takes about 14,000 off; the plan is to be corrected unit by unit from r24's routed count |
-| Routed database of the present flow | r24 (commit c2e5e43) reached global route: setup -61.8 ps on global routes, `clk_core` insertion 350.0 ps after the balance | detailed route, the ECO rounds, `make signoff`, the views and the release check of r24 have not run; r23, the routed database of the present RTL, was synthesized before commit c2e5e43 |
-| Bounded crossing paths on a signed-off database | r23's second ECO round: the 41 bounded paths of func and capture hold their bounds, worst 158.8 ps at SS, and the 47 of the flow's constraints, `scan_en` worst at 1,394.5 ps | the figures of a signed-off database are still to come; the alignment budget takes the measured figures then |
-| Timing views at an external load | clock-to-output 0.35 to 3.79 ps below the block's own timing at 5.76 fF (`scan_out[0]` the most), r19 views | the model lumps the port net's capacitance at its driver and leaves out the wire resistance in front of the load; the top should add about 4 ps or time such ports flat |
+| `make signoff` with the empty pending list | r24 at commit 175b718: every check of the sign-off command passes but slack and electrical, which fail only on their stale pending rows | the rows are removed; the rerun of `make signoff` (about 1 h 20 min on r24's stage stamps) has not been made, nor `signoff run --release` and the tag of release 1.2 |
+| Bounded crossing paths on a signed-off database | r24's third ECO round: the 41 bounded paths of func and capture hold their bounds, worst 142.0 ps at SS, and the 47 of the flow's constraints, `scan_en` worst at 1,253.4 ps | the alignment budget takes the measured figures once the database is signed off |
+| Timing views at an external load | clock-to-output 0.31 to 4.40 ps below the block's own timing at 5.76 fF (`scan_out[0]` the most), r24 views | the model lumps the port net's capacitance at its driver and leaves out the wire resistance in front of the load; the top should add about 5 ps or time such ports flat |
 | Surviving mutants | 10 and 14 of the 30 drawn from all modules, 97 and 98 of the 20 drawn from control logic (present RTL, `signoff --only lock,design,bench,coverage,mutants -j 4`) | each listed in doc/verification.rst with its argument; three are argued equivalent, and 14 is caught by the crossings check as a fault, not by the bench |
 
 A clean `make signoff` rebuilds every stage from the committed files. Run r20's stages took 54 min from an empty build
 folder to global route, at most 4.7 GB (4 threads to the tree, 12 for routing). From r17 to r19 the later stages took
 about 1 h for detailed route, 1 h to 3 h for each of the three ECO rounds (most of it in their routes, which
 peaked at 46 to 47 GB with the router's own tiles) and 48 min for sign-off, about 8 h in all; detailed route and the
-ECO routes now take the stepped route, which took 70 min and 32.7 GB on r23, whose first two ECO rounds took 1 h
-27 min and 1 h 9 min (26.7 GB). Each stage keeps the hash of its
-inputs' content, so `make signoff` after an interrupted session redoes the stage that was cut short and those whose
+ECO routes now take the stepped route. On r24 the detailed route took 82 min (28.1 GB, beside another run), the
+three ECO rounds 2 h 32 min (26.2 GB), and `make signoff` 1 h 9 min with its own scripts, beside `make views`.
+Each stage keeps the hash of its inputs' content, so `make signoff` after an interrupted session redoes the stage that was cut short and those whose
 inputs changed, whatever the file dates.
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup, `clk_core` and `clk_pkt` | 1.125 GHz and 781.25 MHz, SS 0.63 V 100 C, 5% OCV, 25 and 35 ps | met, worst +5.0 ps at SS in func and capture (`signoff`); -3.1 ps in r18 before the third ECO round; on the present RTL -9.0 ps at SS in func and capture, 5 endpoints (r23, second ECO round) | runs r19, r23 |
-| Hold | met, at SS and FF | met in every mode and corner, worst +8.7 ps at FF (`signoff`); on the present RTL met, worst +4.3 ps (r23, second ECO round) | runs r19, r23 |
-| Channel samples into the core | 1000 per 1000 core cycles | 1000 | bench workload (r19 `signoff`) |
-| Wideband samples out | 500 per 1000 core cycles | 500 | bench workload (r19 `signoff`) |
+| Setup, `clk_core` and `clk_pkt` | 1.125 GHz and 781.25 MHz, SS 0.63 V 100 C, 5% OCV, 25 and 35 ps | met, worst +3.8 ps at SS in func and capture (`signoff` on r24's third ECO round); +5.0 ps in release 1.1 (r19) | runs r19, r24 |
+| Hold | met, at SS and FF | met in every mode and corner, worst +3.9 ps at FF (r24, `signoff`); +8.7 ps in release 1.1 (r19) | runs r19, r24 |
+| Channel samples into the core | 1000 per 1000 core cycles | 1000 | bench workload (r24 `signoff`) |
+| Wideband samples out | 500 per 1000 core cycles | 500 | bench workload (r24 `signoff`) |
 | Skew absorbed by the alignment buffer | 3.6 us (506.25 samples) | 506.39 samples in the worst channel order (budget); bench run `skew_3p6us` passes | alignment document |
 | Phase path of the loop | at most 24 cycles | 24 cycles | correction document |
-| Insertion delay, fast clocks | at most 350 ps | 346.2 ps `clk_core`, 335.0 ps `clk_pkt`, func and capture, flow extraction; on the present RTL 350.6 ps `clk_core` (a miss) and 330.0 ps `clk_pkt` after r23's second ECO round, 350.0 ps at r24's global route | runs r19, r23, r24 |
-| Skew per domain | at most 80 ps | 64.6 ps `clk_core`, 74.7 ps `clk_pkt`, func and capture, flow extraction (r19, where `clk_ring` and `clk_shift` were not measured); on the present RTL at global route 73.4 ps `clk_core`, 67.7 ps `clk_pkt`, 16.8 ps `clk_ring`, and `clk_shift` in shift mode 73.4, 67.7, 16.8 and 0.2 ps at the core, packet and ring flops and the clock-control chain (r22b); after r23's second ECO round 80.4 ps `clk_core` and 84.0 ps `clk_pkt` (misses), 17.3 ps `clk_ring` | runs r19, r22b, r23 |
-| SLVT share | at most 28% | 3.8% | run r19 |
-| Utilization | 53% at start | 52.8% after global placement (r08), 57.3% after the third ECO round (r19); on the present RTL and flow 52.1% at the floorplan and 53.8% after global placement (r24) | runs r08, r19, r24 |
-| Scan chains | at most 400 flops, no mixed domains | 62 chains of 376 to 400 flops, one domain each, and the clock-control chain; the shift simulation passes through all 63 | run r19 |
-| Instances | 136,500 routed and 128,200 placed, within 2% (the plan corrected unit by unit from the customer's estimate of about 50,000) | 139,170 after the third ECO round (r19), 139,027 after the second ECO round (r18), 128,219 after placement with repair (r17); 147,402 after r23's second ECO round and 129,591 at r24's global route, both outside the band | runs r17, r18, r19, r23, r24 |
-| Routing | no overflow, no violation | global route: no overflow; detailed route: 0 violations, and 0 after each ECO round; `signoff` routing and drc pass; r23: no violation after the stepped route and after the first two ECO rounds, `signoff` routing and drc pass | runs r17b, r19, r23 |
-| Static IR drop | at most 3% a rail, SRAMs at 2 mW | 2.28% VDD, 1.89% VSS (`signoff` ir and the array script); r23's second ECO round 1.35% VDD, 1.04% VSS | runs r19, r23 |
-| Power | | 214.4 mW from the workload's activity (`signoff` power) | runs r19, r23 |; 213.8 mW on r23's second ECO round
-| LVS | `signoff` | pass | run r19 |
+| Insertion delay, fast clocks | at most 350 ps | 322.5 ps `clk_core`, 320.8 ps `clk_pkt`, func and capture, flow extraction (r24, third ECO round); 346.2 and 335.0 ps in release 1.1 | runs r19, r24 |
+| Skew per domain | at most 80 ps | 57.9 ps `clk_core`, 76.5 ps `clk_pkt`, func and capture, 16.8 ps `clk_ring`, and `clk_shift` in shift mode 57.9, 76.5, 16.8 and 0.4 ps at the core, packet and ring flops and the clock-control chain, flow extraction (r24, third ECO round) | run r24 |
+| SLVT share | at most 28% | 3.1% (4,161 of 132,528 cells) | run r24 |
+| Utilization | 53% at start | 52.1% at the floorplan, 56.4% after the third ECO round (r24) | run r24 |
+| Scan chains | at most 400 flops, no mixed domains | 62 chains of 377 to 400 flops, one domain each, and the clock-control chain; the shift simulation passes through all 63 | run r24 |
+| Instances | 132,800 routed and 122,700 placed, within 2% (the plan corrected unit by unit from the customer's estimate of about 50,000) | 132,528 after the third ECO round, 129,591 routed before the ECO, 122,687 after placement with repair | run r24 |
+| Routing | no overflow, no violation | global route: no overflow; detailed route: 0 violations after the stepped route and after each ECO round; `signoff` routing and drc pass | run r24 |
+| Static IR drop | at most 3% a rail, SRAMs at 2 mW | 1.51% VDD, 1.58% VSS in the block (`signoff` ir), 1.23% VDD and 1.09% VSS over the alignment array (array script) | run r24 |
+| Power | | 207.2 mW from the workload's activity at TT (`signoff` power), an estimate with each SRAM as Liberty and the configuration state it | run r24 |
+| LVS | `signoff` | pass | run r24 |
 
 ## Release 1.1
 
