@@ -32,8 +32,8 @@ The pin script gives every signal port its edge by interface and fixes the two f
 the flow (``place_pins``) then places each other pin along its edge near the cells that it connects, after a first
 global placement without pins, so the bits of a bus are not in order and the groups on one edge interleave. Pins on
 the east and west edges are on M4 and pins on the north and south edges on M5, which are the ASAP7 platform's
-layers for the pin placer. The abstract gives the place of every pin. The spans below are those of run r17, on
-whose database runs r18 and r19 are built.
+layers for the pin placer. The abstract gives the place of every pin. The spans below are those of run r24, read
+from the pin centres in its final DEF.
 
 .. list-table::
    :header-rows: 1
@@ -42,28 +42,28 @@ whose database runs r18 and r19 are built.
    * - Ports
      - Edge
      - Layer
-     - Span along the edge (um, run r17)
+     - Span along the edge (um, run r24)
    * - ``ing_tdata``, ``ing_tkeep``, ``ing_tuser``, ``ing_tlast``, ``ing_tvalid``, ``ing_tready``
      - west
      - M4
-     - y 3.3 to 177.4
+     - y 18.5 to 177.4
    * - ``egr_tdata``, ``egr_tuser``, ``egr_tlast``, ``egr_tvalid``, ``egr_tready``
      - east
      - M4
-     - y 2.5 to 157.0
+     - y 2.7 to 161.2
    * - ``ring_in_data``, ``ring_in_frame``, ``ring_in_valid``, ``ring_node_id``, ``ring_out_data``,
        ``ring_out_frame``, ``ring_out_valid``, ``rst_ring_n``
      - north
      - M5
-     - x 183.2 to 224.9
+     - x 163.4 to 195.9
    * - ``clk_ring``
      - north
      - M5
-     - x 135.2
+     - x 134.0
    * - ``scan_in``, ``scan_out``, ``test_mode``, ``scan_en``, ``clk_shift``, ``rst_core_n``, ``rst_pkt_n``
      - south
      - M5
-     - x 0.8 to 262.0
+     - x 0.8 to 258.4
    * - ``clk_core``
      - south
      - M5
@@ -73,8 +73,9 @@ whose database runs r18 and r19 are built.
      - M5
      - x 134.508, fixed
 
-On the west edge of run r17, the inputs that the block reads lie between y = 3.3 and 67.7 um. The 31 inputs that it
-does not read (``ing_tkeep`` except bit 4, and ``ing_tuser[127:104]``) lie at the north end, from 174.5 to 177.4 um.
+On the west edge of run r24, the 171 inputs that the block reads and ``ing_tready`` lie between y = 18.5 and
+65.2 um. The 31 inputs that it does not read (``ing_tkeep`` except bit 4, and ``ing_tuser[127:104]``) lie at the
+north end, from 174.5 to 177.4 um.
 
 Both fast clock pins are 0.024 x 0.24 um on M5 tracks, 2 um either side of the middle of the south edge, with
 ``clk_core`` to the west. Each drives a single BUFx12f_ASAP7_75t_SL on the lowest row above it, so the chip's clock
@@ -333,15 +334,15 @@ Static IR drop on ``VDD``, worst in the block       1.51%     r24
 Static IR drop on ``VSS``, worst in the block       1.58%     r24
 Static IR drop on ``VDD`` over the alignment array  1.23%     r24
 Static IR drop on ``VSS`` over the alignment array  1.09%     r24
-``VDD`` pins, straps on M8 and on M9                18, 27    r17b
-``VSS`` pins, straps on M8 and on M9                18, 27    r17b
+``VDD`` pins, straps on M8 and on M9                18, 27    r24
+``VSS`` pins, straps on M8 and on M9                18, 27    r24
 ==================================================  ========  ====
 
 Power is ``signoff``'s, from the bench workload's activity at TT, and the drops are ``signoff``'s (worst in the block,
 10.6 mV on ``VDD`` at ``clkbuf_leaf_378_core_clk_regs`` and 11.1 mV on ``VSS`` at ``clkbuf_5_18_0_core_clk_regs``,
 east of the array) and the project's array script, with ideal supplies
 on the 27 M9 straps of each net. The SRAMs' power is the 2 mW a macro of the specification, so both are estimates.
-The strap counts are read from run r17b's routed DEF, whose grid the ECO rounds do not change.
+The pin counts are read from the supply pins of run r24's final DEF.
 
 Views
 -----
@@ -414,19 +415,17 @@ block's own clock insertion delay. Note the following about the values:
   tied have no arc.
 * ``VDD`` and ``VSS`` appear as input pins without arcs, because the tool writes every port of the netlist.
 
-These notes were read from the func models of run r02b. The shift and capture models are made for the first time in
-run r18.
+These notes were read from the func models of run r02b.
 
 In shift, ``scan_en`` holds the SE input of every functional clock gate at 1, and OpenSTA passes no clock edge
 through an ICG whose SE or ENA is held at 1. With ``scan_en`` held at its port, the flops behind those gates have no
-clock in OpenSTA, and the shift models of runs r18 and r19 as first written had no arc on 20 ``scan_in`` and 19
-``scan_out`` ports, those of the chains that start or end on such a flop (``scan_in`` 0 to 5, 39 to 46 and 53 to 58,
-``scan_out`` 0 to 4, 38 to 45 and 52 to 57). The session that writes a shift model therefore holds ``scan_en`` at
+clock in OpenSTA, and a shift model written so has no arc on 20 ``scan_in`` and 19 ``scan_out`` ports, those of
+the chains that start or end on such a flop (``scan_in`` 0 to 5, 39 to 46 and 53 to 58, ``scan_out`` 0 to 4, 38 to
+45 and 52 to 57, run r19). The session that writes a shift model therefore holds ``scan_en`` at
 each of its other loads (24,306 pins: the scan flops' SE pins, the four gates that join it with ``test_mode`` for the OCC selects and
 the clock-control chain, and the two OCC mode synchronizers) and
 leaves it free at the 886 clock gate SE pins, whose timing arcs it disables, so the gates pass ``clk_shift`` as they
-do in silicon. The shift models of runs r19 and r24 were built in this way and have an arc on every chain's
-ports. ``scan_en`` itself then carries a setup and a hold arc in the shift models (973 ps setup at the slow corner),
+do in silicon. The shift models of run r24 have an arc on every chain's ports. ``scan_en`` itself then carries a setup and a hold arc in the shift models (973 ps setup at the slow corner),
 which the func and capture models do not have. ``scan_in[62]`` and ``scan_out[62]`` are a spare pair with no
 chain: the input is not read and the output is tied low, so neither has an arc in any mode. The handed-over shift
 constraints are unchanged and still hold ``scan_en`` at its port.
@@ -480,17 +479,15 @@ must add: 5% OCV and the 10% SRAM derate, clock uncertainty, the real input and 
 clock-to-output, so a hold check against an output at the top is optimistic by the spread of its launching
 registers.
 
-The comparison of runs r18 and r19 as first recorded read the loaded table at 5.76 fF alone and timed the loaded
-outputs without reading the SPEF again. OpenSTA keeps a driver's reduced parasitics once it has timed it, and a
-later ``set_load`` did not reach them: ``scan_out[0]`` read 455.31 ps with and without the load. Its figures at
-5.76 fF (within 0.52 ps) therefore set the table at the wrong load against a stale own figure. The script now stops when an output is not slower
-with the load than without it, which was seen to fail on ``scan_out[0]`` with the second SPEF read left out.
+OpenSTA keeps a driver's reduced parasitics once it has timed it, and a later ``set_load`` does not reach them, so
+the comparison reads the SPEF again after the load is set. It stops when an output is not slower with the load than
+without it, which was seen to fail on ``scan_out[0]`` with the second SPEF read left out.
 
-In run r18, with the mode's port delays read, the shift session stopped in OpenSTA with signal 11 in its seeding of
-reference-pin input delays, and the capture session did not end within 15 minutes. The comparison script has left
-those delays out since commit d4f6d3f, after which all three modes ran in about three minutes each. A shift session
-whose ``scan_en`` reached the clock gates as a timed input with its port delay did not end within 9 minutes, which
-is why the clock gates' SE arcs are disabled in that session. The joining script stops on a missing port, clock or
+The comparison leaves the mode's port delays out. With them, the shift session of run r18 stopped in OpenSTA with
+signal 11 in its seeding of reference-pin input delays, and the capture session did not end within 15 minutes.
+Without them each mode takes about three minutes. The clock gates' SE arcs are disabled in the shift session,
+because a session whose ``scan_en`` reached the clock gates as a timed input with its port delay did not end within
+9 minutes. The joining script stops on a missing port, clock or
 arc and on an unparsed table, which was seen with a renamed port, a wrong clock and a corrupted table value on the
 func view of run r17b, and the OpenSTA script stopped on ``scan_in[0]`` when it had no arc.
 
