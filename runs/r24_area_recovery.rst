@@ -217,7 +217,42 @@ IR drop over the alignment array             1.23% VDD, 1.09% VSS (limit 3%)
 ``make views`` built every hand-off view of the third round's database beside the sign-off (29 min), and ``make
 liberty_compare`` read the 36 values without an external load equal to the block's own timing within 0.01 ps.
 
-Not run
--------
+Second sign-off
+---------------
 
-The second ``make signoff`` with the empty pending list, ``signoff run --release`` and the tag of release 1.2.
+With the two rows removed from signoff/pending, ``make signoff SIGNOFF_ARGS=--record`` ran again in the clone at
+commit ``b89dcba``. Every stage hash matched, so the target went straight to the sign-off command on the same third
+round's database, with nothing else on the machine. The command took 53 min and the whole target 1 h 3 min
+(13.4 GB at most)::
+
+  PASS  electrical   19 of 19 items passed, 1189 s
+  PASS  slack        63 of 63 items passed, 1205 s
+  PASS  routing      6 of 6 items passed, 2583 s
+  N/A   record       17 figures were written to runs/signoff.csv, not compared
+  figures: ... cell_area_um2=20241 wire_length_um=8.1747e+05 power_mw=207.24 period_ns=0.8889 setup_slack_ns=0.003803 hold_slack_ns=0.003907 ...
+  SIGNOFF PASS recombiner: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+The figures are those of the first sign-off, since the database and the constraints did not change. Every own
+script passed again: the OCC simulation, the four-state run (2,749 core cycles), the scan shift simulation (63 chains,
+24,589 flops), the IR drop over the array (1.23% VDD, 1.09% VSS), ``make check_targets`` with the figures above, and
+``make crossing_bounds`` (41 bounded paths in func and in capture, 47 under the flow's constraints). The record row
+of ``runs/signoff.csv`` is committed as ``4b76e87``. Run r24 signs off release 1.2.
+
+Release check
+-------------
+
+``signoff run signoff/recombiner.toml -D flow_build=build/flow --release --out build/signoff/release`` on the same
+database, from a checkout of commit ``4b76e87`` with the specification's lock beside it, took 59 min 8 s (363 min of
+CPU, 13.3 GB at most) beside a run of ``.ci/run`` on a clean clone::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  electrical   19 of 19 items passed, 1412 s
+  PASS  slack        63 of 63 items passed, 1430 s
+  PASS  routing      6 of 6 items passed, 2970 s
+  PASS  goals        3 of 3 items passed, 0 s
+  PASS  faults       1 of 1 items passed, 558 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS recombiner: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The record check compared the run's figures with the row of ``runs/signoff.csv`` written by the second sign-off,
+and every one held. Run r24 is release 1.2.

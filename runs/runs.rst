@@ -113,6 +113,10 @@ r24     175b718      detailed route and      +3.8 ps       0             in the 
         scripts of   make signoff FAIL       SS, all       all groups)                 FF)                           20,241 um2
         071fc53)     only on two stale       groups,
                      pending rows            third round)
+r24     b89dcba      make signoff again,     +3.8 ps       0             in the WNS    +3.9 ps    0        0         132,528 after the
+        (same        pending list empty,     (signoff)     (signoff)                   (signoff)                     third ECO round
+        database)    and signoff --release:
+                     SIGNOFF PASS
 ======  ===========  ======================  ============  ============  ============  =========  =======  ========  ======================
 
 Records: :doc:`r01_first_placement`, :doc:`r02_retimed_placement` (r02 and r02b), :doc:`r02c_clock_tree`,

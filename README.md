@@ -16,37 +16,21 @@ and the hand-off views in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-Release 1.1 (tag `v1.1`, run r19) is **signed off** with the constraints of its release. `make signoff
-SIGNOFF_ARGS=--record` on r19 (runs/r19_targeted_eco.rst, flow scripts and constraints of commit fb743b1) gave
-SIGNOFF PASS in func, shift and capture, with 28 checks passing and every own script passing, and `signoff run
---release` on the same database gave SIGNOFF PASS with 29 checks. The figures in the tables below are those of run
-r24 (the present RTL and flow, checkout 175b718) unless a row names another run.
+Release 1.2 (run r24) is **signed off**. `make signoff SIGNOFF_ARGS=--record` on r24's third ECO round, at commit
+b89dcba (the flow of commit c2e5e43 and the ECO scripts of commit 071fc53), gave SIGNOFF PASS in func, shift and
+capture with 29 checks passing and every own script passing, and `signoff run --release` on the same database at
+commit 4b76e87 gave SIGNOFF PASS with 30 checks, record among them (runs/r24_area_recovery.rst). The figures in the
+tables below are those of run r24 unless a row names another run.
 
-**Release 1.2 is in progress and not signed off.** It carries the bounds of the alignment crossings (each bit of
-the Gray count of R and the start request at 300 ps, `test_mode` and `scan_en` at the OCC mode synchronizers at
-1 ns of wire, doc/design_review.rst rows C1 and C6) and now also five RTL mends, the bound of `scan_en` at the fast
-scan enables, skew targets for `clk_ring` and `clk_shift`, and a placement check that catches one unconstrained
-endpoint. Run r21 (runs/r21_mends_through_global_route.rst) missed setup by 251.8 ps after placement, on a Farrow
-path that one ABC pass over the flat block had reshaped though its RTL did not change, so synthesis maps each unit
-alone since commit c5adcb6 (run r22, runs/r22_per_unit_mapping.rst).
-
-Run r24 (runs/r24_area_recovery.rst) is the first routed database of the present flow: a fresh clone of commit
-c2e5e43 (every unit but the ingress on ABC's own script, 52.1% at the floorplan), routed in 82 min with no violation,
-and taken through the three ECO rounds in 2 h 32 min with the ECO scripts of commit 071fc53. `make signoff
-SIGNOFF_ARGS=--record` on it, at commit 175b718, passed every check of the sign-off command in func, shift and
-capture but slack and electrical, and those two failed only because signoff/pending still listed their misses of run
-r23: "nothing fails under the pending row ... remove the row". Setup meets at SS (+3.8 ps), hold in every mode and
-corner (+3.9 ps at FF), and slew, capacitance, clocks, crossings, equivalence, gate-level simulation, lvs, drc,
-routing, IR and power pass. The OCC simulation, the four-state run, the scan shift simulation through all 63 chains,
-the array's IR drop (1.23% VDD, 1.09% VSS), `make check_targets` and `make crossing_bounds` pass on it.
-signoff/pending is empty since, and **release 1.2 is not signed off until `make signoff` has given SIGNOFF PASS on
-that checkout**; the rerun has not been made.
-
-Run r23 (runs/r23_route_and_eco.rst), the same RTL synthesized with the speed script on every unit, was routed with
-all three ECO rounds. `make signoff` on its third round met setup (+5.0 ps) and hold (+7.9 ps), and failed on slew at
-7 pins behind x1 scan flops, on the record of release 1.1, and in `make check_targets` on `clk_core` skew (83.3 ps),
-which the targeted round itself caused, and on the instance count. The targeted round mends both of its own misses
-since commits 10c3364 and 071fc53, which r24 ran.
+Release 1.2 carries five RTL mends, the bounds of the alignment crossings (each bit of the Gray count of R and the
+start request at 300 ps, `test_mode` and `scan_en` at the OCC mode synchronizers at 1 ns of wire, doc/design_review.rst
+rows C1 and C6), the bound of `scan_en` at the scan enables of the fast domains, skew targets for `clk_ring` and
+`clk_shift`, and a placement check that catches one unconstrained endpoint. Synthesis maps each unit alone, the
+ingress with ABC's speed script and every other unit with ABC's own script (runs/r22_per_unit_mapping.rst,
+runs/r24_area_recovery.rst). Run r24 is a fresh clone of commit c2e5e43: 52.1% at the floorplan, routed in 82 min
+with no violation, and taken through the three ECO rounds in 2 h 32 min. Setup meets at SS (+3.8 ps), hold in every
+mode and corner (+3.9 ps at FF), and slew, capacitance, clocks, crossings, equivalence, gate-level simulation, lvs,
+drc, routing, IR and power pass. signoff/pending is empty.
 
 The RTL is complete at full size with all 19 macros and every bench run passes. **RTL freeze** is declared at
 commit b3bdd79. The RTL changes since, each with its reason:
@@ -70,6 +54,9 @@ Closed:
   equivalent. Survivor 14, a lost synchronizer stage, cannot be seen at the ports.
   It is planted as a fault in the sign-off configuration, and the crossings check fails on it
   (`tests/faults/lost_synchronizer_stage.patch`, seen in run r20).
+- Release 1.2: `make signoff` on r24 at commit b89dcba gave SIGNOFF PASS with 29 checks in every mode and corner,
+  with every own script passing (1 h 3 min on r24's stage stamps), and `signoff run --release` on the same database
+  gave SIGNOFF PASS with 30 checks, lock and record among them (59 min 8 s, beside a CI run).
 - Release 1.1: `signoff run --release` on r19's database gave SIGNOFF PASS, 29 checks, lock and record among them
   (43 min 56 s), and `make signoff` on r19 gave SIGNOFF PASS with 28 checks: bench, gatesim, equiv, crossings,
   clocks, corners, slack and electrical in every mode and corner, routing, drc, lvs, grid, ir and power.
@@ -93,7 +80,7 @@ Closed:
   of at most 47,220 um2, held by the floorplan check (r17).
 - Constraints for func, shift and capture: sdc, constrained and exceptions pass in every mode, in the early check on
   r20's placed database with the release 1.2 bounds.
-- CI: passed on the landing of commit db198b0 in 19 min 1 s. On a clean clone of commit 1a26bd8 with an empty HOME
+- CI: passed on the landing of commit b89dcba in 18 min 30 s. On a clean clone of commit 1a26bd8 with an empty HOME
   it took 29 min 15 s beside r23's third ECO round and a sign-off run on the same machine, and unloaded, 20 min 9 s
   on commit ab44cf1, 9 s over its 20-minute aim.
 - Flow through global placement in CI, with its checks of unconstrained endpoints, unmatched constraints, macro
@@ -111,8 +98,6 @@ Open:
 
 | Item | Figure | Cause or state |
 |---|---|---|
-| `make signoff` with the empty pending list | r24 at commit 175b718: every check of the sign-off command passes but slack and electrical, which fail only on their stale pending rows | the rows are removed; the rerun of `make signoff` (about 1 h 20 min on r24's stage stamps) has not been made, nor `signoff run --release` and the tag of release 1.2 |
-| Bounded crossing paths on a signed-off database | r24's third ECO round: the 41 bounded paths of func and capture hold their bounds, worst 142.0 ps at SS, and the 47 of the flow's constraints, `scan_en` worst at 1,253.4 ps | the alignment budget takes the measured figures once the database is signed off |
 | Timing views at an external load | clock-to-output 0.31 to 4.40 ps below the block's own timing at 5.76 fF (`scan_out[0]` the most), r24 views | the model lumps the port net's capacitance at its driver and leaves out the wire resistance in front of the load; the top should add about 5 ps or time such ports flat |
 | Surviving mutants | 10 and 14 of the 30 drawn from all modules, 97 and 98 of the 20 drawn from control logic (present RTL, `signoff --only lock,design,bench,coverage,mutants -j 4`) | each listed in doc/verification.rst with its argument; three are argued equivalent, and 14 is caught by the crossings check as a fault, not by the bench |
 
@@ -121,9 +106,9 @@ folder to global route, at most 4.7 GB (4 threads to the tree, 12 for routing). 
 about 1 h for detailed route, 1 h to 3 h for each of the three ECO rounds (most of it in their routes, which
 peaked at 46 to 47 GB with the router's own tiles) and 48 min for sign-off, about 8 h in all; detailed route and the
 ECO routes now take the stepped route. On r24 the detailed route took 82 min (28.1 GB, beside another run), the
-three ECO rounds 2 h 32 min (26.2 GB), and `make signoff` 1 h 9 min with its own scripts, beside `make views`.
-Each stage keeps the hash of its inputs' content, so `make signoff` after an interrupted session redoes the stage that was cut short and those whose
-inputs changed, whatever the file dates.
+three ECO rounds 2 h 32 min (26.2 GB), and `make signoff` 1 h 9 min with its own scripts beside `make views`, and
+1 h 3 min alone. Each stage keeps the hash of its inputs' content, so `make signoff` after an interrupted session
+redoes the stage that was cut short and those whose inputs changed, whatever the file dates.
 
 ## Targets and results
 
@@ -146,20 +131,21 @@ inputs changed, whatever the file dates.
 | Power | | 207.2 mW from the workload's activity at TT (`signoff` power), an estimate with each SRAM as Liberty and the configuration state it | run r24 |
 | LVS | `signoff` | pass | run r24 |
 
-## Release 1.1
+## Releases
 
-Release 1.1 is tagged `v1.1` on the commit that records it. Its database is the closing run r19: run r18's
-database (a fresh clone built to the routed database r17b, then two ECO rounds) taken through the third, targeted
-ECO round of commit c2385c3. `signoff run signoff/recombiner.toml --release` on that database, with the
-specification's lock beside a checkout of commit 89e60c3, gives SIGNOFF PASS in 43 min 56 s: 29 checks pass, lock
-and record among them, and frozen, antenna, rebuilt, levels and faults are not applicable. **The block is signed
-off.** The commits after 89e60c3 change the scripts that write and compare the timing views and the documents, none
-of which the release check reads.
+Release 1.2 is tagged `v1.2` on the commit that records it. Its database is run r24's third ECO round, a fresh
+clone of commit c2e5e43 taken through detailed route and the three ECO rounds with the ECO scripts of commit
+071fc53. `signoff run signoff/recombiner.toml --release` on that database, with the specification's lock beside a
+checkout of commit 4b76e87, gives SIGNOFF PASS in 59 min 8 s: 30 checks pass, lock, faults and record among
+them, and frozen, antenna, rebuilt and levels are not applicable. **The block is signed off.** The commits after
+4b76e87 change the documents only. The views of r24 are built with `make views` and listed with their corners and
+modes in [doc/integration.rst](doc/integration.rst). GDS, netlists and SPEF are not committed.
 
-The views are built with `make views` after `make eco`, by default from
-`build/flow/results/asap7/recombiner/eco3/6_final.odb`, and are listed with their corners and modes in
-[doc/integration.rst](doc/integration.rst). Those of r19 were built with the scripts of the release commit and
-compared with the block's own timing. GDS, netlists and SPEF are not committed.
+Release 1.1 (tag `v1.1`) is the closing run r19: run r18's database (a fresh clone built to the routed database
+r17b, then two ECO rounds) taken through the third, targeted ECO round of commit c2385c3. `signoff run --release` on
+that database, with the specification's lock beside a checkout of commit 89e60c3, gave SIGNOFF PASS in 43 min 56 s
+with 29 checks, lock and record among them. It was signed off with the constraints and RTL of its release, which
+lack the five mends and bounds of release 1.2.
 
 Release 1.0 (tag `v1.0`, commit a26dc54's design and flow) was the earlier run r18 and was not signed off: its
 release check gave SIGNOFF FAIL on slack (-3.1 ps setup at SS) and electrical (0.5 ps of FF slew on two pins), and
@@ -169,7 +155,8 @@ CI (`.ci/run`, which calls `make test`) passed on a clean clone of commit 21427f
 on an otherwise idle machine, within its aim of 20 minutes. The flow through global placement takes 14 min 49 s of
 it, and its placement checks and the early sign-off another 3 min 42 s side by side; the checks that need no layout
 (model, `signoff --only lock,design,bench,coverage,mutants`, OCC simulation and four-state run) run beside it and
-end after 4 min 29 s.
+end after 4 min 29 s. On a clean clone of commit 5cf8b53 with an empty HOME it passed in 26 min 40 s beside the release check of
+run r24.
 
 ## Tools
 
