@@ -133,19 +133,20 @@ redoes the stage that was cut short and those whose inputs changed, whatever the
 
 ## Releases
 
-Release 1.2 is tagged `v1.2` on the commit that records it. Its database is run r24's third ECO round, a fresh
-clone of commit c2e5e43 taken through detailed route and the three ECO rounds with the ECO scripts of commit
-071fc53. `signoff run signoff/recombiner.toml --release` on that database, with the specification's lock beside a
-checkout of commit 4b76e87, gives SIGNOFF PASS in 59 min 8 s: 30 checks pass, lock, faults and record among
-them, and frozen, antenna, rebuilt and levels are not applicable. **The block is signed off.** The commits after
-4b76e87 change the documents only. The views of r24 are built with `make views` and listed with their corners and
-modes in [doc/integration.rst](doc/integration.rst). GDS, netlists and SPEF are not committed.
+Release 1.2 is the design and flow of commit 4b76e87, tagged `v1.2` on the commit that records it. Its database is
+run r24's third ECO round, a fresh clone of commit c2e5e43 taken through detailed route and the three ECO rounds
+with the ECO scripts of commit 071fc53. `signoff run signoff/recombiner.toml --release` on that database, with the
+specification's lock beside a checkout of commit 4b76e87, gives SIGNOFF PASS in 59 min 8 s: 30 checks pass, lock,
+faults and record among them, and frozen, antenna, rebuilt and levels are not applicable. **The block is signed
+off.** The commits after 4b76e87 change the documents only. The views of r24 are built with `make views` and listed
+with their corners and modes in [doc/integration.rst](doc/integration.rst). GDS, netlists and SPEF are not
+committed.
 
-Release 1.1 (tag `v1.1`) is the closing run r19: run r18's database (a fresh clone built to the routed database
-r17b, then two ECO rounds) taken through the third, targeted ECO round of commit c2385c3. `signoff run --release` on
-that database, with the specification's lock beside a checkout of commit 89e60c3, gave SIGNOFF PASS in 43 min 56 s
-with 29 checks, lock and record among them. It was signed off with the constraints and RTL of its release, which
-lack the five mends and bounds of release 1.2.
+Release 1.1 (commit 89e60c3, tag `v1.1` on commit 33773b0) is the closing run r19: run r18's database (a fresh
+clone built to the routed database r17b, then two ECO rounds) taken through the third, targeted ECO round of commit
+c2385c3. `signoff run --release` on that database, with the specification's lock beside a checkout of commit
+89e60c3, gave SIGNOFF PASS in 43 min 56 s with 29 checks, lock and record among them. It was signed off with the
+constraints and RTL of its release, which lack the five mends and bounds of release 1.2.
 
 Release 1.0 (tag `v1.0`, commit a26dc54's design and flow) was the earlier run r18 and was not signed off: its
 release check gave SIGNOFF FAIL on slack (-3.1 ps setup at SS) and electrical (0.5 ps of FF slew on two pins), and
