@@ -135,8 +135,8 @@ five fast cycles. In test mode no pulse may reach an output outside a capture la
 OCC, one for each seed, with counts 0 to 3 for that OCC and 0 for the other. The script prints PASS or FAIL for each
 run and exits with a non-zero status on any failure.
 
-The table gives run r17. The ``make signoff`` of runs r18 and r19 ran the same simulation on the same RTL again,
-and both OCCs passed with three seeds each in both runs. Pulse times are in cycles of the OCC's own fast clock, measured to the rising edge.
+The table gives run r17. The ``make signoff`` of runs r18, r19 and r24 ran the same simulation on the same OCC RTL
+again, and both OCCs passed with three seeds each in every run. Pulse times are in cycles of the OCC's own fast clock, measured to the rising edge.
 
 ============================  ========  ==========  ===========  ====================  ===================  ======
 Runs                          Captures  Counts      Shift edges  First pulse after     Last pulse after     Result
@@ -236,11 +236,11 @@ Trial clock tree (``4_cts.odb``)   140,756   62      23,750  29,001     93 s    
 
 Cells exclude taps, and the chains are the 61 stitched ones and the clock-control chain. The time is the wall
 time at 4 threads from an empty output folder, most of it the Verilator build. On the final routed netlist of run
-r19 (third ECO round, ``make signoff``) the script passed through all 63 chains and 24,304 flops, with 928 shift
-cycles and 33,953 of 139,189 cells simulated: 41 ``clk_core`` chains of 399 or 400 flops, 16 ``clk_pkt`` chains
-of 376 or 377 flops, 5 ring-domain chains of 377 or 378 flops and the clock-control chain of 4 flops, not inverting. The
-clock-control chain's length and polarity, which the programming notes above rely on, therefore stand on the routed
-netlist of run r19.
+r24 (third ECO round, ``make signoff``) the script passed through all 63 chains and 24,589 flops, with 928 shift
+cycles and 32,620 of 132,547 cells simulated: 41 ``clk_core`` chains of 399 or 400 flops, 16 ``clk_pkt`` chains
+of 393 or 394 flops, 5 ring-domain chains of 377 or 378 flops and the clock-control chain of 4 flops, not
+inverting. The clock-control chain's length and polarity, which the programming notes above rely on, therefore
+stand on the routed netlist of run r24.
 
 With ``--check``, the script goes on to make bad inputs from the given ones under ``build/scan/check`` and
 expects each to fail exactly the chains it spoils.
