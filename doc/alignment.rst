@@ -517,6 +517,15 @@ the model. Unless marked timing-dependent, the expected outcome is also exactly 
        Timing-dependent (writes within 18 cycles of their read).
      - Every sample read equals the one written or is a counted zero fill, with memories and flops started from
        random values. No read returns an unknown value.
+   * - W1
+     - The R8 stream in which channel 6, from 11.5 us on, sends 8-sample packets that become ready as R reaches
+       their first index, offset by a lag that rises from -2 samples in steps of 0.3 samples and starts again
+       every 14 packets. Bus waits add up to 5.8 samples, so the first beats meet the lower limit of the write
+       window at every ``clk_pkt`` edge of R's step (bench run ``packet_faults``). Timing-dependent (samples within
+       one index of the window).
+     - A sample 2 or more indices below R when it arrives is refused and counted in LATE[6], and one 2 or more
+       inside the window is written. In simulation LATE, HOLES and ZERO_FILLED of channel 6 and every egress beat
+       equal the model's, which takes R to the window in 3 to 4 ``clk_pkt`` edges, as the crossing table gives.
 
 Macro instances
 ---------------

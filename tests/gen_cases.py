@@ -1086,16 +1086,19 @@ def packet_faults():
     the channels so that every row of the segment rules is taken. Channel 1 loses two packets with a packet of one
     beat between them, and channel 2 carries 16-sample packets and loses every other one of six, so that all four
     hole slots fill and holes both inside and across a 512-sample boundary are read. At later boundaries a hole across
-    the boundary is read in each of the four hole slots."""
+    the boundary is read in each of the four hole slots. Late in the run channel 6 sends 8-sample packets that
+    arrive as R reaches their first samples, so that its refusals as late hinge on when the ingress sees R."""
     case = Case("packet_faults", limit_us=40)
     timing = Timing()
     config = base_config(enable=True, block_beats=16)
     origin = 303 * SAMPLES_PER_SECOND + 4242
-    read_ns = 16400.0
-    end_ns = 19000.0
+    read_ns = 19000.0
+    end_ns = 21600.0
     lost = {}
+    read_start = None
 
     def faults(packets):
+        lost.clear()
         by_channel = {channel: sorted((p for p in packets if p.channel == channel), key=lambda p: p.first)
                       for channel in range(CHANNELS)}
 
@@ -1143,6 +1146,25 @@ def packet_faults():
         # packets of a stream that no channel holds
         for time_ns in (3300.0, 4900.0, 6100.0):
             extra.append(Packet(0, origin + int(time_ns / SAMPLE_PERIOD), 32, time_ns, FOREIGN_STREAM))
+
+        # Channel 6's packets from 11.5 us on are replaced by 8-sample packets that become ready as R reaches their
+        # first index, offset by a lag that rises from -2 samples by 0.3 samples a packet and starts again after 14
+        # packets, six times over. The lag's fraction then takes ten phases of R's step, 0.8 clk_core cycles apart,
+        # and bus waits add up to a 64-sample packet, so the first beats of these packets meet the window's lower
+        # limit at every clk_pkt edge of R's step. The lag then steps down to -12 samples and stays there, so that
+        # the counters are still for the 2 us that their copy may lag before they are read.
+        if read_start is not None:
+            edge, index = read_start
+            late = [p for p in by_channel[6] if p.ready_ns > 11500.0]
+            drop.update(id(p) for p in late)
+            first = late[0].first
+            for number in range((late[-1].first + late[-1].length - first) // 8):
+                if number < 6 * 14:
+                    lag = -2.0 + 0.3 * (number % 14)
+                else:
+                    lag = max(-12.0, -2.0 - 5.0 * (number - 6 * 14 + 1))
+                reach = edge - 9 + CHANNELS * (first + 8 * number - index + lag)
+                extra.append(Packet(6, first + 8 * number, 8, CORE_PERIOD * (reach + 0.5)))
         return [p for p in packets if id(p) not in drop] + extra
 
     start_run(case, timing, config)
@@ -1152,6 +1174,12 @@ def packet_faults():
     lengths[3] = [61, 67]
     lengths[5] = [63, 65]
     lengths[7] = [62, 66]
+    packets, case.beats = traffic(origin, 400.0, end_ns, moderate_delays(), lengths,
+                                  quiet_around([1000.0], 40.0, 150.0), faults=faults)
+
+    # the late packets of channel 6 follow the read position of the timeline that this traffic starts
+    opening = recombiner.align(case.beats, config, timing.events(0.0), int(6000.0 / CORE_PERIOD))["starts"][0]
+    read_start = (opening["edge"], opening["index"])
     packets, case.beats = traffic(origin, 400.0, end_ns, moderate_delays(), lengths,
                                   quiet_around([1000.0], 40.0, 150.0), faults=faults)
     results = simulate(case.beats, config, timing, read_ns + 1200.0)
