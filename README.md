@@ -19,8 +19,9 @@ and the hand-off views in [doc/integration.rst](doc/integration.rst).
 Release 1.2 (run r24) is **signed off**. `make signoff SIGNOFF_ARGS=--record` on r24's third ECO round, at commit
 b89dcba (the flow of commit c2e5e43 and the ECO scripts of commit 071fc53), gave SIGNOFF PASS in func, shift and
 capture with 29 checks passing and every own script passing, and `signoff run --release` on the same database at
-commit 4b76e87 gave SIGNOFF PASS with 30 checks, record among them (runs/r24_area_recovery.rst). The figures in the
-tables below are those of run r24 unless a row names another run.
+commit 4b76e87 gave SIGNOFF PASS with 30 checks, record among them (runs/r24_area_recovery.rst). The bench's
+`packet_faults` run was extended after the release (commit 4d70e65) and has not been run on r24's final netlist.
+The figures in the tables below are those of run r24 unless a row names another run.
 
 Release 1.2 carries five RTL mends, the bounds of the alignment crossings (each bit of the Gray count of R and the
 start request at 300 ps, `test_mode` and `scan_en` at the OCC mode synchronizers at 1 ns of wire, doc/design_review.rst
@@ -46,12 +47,17 @@ Closed:
 
 - Every unit of the plan in RTL, with the project's own models of the three macros.
 - Bench: the twelve runs pass on the present RTL, bit-exact against the model, and the workload meets both
-  throughput goals (`make bench`, commit 35642ff). Each of the five RTL defects mended in commits a833e8a and 212d5b1
-  has a test that fails on commit e157698 (runs/r21_mends_through_global_route.rst).
-- Coverage and mutants pass, and both run in CI. On the present RTL coverage reached 98.1% of the lines and 96.7% of
-  the branches, and the mutant check caught 28 of 30, 18 of 20 in control logic; every survivor (10, 14, 97, 98) is
-  named in [doc/verification.rst](doc/verification.rst), with the bench case that was extended or the reason it is
-  equivalent. Survivor 14, a lost synchronizer stage, cannot be seen at the ports.
+  throughput goals (`make bench`, commit 4d70e65). Each of the five RTL defects mended in commits a833e8a and 212d5b1
+  has a test that fails on commit e157698 (runs/r21_mends_through_global_route.rst). Since commit 4d70e65
+  `packet_faults` also brings channel 6's samples to the lower limit of the write window at every `clk_pkt` edge of
+  R's step, and a one-stage synchronizer of R in the ingress, which passed every run before, fails it at egress
+  beat 2933. The extended run passes on the synthesized netlist of commit 4d70e65 from three random starts and from
+  all ones (`signoff --only gatesim`).
+- Coverage and mutants pass, and both run in CI. On the present RTL and cases (commit 4d70e65) coverage reached
+  98.1% of the lines and 96.7% of the branches, and the mutant check caught 28 of 30, 18 of 20 in control logic;
+  every survivor (10, 14, 97, 98) is named in [doc/verification.rst](doc/verification.rst), with the bench case that
+  was extended or the reason it is equivalent. Survivor 14, a lost stage of the ingress' synchronizer of the
+  timeline's waiting and epoch flags, cannot be seen at the ports.
   It is planted as a fault in the sign-off configuration, and the crossings check fails on it
   (`tests/faults/lost_synchronizer_stage.patch`, seen in run r20).
 - Release 1.2: `make signoff` on r24 at commit b89dcba gave SIGNOFF PASS with 29 checks in every mode and corner,
@@ -80,9 +86,8 @@ Closed:
   of at most 47,220 um2, held by the floorplan check (r17).
 - Constraints for func, shift and capture: sdc, constrained and exceptions pass in every mode, in the early check on
   r20's placed database with the release 1.2 bounds.
-- CI: passed on the landing of commit b89dcba in 18 min 30 s. On a clean clone of commit 1a26bd8 with an empty HOME
-  it took 29 min 15 s beside r23's third ECO round and a sign-off run on the same machine, and unloaded, 20 min 9 s
-  on commit ab44cf1, 9 s over its 20-minute aim.
+- CI: passed on a clean clone of commit 4d70e65 with an empty HOME in 15 min 57 s on an idle machine, and on the
+  landing of commit 6e0aadb in 19 min 34 s.
 - Flow through global placement in CI, with its checks of unconstrained endpoints, unmatched constraints, macro
   legality, supplies, scan enables, floorplan, pin sides, macro orientation, regions and scan chains.
 - Detailed routing memory: the router keeps each worker of a checkerboard group with its checker's copy of its tile
@@ -99,6 +104,7 @@ Open:
 | Item | Figure | Cause or state |
 |---|---|---|
 | Timing views at an external load | clock-to-output 0.31 to 4.40 ps below the block's own timing at 5.76 fF (`scan_out[0]` the most), r24 views | the model lumps the port net's capacitance at its driver and leaves out the wire resistance in front of the load; the top should add about 5 ps or time such ports flat |
+| Extended `packet_faults` on the final netlist | not run | the run was extended after release 1.2, and `signoff`'s gatesim of it on a final netlist needs a routed database, which `make signoff` rebuilds in about 6 h; it passes on the RTL and on the synthesized netlist (commit 4d70e65) |
 | Surviving mutants | 10 and 14 of the 30 drawn from all modules, 97 and 98 of the 20 drawn from control logic (present RTL, `signoff --only lock,design,bench,coverage,mutants -j 4`) | each listed in doc/verification.rst with its argument; three are argued equivalent, and 14 is caught by the crossings check as a fault, not by the bench |
 
 A clean `make signoff` rebuilds every stage from the committed files. Run r20's stages took 54 min from an empty build
@@ -138,9 +144,10 @@ run r24's third ECO round, a fresh clone of commit c2e5e43 taken through detaile
 with the ECO scripts of commit 071fc53. `signoff run signoff/recombiner.toml --release` on that database, with the
 specification's lock beside a checkout of commit 4b76e87, gives SIGNOFF PASS in 59 min 8 s: 30 checks pass, lock,
 faults and record among them, and frozen, antenna, rebuilt and levels are not applicable. **The block is signed
-off.** The commits after 4b76e87 change the documents only. The views of r24 are built with `make views` and listed
-with their corners and modes in [doc/integration.rst](doc/integration.rst). GDS, netlists and SPEF are not
-committed.
+off.** The commits after 4b76e87 change the documents and, in commit 4d70e65, the bench's `packet_faults` run,
+which the release's sign-off did not run in its extended form. The RTL, constraints and flow are those of the
+release. The views of r24 are built with `make views` and listed with their corners and modes in
+[doc/integration.rst](doc/integration.rst). GDS, netlists and SPEF are not committed.
 
 Release 1.1 (commit 89e60c3, tag `v1.1` on commit 33773b0) is the closing run r19: run r18's database (a fresh
 clone built to the routed database r17b, then two ECO rounds) taken through the third, targeted ECO round of commit
@@ -152,12 +159,12 @@ Release 1.0 (tag `v1.0`, commit a26dc54's design and flow) was the earlier run r
 release check gave SIGNOFF FAIL on slack (-3.1 ps setup at SS) and electrical (0.5 ps of FF slew on two pins), and
 `clk_core` insertion missed by 3.9 ps, as runs/r18_closing.rst records.
 
-CI (`.ci/run`, which calls `make test`) passed on a clean clone of commit 21427fd with an empty HOME in 18 min 32 s
-on an otherwise idle machine, within its aim of 20 minutes. The flow through global placement takes 14 min 49 s of
-it, and its placement checks and the early sign-off another 3 min 42 s side by side; the checks that need no layout
+CI (`.ci/run`, which calls `make test`) passed on a clean clone of commit 4d70e65 with an empty HOME in 15 min 57 s
+on an otherwise idle machine, within its aim of 20 minutes. The flow through global placement takes 12 min 21 s of
+it, and its placement checks and the early sign-off another 3 min 36 s side by side; the checks that need no layout
 (model, `signoff --only lock,design,bench,coverage,mutants`, OCC simulation and four-state run) run beside it and
-end after 4 min 29 s. On a clean clone of commit 5cf8b53 with an empty HOME it passed in 26 min 40 s beside the release check of
-run r24.
+end after 3 min 57 s. On a clean clone of commit 5cf8b53 with an empty HOME it passed in 26 min 40 s beside the
+release check of run r24.
 
 ## Tools
 
@@ -169,7 +176,7 @@ Verilator 5, Icarus Verilog 13, KLayout and Python 3 with numpy.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI subset, in two jobs side by side (20 min 9 s on a clean clone of ab44cf1 with an empty HOME): model checks, `signoff --only lock,design,bench,coverage,mutants`, OCC simulation, four-state run, flow through global placement with its checks, early `signoff` on the placed database, floorplan and scan checks |
+| `make test` | the CI subset, in two jobs side by side (15 min 57 s on a clean clone of 4d70e65 with an empty HOME): model checks, `signoff --only lock,design,bench,coverage,mutants`, OCC simulation, four-state run, flow through global placement with its checks, early `signoff` on the placed database, floorplan and scan checks |
 | `make bench` | the testbench on the RTL through `signoff` |
 | `make model` | the tone check of the synthesis filter and the loop analysis |
 | `make occ`, `make xprop` | the OCC simulation and the four-state run |
