@@ -20,7 +20,7 @@ Release 1.2 (run r24) is **signed off**. `make signoff SIGNOFF_ARGS=--record` on
 b89dcba (the flow of commit c2e5e43 and the ECO scripts of commit 071fc53), gave SIGNOFF PASS in func, shift and
 capture with 29 checks passing and every own script passing, and `signoff run --release` on the same database at
 commit 4b76e87 gave SIGNOFF PASS with 30 checks, record among them (runs/r24_area_recovery.rst). The bench's
-`packet_faults` run was extended after the release (commit 4d70e65) and has not been run on r24's final netlist.
+`packet_faults` run of commit 4d70e65 is newer than the release and has not been run on r24's final netlist.
 The figures in the tables below are those of run r24 unless a row names another run.
 
 Release 1.2 carries five RTL mends, the bounds of the alignment crossings (each bit of the Gray count of R and the
@@ -48,11 +48,10 @@ Closed:
 - Every unit of the plan in RTL, with the project's own models of the three macros.
 - Bench: the twelve runs pass on the present RTL, bit-exact against the model, and the workload meets both
   throughput goals (`make bench`, commit 4d70e65). Each of the five RTL defects mended in commits a833e8a and 212d5b1
-  has a test that fails on commit e157698 (runs/r21_mends_through_global_route.rst). Since commit 4d70e65
-  `packet_faults` also brings channel 6's samples to the lower limit of the write window at every `clk_pkt` edge of
-  R's step, and a one-stage synchronizer of R in the ingress, which passed every run before, fails it at egress
-  beat 2933. The extended run passes on the synthesized netlist of commit 4d70e65 from three random starts and from
-  all ones (`signoff --only gatesim`).
+  has a test that fails on commit e157698 (runs/r21_mends_through_global_route.rst). `packet_faults` also brings
+  channel 6's samples to the lower limit of the write window at every `clk_pkt` edge of R's step, and a one-stage
+  synchronizer of R in the ingress fails it at egress beat 2933. This run passes on the synthesized netlist of
+  commit 4d70e65 from three random starts and from all ones (`signoff --only gatesim`).
 - Coverage and mutants pass, and both run in CI. On the present RTL and cases (commit 4d70e65) coverage reached
   98.1% of the lines and 96.7% of the branches, and the mutant check caught 28 of 30, 18 of 20 in control logic;
   every survivor (10, 14, 97, 98) is named in [doc/verification.rst](doc/verification.rst), with the bench case that
@@ -104,7 +103,7 @@ Open:
 | Item | Figure | Cause or state |
 |---|---|---|
 | Timing views at an external load | clock-to-output 0.31 to 4.40 ps below the block's own timing at 5.76 fF (`scan_out[0]` the most), r24 views | the model lumps the port net's capacitance at its driver and leaves out the wire resistance in front of the load; the top should add about 5 ps or time such ports flat |
-| Extended `packet_faults` on the final netlist | not run | the run was extended after release 1.2, and `signoff`'s gatesim of it on a final netlist needs a routed database, which `make signoff` rebuilds in about 6 h; it passes on the RTL and on the synthesized netlist (commit 4d70e65) |
+| `packet_faults` of commit 4d70e65 on the final netlist | not run | the run is newer than release 1.2, and `signoff`'s gatesim of it on a final netlist needs a routed database, which `make signoff` rebuilds in about 6 h; it passes on the RTL and on the synthesized netlist (commit 4d70e65) |
 | Surviving mutants | 10 and 14 of the 30 drawn from all modules, 97 and 98 of the 20 drawn from control logic (present RTL, `signoff --only lock,design,bench,coverage,mutants -j 4`) | each listed in doc/verification.rst with its argument; three are argued equivalent, and 14 is caught by the crossings check as a fault, not by the bench |
 
 A clean `make signoff` rebuilds every stage from the committed files. Run r20's stages took 54 min from an empty build
@@ -145,7 +144,7 @@ with the ECO scripts of commit 071fc53. `signoff run signoff/recombiner.toml --r
 specification's lock beside a checkout of commit 4b76e87, gives SIGNOFF PASS in 59 min 8 s: 30 checks pass, lock,
 faults and record among them, and frozen, antenna, rebuilt and levels are not applicable. **The block is signed
 off.** The commits after 4b76e87 change the documents and, in commit 4d70e65, the bench's `packet_faults` run,
-which the release's sign-off did not run in its extended form. The RTL, constraints and flow are those of the
+which the release's sign-off ran in its earlier form. The RTL, constraints and flow are those of the
 release. The views of r24 are built with `make views` and listed with their corners and modes in
 [doc/integration.rst](doc/integration.rst). GDS, netlists and SPEF are not committed.
 
